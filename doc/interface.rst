@@ -1,0 +1,321 @@
+.. ------------------------------------------------------------------
+.. interface.rst   Ports, registers and ordering rules of Chukar-DPP
+.. ------------------------------------------------------------------
+
+==============================
+Chukar-DPP interface datasheet
+==============================
+
+This datasheet gives what is seen at the pins and registers of Chukar-DPP, fully enough to verify the chip from
+it. The function and the implementation are in the Chukar-DPP specification. Numbers are decimal unless written
+0x, bit 0 is the least significant bit, and sample and cycle indices count from 0.
+
+1 Pins
+======
+
+1.1 Signal pins
+---------------
+
+The chip has 46 signal pads and 18 supply pads. The signal pins are listed below.
+
+============== ====== ============= ===========================================================================
+Pin            Dir    Clock         Function
+============== ====== ============= ===========================================================================
+core_clk       in     --            core clock, 115 MHz; 25 MHz in shift mode
+rst_n          in     async         chip reset, low active, asserted asynchronously, released per domain
+acq_gate       in     async         acquisition gate, high to acquire
+test_mode      in     static        0 in use, 1 selects scan
+adc_dco        in     --            ADC data clock, 50 MHz, data on both edges
+adc_data[27:0] in/out adc_dco       ADC data, channel c on bits 7c to 7c+6; bits 27 to 20 drive scan_out in test mode
+adc_or[3:0]    in     adc_dco       ADC over-range, one per channel
+spi_sck        in     --            SPI clock, up to 25 MHz
+spi_cs_n       in     spi_sck       SPI chip select, low active
+spi_mosi       in     spi_sck       SPI data in
+spi_miso       out    spi_sck       SPI data out, always driven
+jtag_tck       in     --            test clock, up to 20 MHz
+jtag_tms       in     jtag_tck      test mode select
+jtag_tdi       in     jtag_tck      test data in
+jtag_tdo       out    jtag_tck      test data out, high impedance outside Shift-DR and Shift-IR
+jtag_trst_n    in     async         TAP reset, low active
+============== ====== ============= ===========================================================================
+
+1.2 Test-mode pin sharing
+-------------------------
+
+With test_mode = 1 the ADC pads carry the scan signals below. With test_mode = 0 the bidirectional pads are inputs
+and scan_en is held at 0.
+
+=============== ===================== ======================================================
+Scan signal     Pad                   Note
+=============== ===================== ======================================================
+scan_en         adc_or[0]             scan_en = test_mode and adc_or[0]
+scan_in[7:0]    adc_data[7:0]         chain i starts at scan_in[i]
+scan_out[7:0]   adc_data[27:20]       driven only while test_mode = 1
+=============== ===================== ======================================================
+
+2 ADC capture
+=============
+
+Each data pad carries two bits of its channel's 14-bit sample in every DCO period. The bit captured on the falling
+edge of adc_dco is sample bit 2j and the bit captured on the next rising edge is sample bit 2j+1, where j is the pad's
+index within the channel (adc_data[7c+j]). The sample is complete at that rising edge. The over-range pad is captured
+on the rising edge. Samples are unsigned, 0 to 16,383. A sample taken with its over-range bit set is processed like
+any other and counted in the channel's over-range counter.
+
+3 Pulse processing
+==================
+
+3.1 Filters
+-----------
+
+The shaper of channel c works on the samples x[n] of that channel, where n = 0 is the first sample after a restart
+(section 3.3). With rise time k, flat top m and fast length L from the channel's SHAPE register, it computes the
+following, where a value at a negative index is 0.
+
+======== ================================================ ==============================================
+Symbol   Definition                                       Meaning
+======== ================================================ ==============================================
+a[n]     x[n-k] for n >= k, else 0                        delay line 1 output
+d[n]     x[n] - a[n]                                      first difference
+b[n]     d[n-k-m] for n >= k+m, else 0                    delay line 2 output
+s[n]     s[n-1] + d[n] - b[n]                             trapezoid, s[-1] = 0
+f[n]     x[n] - x[n-L] for n >= L, else 0                 fast trigger filter
+======== ================================================ ==============================================
+
+For a step of height A at sample n0, s rises over k samples to k times A, stays there for m + 1 samples (n0+k-1 to
+n0+k+m-1) and falls to zero at n0+2k+m-1. A DC level gives s = 0 from sample 2k+m-1 onwards.
+
+3.2 Trigger, pile-up and energy
+-------------------------------
+
+A trigger occurs at sample n when f[n] > T and f[n-1] <= T, where T is the channel's threshold, and n >= 2k+m.
+Each trigger is counted. Two triggers less than k+m samples apart pile up: both are rejected and counted as
+pile-ups. A trigger at n_t that is not rejected gives one event, whose energy is
+
+    E = clamp((s[n_e] - B[n_e]) >> energy_shift, 0, 65535),  n_e = n_t + k - 1 + floor(m / 2)
+
+where >> is an arithmetic shift and B is the baseline. The event enters the channel's event FIFO within k+m+8
+samples after n_t. When the FIFO is full the event is lost and counted.
+
+3.3 Baseline and restart
+------------------------
+
+The baseline follows s between pulses: B[n] = floor(Q[n] / 2^bl_shift), with Q[n] = Q[n-1] + s[n] - B[n-1] when the
+sample is quiet, else Q[n] = Q[n-1]. A sample is quiet when no trigger occurred in the last 2k+m samples and
+n >= 2k+m. Q is 0 at a restart.
+
+The channel restarts, with n = 0 at its next sample, when acquisition starts (the channel becomes enabled while
+acq_gate is high, or acq_gate rises while it is enabled), when its soft reset ends, when rst_n is released, and when
+SHAPE is written. After a restart the delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k
+samples, line 2 for k+m samples), and no trigger and no baseline update occurs before sample 2k+m, when s has
+settled. While a channel does not acquire, it takes no samples and produces no events.
+
+4 Remap and accumulation
+========================
+
+4.1 Remap
+---------
+
+Each event of channel c is remapped with the channel's gain G (unsigned, 1.15 format, 32,768 is 1.0) and offset O
+(signed 22 bits, in 1/1024 bin):
+
+    p = floor(E * G / 1024) + O                 (position, 1/1024 bin)
+    q = floor(p / 1024),  r = p mod 1024        (bin and fraction)
+    bin = q + 1 if u < r, else q
+
+where u is the next value of the lane's 10-bit dither generator. The generator is the Fibonacci LFSR
+x^10 + x^7 + 1, seeded with lane index + 1 at reset, shifted once for each event that the lane processes
+(u is the register's value before the shift). At N_LANES = 4 lane l serves channel l. At N_LANES = 2, lane l serves
+channels 2l and 2l+1 in turn, a cycle each. An event with bin outside 0 to 2,047 is counted as out of range and
+dropped.
+
+4.2 Sum spectrum
+----------------
+
+The sum spectrum holds 2,048 bins of 32 bits that count the events of all channels. A bin saturates at
+0xFFFFFFFF and sets STATUS.saturated. An event is counted in the sum spectrum at most 10 core cycles after it leaves
+its FIFO when it meets no contention. Events of one channel are counted in order. Order across channels is free.
+
+4.3 Calibration histograms
+--------------------------
+
+Each channel has a histogram of 512 bins of 16 bits, counting its events by bin / 4. A histogram bin saturates at
+65,535. An event skips its histogram, and is counted as skipped, while the peak fitter holds that histogram
+(section 5), while CTRL.hist_enable is 0 for the channel, or when the histogram's queue of two events is full. It is
+counted in the sum spectrum all the same.
+
+5 Calibration loop
+==================
+
+With CAL.enable set for channel c, the peak fitter serves the enabled channels in turn. It waits until the channel's
+histogram has counted FIT_COUNT events since its last clear, then holds the histogram, sums the bins i of each
+window j (WIN1, WIN2, bins lo to hi inclusive):
+
+    S0_j = sum of h[i],   S1_j = sum of i * h[i],   c_j = floor(256 * S1_j / S0_j)   (1/256 histogram bin)
+
+then clears the whole histogram and releases it. A window fits when S0_j >= MIN_COUNT. When both fit, CENTROID1 and
+CENTROID2 take c_1 and c_2 and, with e_j = TARGET_j - c_j,
+
+    G = clamp(G + (e_2 - e_1) >> gain_shift, 0, 65535)
+    O = clamp(O + (16 * e_1) >> offset_shift, -2^21, 2^21 - 1)
+
+When either fails, G and O are kept and STATUS.fit_failed[c] is set. FIT_DONE counts the fits of the channel. A host
+write to GAIN or OFFSET in the cycle in which the fitter updates it takes effect, and that update of the fitter is
+dropped.
+
+6 SPI
+=====
+
+6.1 Frames
+----------
+
+The SPI port is a slave in mode 0: spi_mosi is sampled on the rising edge of spi_sck, and spi_miso changes on the
+rising edge. A frame starts at the fall of spi_cs_n and ends at its rise. All fields are sent most significant bit
+first.
+
+============ ============================================================================================
+Field        Content
+============ ============================================================================================
+command      8 bits, 0x02 for write and 0x03 for read. Any other value makes the rest of the frame ignored.
+address      16 bits: word address of the first word
+dummy        8 bits in read frames only, with spi_miso at 0
+data         32-bit words at address, address + 1 and so on
+============ ============================================================================================
+
+spi_miso carries bit 31 of the first read word from the 32nd rising edge of the frame, so that the host samples it
+at the 33rd. spi_miso is 0 outside read data. A write takes effect within 20 core cycles after the rising edge that
+samples its bit 0. A word cut short by the rise of spi_cs_n is not written. Reading at an unmapped address returns 0,
+and writing there has no effect.
+
+6.2 Resets and the SPI port
+---------------------------
+
+The framing logic is held in reset while spi_cs_n is high. rst_n low ends any frame in progress. The rest of that
+frame is ignored, and the next frame is decoded only after spi_cs_n has been high while rst_n is high. A frame that
+starts while the core domain is in reset is ignored for its whole length, so its writes are discarded and its reads
+return 0.
+
+7 Register map
+==============
+
+7.1 Address map
+---------------
+
+The SPI address space is given below in 32-bit words.
+
+================ ================= ===================================================================
+Address          Region            Access
+================ ================= ===================================================================
+0x0000 - 0x00FF  registers         section 7.2
+0x1000 - 0x17FF  sum spectrum      read only, bin b at 0x1000 + b
+0x2000 - 0x27FF  histograms        read only, channel c bin i at 0x2000 + 512c + i, in bits 15:0
+================ ================= ===================================================================
+
+7.2 Registers
+-------------
+
+Channel registers of channel c lie at 0x10 + 16c. Counters are 32 bits wide, wrap, and are cleared by rst_n and by
+a write of 1 to CMD.clear_counters. All fields that the table does not name read 0.
+
+======== ================= ====== ==============================================================================
+Address  Name              Access Fields
+======== ================= ====== ==============================================================================
+0x00     ID                RO     0x43484B01
+0x01     CTRL              RW     [3:0] enable, [7:4] soft_reset (per channel), [11:8] hist_enable
+0x02     CMD               WO     [0] clear_spectrum, [1] clear_counters (write 1, read as 0)
+0x03     STATUS            RO/W1C [0] acquiring, [1] back_end_empty, [2] clear_busy, [3] clear_refused (W1C),
+                                  [4] saturated (W1C), [5] config_refused (W1C), [11:8] channel_in_reset,
+                                  [15:12] fit_failed (W1C), [16] bist_active
+0x04     CAL               RW     [3:0] enable (calibration loop per channel)
+0x05     EVENTS_COUNTED    RO     events counted in the sum spectrum
+0x06     EVENTS_DROPPED    RO     events dropped while the back end was held by BIST
+0x10+16c SHAPE             RW     [7:0] k (1 to 255), [15:8] m, [18:16] L - 1 (L = 1 to 8), [27:24] energy_shift
+                                  (a write with k = 0 or k + m > 255 is refused and sets STATUS.config_refused)
+0x11+16c THRESHOLD         RW     [15:0] T
+0x12+16c BASELINE          RW     [3:0] bl_shift, [31:8] current baseline B, signed and read only
+0x13+16c GAIN              RW     [15:0] G, reset 32,768
+0x14+16c OFFSET            RW     [21:0] O, signed, reset 0
+0x15+16c WIN1              RW     [8:0] lo, [24:16] hi
+0x16+16c WIN2              RW     [8:0] lo, [24:16] hi
+0x17+16c TARGET1           RW     [16:0] target centroid of line 1, 1/256 histogram bin
+0x18+16c TARGET2           RW     [16:0] target centroid of line 2
+0x19+16c FIT               RW     [23:0] FIT_COUNT, [27:24] gain_shift, [31:28] offset_shift
+0x1A+16c MIN_COUNT         RW     [23:0] MIN_COUNT
+0x1B+16c CENTROID1         RO     [16:0] last c_1
+0x1C+16c CENTROID2         RO     [16:0] last c_2; [31:24] FIT_DONE, wrapping
+0x50+8c  TRIGGERS          RO     triggers of channel c
+0x51+8c  PILEUPS           RO     rejected triggers
+0x52+8c  EVENTS            RO     events entered into the FIFO
+0x53+8c  LOST              RO     events lost at a full FIFO
+0x54+8c  OVER_RANGE        RO     samples with the over-range bit
+0x55+8c  OUT_OF_RANGE      RO     events with a bin outside the spectrum
+0x56+8c  SKIPPED           RO     events that skipped the histogram
+======== ================= ====== ==============================================================================
+
+The reset value of every RW field is 0, except GAIN (32,768) and SHAPE (k = 16, m = 8, L = 4, energy_shift = 0).
+STATUS.acquiring is acq_gate as synchronized into the core domain.
+
+8 Test access
+=============
+
+8.1 TAP
+-------
+
+The TAP uses the IEEE 1149.1 state machine with a 4-bit instruction register and the instructions below. The chip
+has no boundary-scan register. The TAP is reset by jtag_trst_n and by five TCK cycles with jtag_tms high, and not by
+rst_n. After a reset the instruction is IDCODE.
+
+=========== ====== ========== ============================================================================
+Instruction Code   DR length  Function
+=========== ====== ========== ============================================================================
+IDCODE      0001   32         0x1C4D0001
+MBIST_CTRL  1000   1          1 starts memory BIST on all 14 macros, 0 ends it
+MBIST_STAT  1001   10         [4:0] done, [9:5] fail, one bit per engine
+BYPASS      1111   1          bypass, also selected by every unlisted code
+=========== ====== ========== ============================================================================
+
+8.2 Memory BIST
+---------------
+
+Engines 0 to 3 test the two delay lines of channels 0 to 3 at adc_dco, and engine 4 tests the six core_clk macros.
+Each engine runs a March C- test over every word of its macros through their BIST ports and then sets done, and fail
+if any read mismatched. adc_dco and core_clk must run. Done and fail hold until MBIST_CTRL is written with 0.
+
+9 Ordering and conflicts
+========================
+
+Where requests meet on one address or resource, the outcome is given below.
+
+============================================= ======================================================================
+Case                                          Outcome
+============================================= ======================================================================
+Readout against increments in flight          A read of a bin returns the value in the bank when the read takes its
+                                              read slot. An event is included exactly when its write came first.
+                                              Every event is counted once, and a later readout includes it.
+Lanes colliding on one bank                   Events wait in the bank's queue of four and are served round robin.
+                                              Every event is counted. Order between channels is free.
+Repeated bin within the read-to-write window  The later event takes the earlier one's result. Both are counted.
+SPI readout against events on one bank        The readout takes the read slot and the event waits one slot.
+Clear against acquisition                     CMD.clear_spectrum clears the sum spectrum and the four histograms.
+                                              It is accepted only while STATUS.acquiring is 0, the back end is
+                                              empty and the fitter holds no histogram. Otherwise
+                                              STATUS.clear_refused is set and nothing is cleared. An accepted clear
+                                              stops FIFO pops, waits for the pipeline to drain and writes 0 to all
+                                              words of the banks and histograms in 512 cycles. Events that
+                                              arrive meanwhile wait in the FIFOs and are counted after the clear.
+                                              A FIFO that fills meanwhile loses further events as section 3.2 says.
+SPI readout during a clear                    Reads of the sum spectrum and histograms while STATUS.clear_busy is 1
+                                              return 0 and take no slot.
+Fitter against histogram updates              While the fitter holds a histogram its events skip it (SKIPPED).
+Host against fitter on GAIN or OFFSET         The host write wins in that cycle (section 5).
+SPI access while the core is in reset         Ignored, section 6.2.
+BIST against functional access                While BIST is active, events leaving the FIFOs are dropped and
+                                              counted in EVENTS_DROPPED, reads of the spectrum and histograms return
+                                              0, and no channel samples. After BIST the spectrum and histograms hold
+                                              undefined data. Both are cleared by CMD.clear_spectrum before use.
+Channel soft reset in mid-traffic             The channel stops sampling and its FIFO is emptied, and those events
+                                              are discarded uncounted. Its events already in the lanes and banks are
+                                              still counted. Its counters are kept. After the reset it restarts as
+                                              section 3.3 says.
+Write to SHAPE during acquisition             The channel restarts.
+============================================= ======================================================================

@@ -1,0 +1,515 @@
+.. ------------------------------------------------------------------
+.. plan.rst   Specification, floorplan and budgets of Chukar-DPP
+.. ------------------------------------------------------------------
+
+========================
+Chukar-DPP specification
+========================
+
+Chukar-DPP is a four-channel digital pulse processor for silicon-drift X-ray detectors. It captures one quad 14-bit
+ADC at 50 MS/s, shapes each channel into energy events, calibrates and rebins the events and accumulates them into a
+sum spectrum of 2,048 bins that a host reads over SPI. It replaces the FPGA pulse processor of existing four-element
+spectrometer boards and keeps that part's pinout. The chip is built in IHP SG13G2 with 64 pads, 14 SRAM macros and
+about 32,000 standard cells (an estimate until the first synthesis).
+
+The chip is implemented flat as one level named chukar. Its top module holds the pad cells and one instance u_core of
+chukar_core. At this size a partition would add port budgets and abstract views without any need for capacity, so
+flat timing is the only timing. Pins, registers, formats and ordering rules are given in the Chukar-DPP interface
+datasheet, which this specification cites by section.
+
+1 Units
+=======
+
+Data enters through the ADC pads on the south edge, passes the capture registers, shapers and event FIFOs, and
+reaches the remap lanes, the sum spectrum and the calibration histograms near the north edge, where the SPI pads are.
+The units are listed below.
+
+===================== ============== ============== ========= ========================================================
+Unit                  Module         Clock          Instances Function
+===================== ============== ============== ========= ========================================================
+ADC capture           adc_capture    adc_dco        4         DDR capture of seven data bits and one over-range bit
+Shaper                shaper         adc_dco        4         energy and trigger filters, pile-up rejection, baseline,
+                                                              event builder, rate counters
+Delay line            delay_line     adc_dco        8         one two-port 256x16 macro used as a ring of 1 to 255
+                                                              samples
+Event FIFO            event_fifo     adc_dco, core  4         asynchronous FIFO of 8 events with Gray pointers
+Remap lane            remap_lane     core_clk       N_LANES   gain, offset and dithered rebinning
+Sum spectrum          sum_spectrum   core_clk       1         bank queues, two read-modify-write pipelines, readout
+                                                              and clear
+Calibration histogram cal_histogram  core_clk       4         512x16 histogram of each channel's bin divided by four
+Peak fitter           peak_fitter    core_clk       1         centroids of two lines, loop filter on gain and offset
+SPI slave             spi_slave      spi_sck        1         mode 0 framing, command decode, burst transfer
+Register file         reg_file       core_clk       1         control, status, counters, SPI word handshake
+TAP                   jtag_tap       jtag_tck       1         IEEE 1149.1 state machine, memory BIST control
+Memory BIST           mbist_engine   memory's clock 5         March C- over all 14 macros through their BIST ports
+===================== ============== ============== ========= ========================================================
+
+N_LANES is the size parameter of the design. Four lanes are planned and two to four are accepted. It is set after the
+first synthesis to bring the cell count nearest to 32,000.
+
+1.1 ADC capture
+---------------
+
+Each channel's seven data pads and its over-range pad are registered on both edges of adc_dco, and the falling-edge
+bits are joined with the rising-edge bits into one 14-bit sample and flag per DCO period (interface datasheet,
+section 2). The capture registers are placed in a band about 60 um deep beside their pads and head the channel's scan
+chain.
+
+1.2 Shaper and delay lines
+--------------------------
+
+The shaper takes one sample per channel in every DCO period and never stalls. It implements the filters of the
+interface datasheet, section 3. Delay line 1 delays the sample by the rise time k, and delay line 2 delays the first
+difference d by k + m. The trapezoid then rises over k samples to k times the step and needs no other sample storage.
+Each line is a two-port macro used as a ring buffer, written on port A and read on port B at an address that trails
+the write address by the delay. A line holds 1 to 255 samples (5.10 us), and no setting reads the word that is written
+on the same edge. The macro does not resolve such a conflict, and the register file refuses SHAPE values that would
+need it.
+
+A restart (interface datasheet, section 3.3) clears the running sums and forces each line's output to zero until that
+line has been written through once, after k samples for line 1 and k + m for line 2. Stale or random words in the
+macros therefore never enter the sums, which would otherwise keep a permanent offset. Trigger and baseline update
+stay blocked until sample 2k + m. At a restart the input jumps from the zeros returned by the lines to the ADC's DC
+level, and the filter sees this as a step at sample 0. Its trapezoid returns to zero only at sample 2k + m - 1, so an
+event or a baseline update before sample 2k + m would read the artefact of the restart. Blocking for only k + m
+samples would leave the whole falling edge of that trapezoid, k samples long, in the data.
+
+Pile-up rejection holds each trigger for k + m samples before its event is released, because a second trigger in that
+time rejects both. The baseline and the rate counters (triggers, pile-ups, events, lost, over-range) run in the
+adc_dco domain and are made readable in the core domain through Gray code and synchronizers.
+
+1.3 Event FIFOs
+---------------
+
+Each channel's events cross to core_clk through an asynchronous FIFO of eight 16-bit energies with Gray-coded
+pointers. The write side runs on the channel's gated adc_dco and the read side on its gated core clock. The read
+side's copy of the write pointer is synchronized on the ungated core root. An event written while the channel's core
+gate is closed is then still seen, and it opens the gate. An event that finds the FIFO full is lost and counted.
+
+1.4 Remap lanes
+---------------
+
+A lane pops one event per cycle and computes the bin of the interface datasheet, section 4.1. Its multiplier is split
+over two pipeline stages, because a 16 x 16 product does not fit one cycle at the slow corner. The lane then adds the
+offset and compares its LFSR value with the 10-bit fraction to choose the bin. With N_LANES = 4 lane l serves channel
+l, and with N_LANES = 2 lane l alternates between channels 2l and 2l + 1. Bins outside the spectrum are counted and
+dropped.
+
+1.5 Calibration histograms and peak fitter
+------------------------------------------
+
+Each histogram is one 512x16 macro with the read-modify-write scheme of the sum spectrum (section 2), reading and
+writing in alternate cycles behind a short queue (interface datasheet, section 4.3). The peak fitter serves the channels
+with CAL.enable set in turn (interface datasheet, section 5). It holds a channel's histogram, reads all 512 bins
+through the histogram's fitter port, sums both windows, divides, and then clears the histogram through the write slots
+before it releases it. While a histogram is held, that channel's events still enter the sum spectrum but skip the
+histogram and are counted as skipped. The fitter is the one control-heavy unit of the chip.
+
+1.6 SPI slave and register file
+-------------------------------
+
+The SPI slave decodes the frames of the interface datasheet, section 6, on spi_sck alone, since the clock runs only
+during frames. Words cross to the core through a request toggle with held data, and read data return with an
+acknowledge toggle. The request for a written word toggles on the rising edge that samples its bit 0, because no
+further SCK edge may follow before spi_cs_n rises. A read frame carries one dummy byte between address and data, which
+covers the crossing and the memory read (section 8.3), and the next word is fetched while one is shifted out.
+
+The register file holds the registers and counters of the interface datasheet, section 7, refuses SHAPE writes with
+k = 0 or k + m > 255, and forwards readout requests to the sum spectrum and the histograms.
+
+1.7 TAP and memory BIST
+-----------------------
+
+The TAP implements the IEEE 1149.1 state machine with the instructions of the interface datasheet, section 8.1. It
+runs on jtag_tck alone and is not scanned. It drives the BIST run level and reads done and fail of the engines through
+synchronizers.
+
+Memory BIST has one engine per channel for its two delay lines at adc_dco and one engine for the six core_clk macros.
+Each runs March C- (ten operations per word) through the macros' own BIST ports, which keeps multiplexers out of the
+functional paths. The kit's Liberty times read data only from A_CLK and B_CLK, so each macro's BIST clock pins are
+tied to the net of its functional clock pins. A_DLY and B_DLY are tied high. A test takes about 2,600 adc_dco cycles
+(52 us) for the delay lines and 5,200 core cycles (45 us) for the other macros. The synchronized BIST enable is ORed
+into the enable of every root gate, because BIST must clock the macros while acquisition is stopped.
+
+2 Sum spectrum
+==============
+
+The 2,048 bins of 32 bits are held in two single-port 512x64 banks with two bins per word. Bin b lies in bank b[1] at
+word b[10:2], in the half selected by b[0]. Each write uses the bit mask to change one 32-bit half, and only a repeated
+bin is a hazard.
+
+A read-modify-write uses a bank twice. Bank 0 reads in even cycles and writes in odd cycles, and bank 1 does the
+opposite. Each bank then retires one event every two cycles, and both banks together one event per cycle for events
+spread over both banks. Bins 4j and 4j + 1 lie in bank 0 and bins 4j + 2 and 4j + 3 in bank 1, which spreads any
+line wider than a few bins. The stages are given in section 8.5.
+
+A later event of the same bin reads before the earlier one writes. Stage U therefore compares its bin with the
+previous event of its bank and takes that event's write data in place of the read data. Increment, compare and
+write-data select are one cycle.
+
+Each bank's queue (interface datasheet, section 9) is filled from the lanes in round-robin order. A lane pops its FIFO
+only while both bank queues have room for every event already in the lanes' pipelines, so a full queue stops the pops
+and the events wait in the FIFOs. Without this rule four lanes aimed at one bank would deliver four events per cycle
+against one retired every two cycles, and the queue would overflow within two cycles.
+
+2.1 Readout
+-----------
+
+An SPI readout is read-only. It takes the bank's next read slot with priority, and the event that wanted the slot
+waits one slot. The word is returned as it stands in the macro. An event is included exactly when its write comes
+before the readout's read, and a readout cut short loses nothing. While a clear runs, reads of the spectrum return 0
+without taking a slot. A read-and-clear is not offered, because a clear racing in-flight increments either loses
+counts or counts them twice.
+
+2.2 Clear
+---------
+
+CMD.clear_spectrum is accepted only while acquisition is stopped and the back end is empty, as the interface
+datasheet, section 9, states. An accepted clear proceeds in three steps:
+
+1. The FIFO pops stop in the cycle in which the clear is accepted and stay stopped until the clear ends.
+2. The clear waits until every event already popped has passed stage W. An event may leave its FIFO in the cycle in
+   which the clear is accepted, because its write pointer may reach the core domain in that very cycle.
+3. The clear writes zero to one word per bank in every cycle, using both slots of each bank, and is done after 512
+   cycles (4.45 us).
+
+Acquisition may restart during the clear. A restarted channel produces no event before sample 2k + m, and its events
+then wait in its FIFO. The clear with its drain lasts at most 521 cycles, or 4.53 us. At the workload's spacing of
+1 us at most five events per channel arrive in that time, so the FIFO of eight holds them all. With random arrival
+at a mean of 1 Mcps a channel that acquires throughout the clear receives more than eight events in about 4% of
+clears, and the excess is lost and counted.
+
+3 Clocks and modes
+==================
+
+The chip has four clocks, each on its own pad. They are asynchronous to each other, and every crossing between them
+is synchronized. The clocks are listed below.
+
+========= =========== ====================== ===================== ========================================================
+Clock     Period (ns) Setup uncertainty (ns) Hold uncertainty (ns) Logic
+========= =========== ====================== ===================== ========================================================
+core_clk  8.695       0.26                   0.05                  FIFO read sides, lanes, sum spectrum, histograms, fitter,
+                                                                   register file, core memory BIST
+adc_dco   20.0        0.6                    0.05                  capture (both edges), shapers, delay lines, FIFO write
+                                                                   sides, delay-line BIST
+spi_sck   40.0        1.2                    0.05                  SPI framing and shift logic
+jtag_tck  50.0        1.2                    0.05                  TAP
+========= =========== ====================== ===================== ========================================================
+
+Timing is signed off in every mode at the slow corner (1.08 V, 125 C) and at the fast corner, with 5% on-chip
+variation. The design has three modes, and every constraint file, limit and run record uses their names.
+
+====== ======================================== ====================================================================
+Mode   Static settings                          Clocks
+====== ======================================== ====================================================================
+func   test_mode = 0, BIST off                  all four at the periods above
+shift  test_mode = 1, scan_en = 1               core_clk at 40 ns, also driving the adc_dco and spi_sck logic
+                                                through test clock multiplexers
+bist   test_mode = 0, BIST run through the TAP  as func
+====== ======================================== ====================================================================
+
+In shift mode every clock gate is held open through its test enable, which is scan_en. Each macro is tested at its
+own functional clock, and the bist mode needs adc_dco running.
+
+4 Resets
+========
+
+The chip reset rst_n is asserted asynchronously and released through a synchronizer in the core_clk domain and in each
+channel's adc_dco domain. Each synchronizer is clocked by the ungated root of its domain, where a release is seen even
+while the domain's gate is closed. No port accepts a transfer while the logic behind it is in reset. The effect of
+each reset alone is given below.
+
+================== ============================= =============================================== ============================
+Reset              Domains                       Effect                                          Release
+================== ============================= =============================================== ============================
+rst_n              core_clk, every adc_dco,      All registers take their reset values, counters Two edges of each domain's
+                   SPI framing (through the      clear, FIFOs empty, lanes reseed their LFSRs,   root clock after rst_n
+                   reset flag), BIST engines     events in flight are lost uncounted. The macros rises. The channels then
+                                                 keep their contents, and the TAP is untouched.  restart.
+CTRL.soft_reset[c] adc_dco of channel c, the     The channel stops sampling, its shaper state    The read side leaves reset
+                   read side of its FIFO         clears and its FIFO is emptied. Its counters,   after the write side. The
+                                                 its registers and its events already in the     channel then restarts.
+                                                 lanes and banks are kept.
+spi_cs_n high or   SPI framing                   The frame ends. A word cut short is not written Fall of spi_cs_n, timed as
+reset flag                                       and a pending read is discarded.                recovery against SCK.
+jtag_trst_n        TAP                           The TAP enters Test-Logic-Reset with IDCODE     TCK edges with jtag_tms
+                                                 selected and the BIST run level cleared, which  low.
+                                                 ends BIST as writing MBIST_CTRL with 0 does.
+================== ============================= =============================================== ============================
+
+A channel's reset is asserted in both of its domains at once, and the read side of its FIFO is held in reset until
+both sides have been reset. No half-reset Gray pointer is then ever read. STATUS.channel_in_reset shows the state. A
+channel whose adc_dco is stopped stays in reset until two edges after the clock starts. If rst_n falls during BIST,
+the engines restart their test when it is released, because MBIST_CTRL still holds 1.
+
+The SPI framing logic is reset asynchronously while spi_cs_n is high and released by the fall of spi_cs_n, because
+SCK does not run between frames, and a synchronizer on it would swallow the first bits of a frame. A reset flag keeps
+a frame that rst_n cuts from being decoded from its middle. The flag is set while rst_n is low and cleared while
+spi_cs_n and rst_n are both high, and it holds the framing logic in reset while it is set. The flag must be cleared
+by that level and not by the rising edge of spi_cs_n, because rst_n may rise while spi_cs_n is already high, and no
+edge would then clear it before the first frame.
+
+5 Clock gating
+==============
+
+Gating is hierarchical. A library clock gate (sg13g2_slgcp_1, behind the clock_gate wrapper) sits at each channel's
+adc_dco root, at each channel's core_clk root and at each bank root, and synthesis turns register enables below them
+into further gates. Each root gate is placed near its clock source, and its enable comes from a register on the
+ungated root clock placed beside it, because the gate's enable setup otherwise loses the insertion delay of the whole
+tree behind it.
+
+The enables are as follows:
+
+* A channel's adc_dco gate is open while the channel acquires. acq_gate is synchronized on the ungated root, where
+  it can open a closed gate.
+* A channel's core gate is open while the channel acquires, while its FIFO is not empty, and while the lanes,
+  histogram or fitter still work on its events.
+* A bank gate's enable is loaded in stage D from the lanes' bank bits, one cycle ahead of use. A gate closed between
+  events then costs no cycle.
+* The synchronized BIST enable is ORed into every root gate's enable.
+
+Every macro enable stays low while its unit is idle, and a root gate closes only after its unit has dropped every
+macro enable, so that no enable is left frozen high behind a closed gate.
+
+6 Pads
+======
+
+The 64 pads are placed as listed below, in order from west to east on the north and south edges and from south to
+north on the east and west edges.
+
+====== ===== ================================================================================================
+Edge   Pads  Order
+====== ===== ================================================================================================
+South  35    ADC group 0 (8), ADC group 1 (8), VDD, adc_dco, VSS, ADC group 2 (8), ADC group 3 (8)
+North  15    IOVDD, IOVSS, VSS, rst_n, acq_gate, IOVDD, VSS, core_clk, VDD, spi_sck, spi_cs_n, spi_mosi,
+             spi_miso, IOVSS, VDD
+West   9     IOVDD, jtag_trst_n, jtag_tms, VDD, jtag_tck, VSS, jtag_tdi, jtag_tdo, IOVSS
+East   5     IOVDD, VDD, test_mode, VSS, IOVSS
+====== ===== ================================================================================================
+
+ADC group c holds adc_data[7c] to adc_data[7c + 6] and adc_or[c]. Their order within the group follows the old
+part's pinout and must be taken from the board before the pad ring is frozen. Until then the pads are placed in
+ascending bit order with adc_or[c] last. Of the five core supply pairs, one lies on the south edge, two on the north
+edge and one on each short edge. The north pads are spread evenly, which puts core_clk on the die's centre line over
+the channel between the two banks. core_clk and jtag_tck are each placed between a VDD and a VSS pad.
+
+The pad cells are given below.
+
+======================= ===== ===========================================================================================
+Cell                    Count Pads
+======================= ===== ===========================================================================================
+sg13g2_IOPadIn          36    core_clk, rst_n, acq_gate, test_mode, adc_dco, adc_data[19:0], adc_or[3:0], spi_sck,
+                              spi_cs_n, spi_mosi, jtag_tck, jtag_tms, jtag_tdi, jtag_trst_n
+sg13g2_IOPadInOut4mA    8     adc_data[27:20], output enabled only in test mode for scan_out
+sg13g2_IOPadOut30mA     1     spi_miso
+sg13g2_IOPadTriOut16mA  1     jtag_tdo
+sg13g2_IOPadVdd         5     VDD
+sg13g2_IOPadVss         5     VSS
+sg13g2_IOPadIOVdd       4     IOVDD
+sg13g2_IOPadIOVss       4     IOVSS
+sg13g2_Corner           4     corners
+======================= ===== ===========================================================================================
+
+Gaps in the ring are closed with the kit's pad fillers.
+
+7 Floorplan
+===========
+
+7.1 Die and core
+----------------
+
+The die is rectangular, with seal ring and fill. The 35 pads of the ADC edge at a pitch of 90 um set its width, and
+the other edges have room to spare. Each pad cell is 80 x 180 um and each corner cell 180 x 180 um. A 70 x 70 um bond
+pad is placed outside every pad cell, and the seal ring lies within 70 um of the die edge. The core ring and its
+spacing take 40 um inside the pads. The derivation is given below.
+
+============================================================ =============
+Item                                                         Size (um)
+============================================================ =============
+South pad row, 35 x 90                                       3,150
+Corner cells, 2 x 180                                        360
+Bond pad and seal ring, 2 x (70 + 70)                        280
+Die width                                                    3,790
+Core inset from die edge, 70 + 70 + 180 + 40                 360
+Core width                                                   3,070
+Core height at 52% utilization (estimate)                    1,050
+Die height (estimate)                                        1,770
+============================================================ =============
+
+Utilization counts standard cells and macros over the core area. The macros cover 0.942 mm^2. The standard cells are
+estimated at 0.736 mm^2 from 32,000 cells at a mean of 23 um^2, which assumes that one cell in five is a scan
+flip-flop of 69 um^2 and the rest average 11 um^2. The sum of 1.678 mm^2 at 52% needs 3.23 mm^2, or a core 1,050 um
+high. The core height is fixed at RTL freeze from the first synthesis. At 1,770 um the west edge has 1,130 um of pad
+row for its nine pads, and the short edges are not limiting.
+
+7.2 Macro placement
+-------------------
+
+The macros are placed from the data flow:
+
+* The six core_clk macros form one row along the north core edge, in orientation N with their pins facing south:
+  histograms 0 and 1, bank 0, bank 1, histograms 2 and 3 from west to east.
+* Each channel's two delay lines are stacked behind that channel's eight pads, which span 720 um. The lower line is
+  flipped (FS) and the upper one is N, so that both pin edges face the channel between them, which holds the
+  delay-line registers. The rest of the shaper sits beside the stack.
+* A band about 60 um deep along the south core edge holds the capture registers beside their pads.
+* The middle band holds the FIFOs, lanes, bank pipelines (right under the bank pins), fitter, register file and BIST
+  control. The SPI logic is placed under the north SPI pads and the TAP near the west edge.
+
+All macro pins lie on one long edge of the macro. With halos of 40 um a channel between two macros is at least 80 um
+wide and holds no cells. The channel inside each delay-line stack is therefore 120 um, which leaves a placement
+band of 40 um for the registers at the pins. The sizes that follow from this are given below.
+
+============================================================ ================
+Item                                                         Size (um)
+============================================================ ================
+North row, 4 x 236.80 + 2 x 784.48 + 5 channels x 80         2,916
+North row with 40 um halos at both ends, against core width  2,996 of 3,070
+North row depth with its halo                                231
+Delay-line stack, 40 + 136.97 + 120 + 136.97 + 40            474
+South capture band                                           60
+Middle band, 1,050 - 60 - 474 - 231 (estimate)               285
+Vertical tracks in one 80 um channel, Metal2 and Metal4      332
+============================================================ ================
+
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, and Metal5 runs horizontally. Long east-west nets
+may cross macros on Metal5, while every north-south net uses a channel. Only the seven signal nets of the north pads
+cross the north row. The 115 MHz logic is kept in the middle band and the north row, and only 50 MHz nets cross the
+delay-line strip. Channels beside the macros carry no placement blockage or density limit beyond the halos.
+
+7.3 Power grid
+--------------
+
+The grid is a core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the five VDD and five
+VSS pads, with Metal1 rails in the rows. Each macro's Metal4 supply pins are reached by Metal5 stripes over that macro
+only. Static IR drop must stay within 2% per rail at 1.25 times full-load power. Because static drop scales with
+current, it is checked at full-load power with a limit of 1.6% per rail.
+
+8 Budgets
+=========
+
+8.1 SRAM read paths
+-------------------
+
+Each macro's read data go straight into a register placed just outside its halo, facing the pins, with no logic
+between. The read access times below are the kit's slow Liberty values (1.08 V, 125 C) at a clock transition of
+0.19 ns and a load of 10 fF, and the slack is the period less the setup uncertainty, the access time raised by the 5%
+derate and the 0.35 ns setup of a scan flip-flop.
+
+=============================== ======== ======== =========== ======== ========
+Macro                           Clock    Period   Read access Derated  Slack
+                                         (ns)     (ns)        (ns)     (ns)
+=============================== ======== ======== =========== ======== ========
+RM_IHPSG13_1P_512x64_c2_bm_bist core_clk 8.695    6.50        6.82     1.26
+RM_IHPSG13_1P_512x16_c2_bm_bist core_clk 8.695    6.33        6.65     1.44
+RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  20.0     5.16        5.42     13.63
+=============================== ======== ======== =========== ======== ========
+
+The slack is counted with ideal clocks. Clock skew between the macro and its register and the derate on the clock
+paths come out of it after clock tree synthesis, which is why the register must sit at the pins.
+
+8.2 ADC capture window
+----------------------
+
+The ADC launches a bit at each DCO edge and guarantees it from 4.5 ns after that edge to 1.0 ns after the next edge,
+which leaves a window of 6.5 ns at the pins in each 10 ns half period. The kit's input pad passes a falling edge
+later than a rising one (0.86 against 0.13 ns at the slow corner, 0.54 against 0.05 ns at the fast corner). The
+budget for the capture flip-flops is given below in ns, where T is the insertion delay of the adc_dco tree from its
+pad to the flip-flop and the flip-flop's hold time is taken as zero.
+
+======================= ============================================= ===========================================
+Check                   Falling-edge capture (bits 2j)                Rising-edge capture (bits 2j + 1, over-range)
+======================= ============================================= ===========================================
+Setup, slow corner      10 - 4.5 - 0.86 - 0.6 - 0.35 + 0.86 + T       10 - 4.5 - 0.86 - 0.6 - 0.35 + 0.13 + T
+                        = 4.55 + T                                    = 3.82 + T
+Hold, fast corner       1.0 + 0.05 - 0.05 - 0.54 - T = 0.46 - T       1.0 + 0.05 - 0.05 - 0.05 - T = 0.95 - T
+======================= ============================================= ===========================================
+
+With T near 0.4 ns at the fast corner (estimate) the falling-edge bits keep almost no hold margin. About 0.6 ns of
+delay is added to their data paths, which the setup slack of about 5 ns pays for. The channels far from the adc_dco
+pad have a longer tree and get more delay, sized after clock tree synthesis.
+
+8.3 SPI
+-------
+
+spi_miso is launched on the rising SCK edge that samples the previous bit, and the host samples it on the next
+rising edge, 40 ns later. The output pad alone takes 4.1 ns into 10 pF at the slow corner, so a bit launched on the
+falling edge could not meet the output delay in a 20 ns half period. spi_mosi and spi_cs_n are launched by the host on
+the falling edge and captured on the next rising edge. The slow-corner budgets are given below, where the clock tree
+(0.5 ns), the wire between pad and flip-flop (0.3 ns) and the reset tree of the framing logic (0.6 ns) are
+estimates.
+
+========================== ============================================================ ==========
+Path                       Terms (ns)                                                   Slack (ns)
+========================== ============================================================ ==========
+MISO, rising-edge launch   40 - 14 - 1.2 - (0.13 pad + 0.5 tree + 0.36 clock to Q       19.4
+                           + 0.3 wire + 4.11 output pad)
+MISO, falling-edge launch  20 - 14 - 1.2 - (0.86 + 0.5 + 0.36 + 0.3 + 4.11)             -1.3
+MOSI setup                 (20 + 0.13 + 0.5) - (16 + 0.86 + 0.3) - 0.35 - 1.2           1.9
+CS_N fall, recovery        (20 + 0.13 + 0.5) - (16 + 0.86 + 0.3 + 0.6) - 0.22 - 1.2     1.5
+========================== ============================================================ ==========
+
+At the fast corner spi_miso changes no earlier than about 2 ns after the rising edge (estimate), which is the hold
+margin that the host sees.
+
+The address of a read is complete at the 24th rising edge, and bit 31 of the first word leaves at the 32nd. The
+fetch therefore has eight SCK periods (320 ns). The request crosses into the core in at most three core cycles (26 ns), a
+register or memory read with its wait for a read slot takes at most six (52 ns), and the acknowledge crosses back in
+two SCK edges (80 ns). The fetch thus takes about 160 ns of the 320 ns (estimate). The following words are fetched
+during the 32 SCK periods (1.28 us) in which each word is shifted out. A burst of the whole spectrum takes 2.62 ms.
+
+8.4 Crossings and reset release
+-------------------------------
+
+Every single-bit crossing uses a two-stage synchronizer behind the synchronizer wrapper, and multi-bit values cross
+as Gray code or as held data with a toggle. The release of each reset synchronizer is timed as recovery and removal
+in its own domain. No scan chain ends on the first stage of a synchronizer.
+
+8.5 Latency
+-----------
+
+An event is counted in the sum spectrum at most ten core cycles after it leaves its FIFO when it meets no
+contention, which is the bound the function allows. The stages are given below.
+
+======= ========= ========================================================================
+Stage   Cycle     Work
+======= ========= ========================================================================
+P       0         pop from the event FIFO
+M1, M2  1, 2      multiply
+D       3         offset, dither, range check, bank gate enable
+Q       4         bank queue and arbitration
+R       5 or 6    SRAM read in the bank's next read slot
+L       6 or 7    read data registered at the macro pins
+U       7 or 8    increment, same-bin compare, write-data select
+W       8 or 9    SRAM write
+======= ========= ========================================================================
+
+An event that reaches stage R in its bank's write slot waits one cycle and is written in cycle 9, so the bound has no
+spare cycle and no stage may be added. The bank gate's enable is loaded in stage D for the same reason. The RTL
+carries assertions for the bound and for the forwarding rule.
+
+8.6 Throughput
+--------------
+
+Each channel must sustain 1 Mcps, which is one event in 50 samples. The shaper takes every sample, and a FIFO write
+takes one DCO period. In the core a lane pops up to 115 M events/s, or 57.5 M events/s per channel at N_LANES = 2. A
+read-modify-write takes two slots of its bank. One bank retires 57.5 M events/s and both banks 115 M events/s. The
+full load of four channels at 1 Mcps each therefore uses 3.5% of the slots of both banks, or 7% of one bank if every
+event fell into it. A readout takes at most one read slot per 1.28 us, which is 1.4% of a bank's read slots. The
+histograms retire 57.5 M events/s each against 1 Mcps.
+
+Full load is the testbench's workload run: four channels at 1 Mcps each for 40,000 core cycles with the calibration
+loop and accumulation running. Its pulses have a fixed 1 us spacing on each channel, staggered by 250 ns between
+channels, and its shaping keeps 2k + m below 50 samples, so no pulse piles up. The run prints
+``FIGURE workload_kcps N``, the events counted from pulses offered in its window divided by the window, in kilocounts
+per second. It never brings two events to one bank within two cycles. Forwarding, bank queues and lane arbitration
+are covered by directed runs.
+
+9 Test
+======
+
+Scan uses eight chains. Four hold the channels' adc_dco flip-flops, one chain per channel, with the negative-edge
+capture flip-flops at the head of each. Four hold the core_clk and spi_sck flip-flops, with a lockup latch where a
+chain changes clock tree. The chains use scan_in, scan_out and scan_en on the ADC pads (interface datasheet,
+section 1.2). Scan flip-flops are swapped in after the floorplan and stitched by location after a first global
+placement. The TAP is not scanned.

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------
+# chukar.limits.toml   Chukar-DPP sign-off limits
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+# 2% at 1.25 times full-load power, checked at full-load power
+ir_drop_pct = 1.6
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[timing]
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func", "bist"]
+period_ns      = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "adc_dco"
+modes          = ["func", "bist"]
+period_ns      = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name           = "spi_sck"
+modes          = ["func", "bist"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name           = "jtag_tck"
+modes          = ["func", "bist"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 1.2]
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name   = "*"
+modes  = ["func", "shift", "bist"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name       = "adc_data*"
+modes      = ["func", "bist"]
+input_ns   = [1.0, 4.5]
+both_edges = true
+against    = "pin"
+
+[[timing.port]]
+name       = "adc_or*"
+modes      = ["func", "bist"]
+input_ns   = [1.0, 4.5]
+both_edges = true
+against    = "pin"
+
+[[timing.port]]
+name     = "spi_mosi"
+modes    = ["func", "bist"]
+input_ns = [0.0, 16.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "spi_cs_n"
+modes    = ["func", "bist"]
+input_ns = [0.0, 16.0]
+against  = "pin"
+
+[[timing.port]]
+name      = "spi_miso"
+modes     = ["func", "bist"]
+output_ns = [0.0, 14.0]
+load_ff   = 10000
+against   = "pin"
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_workload_kcps"
+min    = 3960
