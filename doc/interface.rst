@@ -156,10 +156,13 @@ window j (WIN1, WIN2, bins lo to hi inclusive):
 then clears the whole histogram and releases it. A window fits when S0_j >= MIN_COUNT. When both fit, CENTROID1 and
 CENTROID2 take c_1 and c_2 and, with e_j = TARGET_j - c_j,
 
-    G = clamp(G + (e_2 - e_1) >> gain_shift, 0, 65535)
-    O = clamp(O + (16 * e_1) >> offset_shift, -2^21, 2^21 - 1)
+    G = clamp(G + ((e_2 - e_1) >> gain_shift), 0, 65535)
+    O = clamp(O + ((16 * e_1) >> offset_shift), -2^21, 2^21 - 1)
 
-When either fails, G and O are kept and STATUS.fit_failed[c] is set. FIT_DONE counts the fits of the channel. A host
+The shifts are arithmetic and round down. A window with S0_j = 0 never fits, and a window with lo > hi is empty.
+When either fails, G and O are kept and STATUS.fit_failed[c] is set. FIT_DONE counts every completed fit of the
+channel, passed or failed. The fitter polls the enabled channels round robin and serves the next one that has
+reached FIT_COUNT, so that a channel without events never blocks the others. A host
 write to GAIN or OFFSET in the cycle in which the fitter updates it takes effect, and that update of the fitter is
 dropped.
 
