@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------
+# synth.tcl   Synthesis of the chip from RTL to gates
+# ------------------------------------------------------------------
+
+lassign $argv out_dir threads
+set rtl_files [lrange $argv 2 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {
+    RM_IHPSG13_2P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+set_thread_count $threads
+
+# Slow corner: cells, pads, then macros
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Wire loads from the process
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# Pads only where the RTL places them, and no signal hold cell
+set_dont_use {sg13g2_IOPad* sg13g2_sighold}
+
+# Registers as written, for sign-off's register mapping
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Register enables become library clock gates
+set_clock_gating -cells sg13g2_slgcp_1
+
+read_rtl -top chukar {*}$rtl_files
+read_sdc constraints/func.sdc
+
+synthesize
+
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt
+write_netlist $out_dir/chukar.v

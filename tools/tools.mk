@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# tools.mk   Command lines of synthesis and place and route
+# ------------------------------------------------------------------
+
+# Fixed, so that every run repeats exactly
+THREADS := 4
+
+# Synthesis: output folder, threads, then the RTL files
+SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS)
+
+# Place and route: runs one OpenROAD Tcl script from the project's root
+PNR = laypnr -threads $(THREADS) -no_splash -exit
