@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------
+# place.tcl   Global placement, repair and detailed placement
+# ------------------------------------------------------------------
+
+set input_db build/flow/2_floorplan.odb
+source flow/setup.tcl
+source flow/settings/place.tcl
+set_routing_layers -signal $signal_layers
+
+# Global placement
+global_placement -timing_driven -density $place_density
+if {$scan_stitch_script ne ""} {
+    source $scan_stitch_script
+}
+write_db $build_dir/3_1_global.odb
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

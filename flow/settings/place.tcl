@@ -1,0 +1,10 @@
+# ------------------------------------------------------------------
+# place.tcl   Placement settings
+# ------------------------------------------------------------------
+
+# Target density of the free core; no blockage or density limit beside SRAMs
+set place_density 0.60
+
+# Scan chain stitching by location after global placement; empty until
+# scan lands
+set scan_stitch_script ""
