@@ -60,7 +60,8 @@ Each data pad carries two bits of its channel's 14-bit sample in every DCO perio
 edge of adc_dco is sample bit 2j and the bit captured on the next rising edge is sample bit 2j+1, where j is the pad's
 index within the channel (adc_data[7c+j]). The sample is complete at that rising edge. The over-range pad is captured
 on the rising edge. Samples are unsigned, 0 to 16,383. A sample taken with its over-range bit set is processed like
-any other and counted in the channel's over-range counter.
+any other and counted in the channel's over-range counter. Only samples that the channel takes while it acquires are
+counted.
 
 3 Pulse processing
 ==================
@@ -83,14 +84,16 @@ f[n]     x[n] - x[n-L] for n >= L, else 0                 fast trigger filter
 ======== ================================================ ==============================================
 
 For a step of height A at sample n0, s rises over k samples to k times A, stays there for m + 1 samples (n0+k-1 to
-n0+k+m-1) and falls to zero at n0+2k+m-1. A DC level gives s = 0 from sample 2k+m-1 onwards.
+n0+k+m-1) and falls to zero at n0+2k+m-1. A DC level gives s = 0 from sample 2k+m-1 onwards. s fits in 23 bits and
+the baseline accumulator Q in 38 bits, both signed, and neither can overflow.
 
 3.2 Trigger, pile-up and energy
 -------------------------------
 
 A trigger occurs at sample n when f[n] > T and f[n-1] <= T, where T is the channel's threshold, and n >= 2k+m.
-Each trigger is counted. Two triggers less than k+m samples apart pile up: both are rejected and counted as
-pile-ups. A trigger at n_t that is not rejected gives one event, whose energy is
+Each trigger is counted. A trigger is rejected when any other trigger lies less than k+m samples from it, and
+PILEUPS counts each rejected trigger once (a chain of three gives 3). A restart discards the triggers whose k+m
+window has not closed, and they give no event. A trigger at n_t that is not rejected gives one event, whose energy is
 
     E = clamp((s[n_e] - B[n_e]) >> energy_shift, 0, 65535),  n_e = n_t + k - 1 + floor(m / 2)
 
@@ -101,12 +104,12 @@ samples after n_t. When the FIFO is full the event is lost and counted.
 ------------------------
 
 The baseline follows s between pulses: B[n] = floor(Q[n] / 2^bl_shift), with Q[n] = Q[n-1] + s[n] - B[n-1] when the
-sample is quiet, else Q[n] = Q[n-1]. A sample is quiet when no trigger occurred in the last 2k+m samples and
-n >= 2k+m. Q is 0 at a restart.
+sample is quiet, else Q[n] = Q[n-1]. Sample n is quiet when n >= 2k+m and no trigger occurred at samples
+n-2k-m+1 to n. Q is 0 at a restart.
 
 The channel restarts, with n = 0 at its next sample, when acquisition starts (the channel becomes enabled while
 acq_gate is high, or acq_gate rises while it is enabled), when its soft reset ends, when rst_n is released, and when
-SHAPE is written. After a restart the delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k
+SHAPE is written with an accepted value (a refused write changes nothing and does not restart). After a restart the delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k
 samples, line 2 for k+m samples), and no trigger and no baseline update occurs before sample 2k+m, when s has
 settled. While a channel does not acquire, it takes no samples and produces no events.
 
@@ -120,20 +123,23 @@ Each event of channel c is remapped with the channel's gain G (unsigned, 1.15 fo
 (signed 22 bits, in 1/1024 bin):
 
     p = floor(E * G / 1024) + O                 (position, 1/1024 bin)
-    q = floor(p / 1024),  r = p mod 1024        (bin and fraction)
+    q = floor(p / 1024),  r = p - 1024 q        (bin and fraction, r from 0 to 1023)
     bin = q + 1 if u < r, else q
 
 where u is the next value of the lane's 10-bit dither generator. The generator is the Fibonacci LFSR
-x^10 + x^7 + 1, seeded with lane index + 1 at reset, shifted once for each event that the lane processes
-(u is the register's value before the shift). At N_LANES = 4 lane l serves channel l. At N_LANES = 2, lane l serves
-channels 2l and 2l+1 in turn, a cycle each. An event with bin outside 0 to 2,047 is counted as out of range and
-dropped.
+x^10 + x^7 + 1, seeded with lane index + 1 at reset. It shifts toward bit 9, and the new bit 0 is bit 9 XOR bit 6,
+so that lane 0 gives 1, 2, 4, ..., 64, 129, 258, 516, 9 and so on. It shifts once for each event that the lane remaps,
+out-of-range events included (u is the register's value before the shift). u is never 0, so over the 1,023 values
+of a period, bin + 1 is chosen exactly r - 1 times for r >= 1. N_LANES is 4 or 2. At 4, lane l serves channel l.
+At 2, lane l offers its pop to channel 2l in even core cycles counted from reset and to channel 2l+1 in odd ones,
+and a cycle whose channel is empty stays unused. An event with bin outside 0 to 2,047 is counted as out of range and
+dropped, and enters neither the spectrum nor the histogram.
 
 4.2 Sum spectrum
 ----------------
 
 The sum spectrum holds 2,048 bins of 32 bits that count the events of all channels. A bin saturates at
-0xFFFFFFFF and sets STATUS.saturated. An event is counted in the sum spectrum at most 10 core cycles after it leaves
+0xFFFFFFFF. An event that finds its bin at 0xFFFFFFFF sets STATUS.saturated and still counts in EVENTS_COUNTED. An event is counted in the sum spectrum at most 10 core cycles after it leaves
 its FIFO when it meets no contention. Events of one channel are counted in order. Order across channels is free.
 
 4.3 Calibration histograms
@@ -142,7 +148,8 @@ its FIFO when it meets no contention. Events of one channel are counted in order
 Each channel has a histogram of 512 bins of 16 bits, counting its events by bin / 4. A histogram bin saturates at
 65,535. An event skips its histogram, and is counted as skipped, while the peak fitter holds that histogram
 (section 5), while CTRL.hist_enable is 0 for the channel, or when the histogram's queue of two events is full. It is
-counted in the sum spectrum all the same.
+counted in the sum spectrum all the same. The histogram's event count since its last clear, which the fitter
+compares with FIT_COUNT, counts every event written into it and saturates at 2^24 - 1.
 
 5 Calibration loop
 ==================
