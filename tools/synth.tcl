@@ -2,8 +2,8 @@
 # synth.tcl   Synthesis of the chip from RTL to gates
 # ------------------------------------------------------------------
 
-lassign $argv out_dir threads
-set rtl_files [lrange $argv 2 end]
+lassign $argv out_dir threads top
+set rtl_files [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {
     RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -38,12 +38,26 @@ set_keep_registers
 # Register enables become library clock gates
 set_clock_gating -cells sg13g2_slgcp_1
 
-read_rtl -top chukar {*}$rtl_files
+# The core is built alone, so that its reset and clock ports reach
+# synthesis as ports; behind the pad cells they read as plain logic and
+# no register enable could become a clock gate. The pad ring is then
+# built around the core as a black box.
+if {$top eq "chukar"} {
+    read_rtl -top chukar -blackbox chukar_core {*}$rtl_files
+} else {
+    read_rtl -top $top {*}$rtl_files
+}
 read_sdc constraints/func.sdc
+
+# The core's outputs drive pad cells, not the board's 10 pF
+if {$top eq "chukar_core"} {
+    set_load 0.01 [get_ports {spi_miso jtag_tdo}]
+}
 
 synthesize
 
-report_results > $out_dir/results.rpt
-report_cell_usage > $out_dir/cells.rpt
-report_checks -path_count 20 > $out_dir/timing.rpt
-write_netlist $out_dir/chukar.v
+set part [expr {$top eq "chukar" ? "pad_ring" : "core"}]
+report_results > $out_dir/results_$part.rpt
+report_cell_usage > $out_dir/cells_$part.rpt
+report_checks -path_count 20 > $out_dir/timing_$part.rpt
+write_netlist $out_dir/$part.v

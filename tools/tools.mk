@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# tools.mk   Command lines of synthesis and place and route
+# tools.mk   Command lines of synthesis, layout and simulation
 # ------------------------------------------------------------------
 
 # Fixed, so that every run repeats exactly
@@ -10,3 +10,6 @@ SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS)
 
 # Place and route: runs one OpenROAD Tcl script from the project's root
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation in four states: an option file (-f) and a top (-top) follow
+SIMULATE = poppy sim --threads $(THREADS) --seed 1 -nospecify
