@@ -60,21 +60,18 @@ module channel #(
   reset_sync u_adc_chip_reset (
     .clk        (adc_dco),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .rst_n_sync (adc_chip_rst_n)
   );
 
   reset_sync u_adc_reset (
     .clk        (adc_dco),
     .rst_n      (channel_reset_request_n),
-    .test_mode  (test_mode),
     .rst_n_sync (adc_rst_n)
   );
 
   reset_sync u_core_chip_reset (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .rst_n_sync (core_chip_rst_n)
   );
 
@@ -103,7 +100,6 @@ module channel #(
   reset_sync u_read_reset (
     .clk        (core_clk),
     .rst_n      (read_reset_request_n),
-    .test_mode  (test_mode),
     .rst_n_sync (read_rst_n)
   );
 

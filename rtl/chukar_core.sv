@@ -54,7 +54,6 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   reset_sync u_core_reset (
     .clk        (core_clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .rst_n_sync (core_rst_n)
   );
 

@@ -5,7 +5,7 @@
 package chukar_pkg;
 
   // Size
-  parameter int N_LANES      = 4;
+  parameter int N_LANES      = 2;
   parameter int CHANNELS     = 4;
   parameter int BIST_ENGINES = 5;
 

@@ -5,7 +5,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst_n_sync
 );
 
@@ -19,7 +18,10 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin
-  assign rst_n_sync = test_mode ? rst_n : stage[1];
+  // No test-mode bypass: a reset path from the pin would leave every
+  // register behind an untimed clear, and synthesis then gates no enable.
+  // These flops stay out of the scan chains, so with rst_n held high the
+  // output stays released through shift and capture.
+  assign rst_n_sync = stage[1];
 
 endmodule

@@ -29,7 +29,10 @@ module spi_slave (
     IGNORE
   } phase_t;
 
-  logic        frame_enable;
+  logic        frame_started;
+  logic        frame_cut;
+  logic        start_rst_n;
+  logic        frame_ignore;
   logic        frame_rst_n;
   phase_t      phase;
   logic [4:0]  bit_count;
@@ -49,20 +52,28 @@ module spi_slave (
   logic        write_word;
   logic        issue;
 
-  // Frame enable
-  // rst_n low clears this latch and only spi_cs_n high after the release sets it again. A frame
-  // that rst_n cuts therefore stays ignored to its end instead of decoding from its middle.
-  // Synthesis must build it as a latch with reset and D tied high, because a plain latch with
-  // D = rst_n races its own enable when rst_n rises during a frame.
-  always_latch
+  // Frame start and cut
+  // A frame that rst_n cuts stays ignored to its end, so its remaining bits can never decode as
+  // a command. frame_cut is set while rst_n is low and cleared only by the first rising edge of
+  // a frame, which frame_started marks; frame_started is cleared by spi_cs_n alone.
+  always_ff @(posedge spi_sck or negedge start_rst_n)
+    if (!start_rst_n)
+      frame_started <= 1'b0;
+    else
+      frame_started <= 1'b1;
+
+  always_ff @(posedge spi_sck or negedge rst_n)
     if (!rst_n)
-      frame_enable = 1'b0;
-    else if (spi_cs_n | test_mode)
-      frame_enable = 1'b1;
+      frame_cut <= 1'b1;
+    else if (!frame_started)
+      frame_cut <= 1'b0;
+
+  assign start_rst_n  = ~spi_cs_n | test_mode;
+  assign frame_ignore = frame_cut & frame_started;
 
   // SCK stops between frames, so the framing reset is released by the fall of spi_cs_n and not
-  // through a synchronizer. In test mode the latch is open and rst_n alone controls the reset.
-  assign frame_rst_n = frame_enable & (~spi_cs_n | test_mode);
+  // through a synchronizer
+  assign frame_rst_n = rst_n & start_rst_n;
 
   // Synchronizers
   synchronizer #(.WIDTH(1), .STAGES(2)) u_core_ready_sync (
@@ -102,6 +113,8 @@ module spi_slave (
   always_ff @(posedge spi_sck or negedge frame_rst_n)
     if (!frame_rst_n)
       phase <= COMMAND;
+    else if (frame_ignore)
+      phase <= IGNORE;
     else if (field_end)
       case (phase)
         COMMAND:
