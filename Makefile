@@ -43,17 +43,21 @@ endef
 $(SYNTH_DIR)/inputs.sum: $(RTL) tools/synth.tcl $(SDC) FORCE
 	$(stamp)
 
+# Core first, then the pad ring around it; the chip netlist holds both
 $(SYNTH_DIR)/chukar.v: $(SYNTH_DIR)/inputs.sum
-	$(SYNTHESIZE) $(RTL) 2>&1 | tee $(SYNTH_DIR)/logs/synth.log
+	$(SYNTHESIZE) chukar_core $(filter-out rtl/chukar.sv,$(RTL)) 2>&1 | tee $(SYNTH_DIR)/logs/synth_core.log
+	$(SYNTHESIZE) chukar $(RTL) 2>&1 | tee $(SYNTH_DIR)/logs/synth_ring.log
+	cat $(SYNTH_DIR)/core.v $(SYNTH_DIR)/pad_ring.v > $@
 
 $(FLOW_DIR)/2_floorplan.sum: $(SYNTH_DIR)/chukar.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl \
-		flow/settings/floorplan.tcl flow/settings/pdn.tcl FORCE
+		flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sum
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 
-$(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flow/settings/place.tcl FORCE
+$(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flow/settings/place.tcl \
+		flow/scan_stitch.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sum
@@ -78,3 +82,32 @@ ci-place: $(FLOW_DIR)/3_place.odb flow/check.tcl flow/settings/check.tcl
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ $(VIEW) flow/picture.tcl > $(FLOW_DIR)/logs/$*_picture.log 2>&1
+
+# ------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------
+
+CHECK_DIR := build/checks
+
+.PHONY: check-floorplan check-gating utilization check-reset-x
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/3_place.odb scripts/floorplan_check.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$< CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt $(PNR) scripts/floorplan_check.tcl 2>&1 \
+	    | tee $(CHECK_DIR)/floorplan.log
+
+# Share of flops behind clock gates, on the latest netlist
+check-gating: $(SYNTH_DIR)/chukar.v scripts/gate_share.tcl
+	@mkdir -p $(CHECK_DIR)
+	GATE_NETLIST=$< $(PNR) scripts/gate_share.tcl 2>&1 | tee $(CHECK_DIR)/gate_share.log
+
+# Starting and final utilization
+utilization: $(FLOW_DIR)/2_floorplan.odb scripts/utilization.tcl
+	@mkdir -p $(CHECK_DIR)
+	UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
+	UTIL_LAYOUT=$(FLOW_DIR)/6_final.def $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
+
+# No unknown control output after reset, on RTL and netlist
+check-reset-x: $(SYNTH_DIR)/chukar.v scripts/reset_x.sh $(wildcard tests/reset_x/*.sv)
+	SIMULATE="$(SIMULATE)" RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x scripts/reset_x.sh rtl netlist

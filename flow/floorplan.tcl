@@ -55,6 +55,16 @@ set core_right  [expr {floor(($die_width - $ring_depth - $core_margin) / $site_w
 set core_width  [expr {$core_right - $core_left}]
 
 # ------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------
+
+# Swapped before the core is sized, so that the starting utilization
+# counts the scan flops, and before the grid, which the swap can't follow
+if {$scan_swap_script ne ""} {
+    source $scan_swap_script
+}
+
+# ------------------------------------------------------------------
 # Core height
 # ------------------------------------------------------------------
 
@@ -220,12 +230,9 @@ foreach stems $channel_pads {lower upper} $delay_lines {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ------------------------------------------------------------------
-# Scan flops, then the grid
+# Grid
 # ------------------------------------------------------------------
 
-if {$scan_swap_script ne ""} {
-    source $scan_swap_script
-}
 source flow/pdn.tcl
 
 write_db $build_dir/2_floorplan.odb

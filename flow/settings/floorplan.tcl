@@ -53,5 +53,5 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Scan flop swap, run before the grid; empty until scan lands
-set scan_swap_script ""
+# Scan flop swap, run before the core is sized
+set scan_swap_script flow/scan_swap.tcl
