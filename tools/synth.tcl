@@ -54,10 +54,11 @@ if {$top eq "chukar_core"} {
     set_load 0.01 [get_ports {spi_miso jtag_tdo}]
 }
 
-synthesize
-
 set part [expr {$top eq "chukar" ? "pad_ring" : "core"}]
+synthesize -stages $out_dir/hints_$part
+
 report_results > $out_dir/results_$part.rpt
 report_cell_usage > $out_dir/cells_$part.rpt
 report_checks -path_count 20 > $out_dir/timing_$part.rpt
 write_netlist $out_dir/$part.v
+write_hints $out_dir/hints_$part

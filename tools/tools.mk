@@ -11,5 +11,12 @@ SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS)
 # Place and route: runs one OpenROAD Tcl script from the project's root
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Detailed routing gets eight threads, also fixed
+ROUTE_THREADS := 8
+ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+
+# GDS merge in KLayout's batch mode, with the kit's technology and cells
+GDS_MERGE = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
 # Simulation in four states: an option file (-f) and a top (-top) follow
 SIMULATE = poppy sim --threads $(THREADS) --seed 1 -nospecify
