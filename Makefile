@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# Makefile   Chip build from RTL to placed layout
+# Makefile   Chip build from RTL to GDS
 # ------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -17,12 +17,16 @@ SDC   := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl flow/settings/common.tcl $(SDC)
 VIEW  := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth floorplan place ci-place picture FORCE
+.PHONY: synth floorplan place cts route final gds ci-place picture FORCE
 
 synth: $(SYNTH_DIR)/chukar.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb $(MODES:%=$(FLOW_DIR)/reports/3_place_%.rpt)
 picture: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png
+cts: $(FLOW_DIR)/4_cts.odb $(MODES:%=$(FLOW_DIR)/reports/4_cts_%.rpt)
+route: $(FLOW_DIR)/5_route.odb $(MODES:%=$(FLOW_DIR)/reports/5_route_%.rpt)
+final: $(FLOW_DIR)/6_final.gds $(MODES:%=$(FLOW_DIR)/reports/6_final_%.rpt)
+gds: $(FLOW_DIR)/6_final.gds
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -63,12 +67,45 @@ $(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flo
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sum
 	$(PNR) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
+$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_place.odb $(SETUP) flow/cts.tcl flow/settings/cts.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sum
+	$(PNR) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+
+$(FLOW_DIR)/5_route.sum: $(FLOW_DIR)/4_cts.odb $(SETUP) flow/route.tcl flow/settings/route.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
+	$(ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/5_route.odb $(SETUP) flow/finish.tcl flow/settings/finish.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
+	$(PNR) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+
+# Cells, pads and macros from the kit's GDS, then seal ring and fill
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(GDS_MERGE) -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd output=$@ \
+	    2>&1 | tee $(FLOW_DIR)/logs/6_final_gds.log
+
 # ------------------------------------------------------------------
 # Reports, checks and pictures
 # ------------------------------------------------------------------
 
 $(FLOW_DIR)/reports/3_place_%.rpt: $(FLOW_DIR)/3_place.odb flow/report.tcl
 	FLOW_MODE=$* FLOW_DB=$< $(PNR) flow/report.tcl > $@ 2>&1
+
+# Behind the tree clocks are propagated; routed wires are extracted
+$(FLOW_DIR)/reports/4_cts_%.rpt: $(FLOW_DIR)/4_cts.odb flow/report.tcl
+	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 $(PNR) flow/report.tcl > $@ 2>&1
+
+$(FLOW_DIR)/reports/5_route_%.rpt: $(FLOW_DIR)/5_route.odb flow/report.tcl flow/settings/route.tcl
+	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 FLOW_PARASITICS=extraction $(PNR) flow/report.tcl > $@ 2>&1
+
+$(FLOW_DIR)/reports/6_final_%.rpt: $(FLOW_DIR)/6_final.odb flow/report.tcl flow/settings/route.tcl
+	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 FLOW_PARASITICS=extraction $(PNR) flow/report.tcl > $@ 2>&1
 
 # Constraints, macros and supplies of the globally placed design
 ci-place: $(FLOW_DIR)/3_place.odb flow/check.tcl flow/settings/check.tcl
@@ -111,3 +148,26 @@ utilization: $(FLOW_DIR)/2_floorplan.odb scripts/utilization.tcl
 # No unknown control output after reset, on RTL and netlist
 check-reset-x: $(SYNTH_DIR)/chukar.v scripts/reset_x.sh $(wildcard tests/reset_x/*.sv)
 	SIMULATE="$(SIMULATE)" RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x scripts/reset_x.sh rtl netlist
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+include tools/equivalence/equivalence.mk
+
+.PHONY: equivalence
+
+# The core is cut from the placed chip and compared with the RTL with
+# test_mode held low. EQUIVALENCE_FAULT may name a sed script that
+# edits the placed netlist first, so that the check is seen to fail.
+equivalence: $(FLOW_DIR)/3_place.odb $(SYNTH_DIR)/chukar.v flow/netlist.tcl scripts/core_netlist.py
+	@mkdir -p $(EQUIVALENCE_DIR)
+	FLOW_DB=$(FLOW_DIR)/3_place.odb NETLIST_FILE=$(EQUIVALENCE_DIR)/3_place.v \
+	    $(PNR) flow/netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+ifdef EQUIVALENCE_FAULT
+	sed -i.good -f $(EQUIVALENCE_FAULT) $(EQUIVALENCE_DIR)/3_place.v
+	! cmp -s $(EQUIVALENCE_DIR)/3_place.v.good $(EQUIVALENCE_DIR)/3_place.v
+endif
+	python3 scripts/core_netlist.py --synthesis $(SYNTH_DIR)/chukar.v --layout $(EQUIVALENCE_DIR)/3_place.v \
+	    $(EQUIVALENCE_LEAVE_OUT:%=--leave-out %) -o $(EQUIVALENCE_DIR)/core.v
+	$(PROVE_EQUIVALENCE) $(filter-out rtl/chukar.sv,$(RTL))
