@@ -68,17 +68,28 @@
     "top": "chukar_tb",
     "files": [
       "tb/chukar_tb_pkg.sv",
+      "tb/chip_pins.sv",
+      "tb/chukar_hosts_pkg.sv",
+      "tb/chukar_runs_pkg.sv",
       "tb/adc_source.sv",
-      "tb/chukar_tb.sv",
-      "tb/jtag_host.sv",
-      "tb/spi_host.sv"
+      "tb/chukar_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=one_channel",
+      "+test=shaping",
+      "+test=readout",
+      "+test=clear",
+      "+test=resets",
+      "+test=lanes",
+      "+test=bist",
+      "+test=registers",
+      "+test=calibration"
     ]
   },
   "spec": "doc/plan.rst",
