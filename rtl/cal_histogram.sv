@@ -27,6 +27,8 @@ module cal_histogram (
   output logic [15:0] fit_read_data,
   input  logic        fit_clear_req,
   output logic        fit_clear_done,
+  input  logic        clear_all,
+  output logic        clear_busy,
   output logic [23:0] total_count,
 
   output logic        busy,
@@ -52,6 +54,7 @@ module cal_histogram (
   logic             fit_pending;
   logic [8:0]       fit_address;
   logic             clear_pending;
+  logic             clear_all_pending;
   logic             clearing_seen;
 
   // Pipeline, on the channel's gated clock
@@ -78,6 +81,7 @@ module cal_histogram (
   logic [8:0]       u_address;
   logic [8:0]       last_address;
   logic             clearing;
+  logic             clear_every_cycle;
   logic [8:0]       clear_address;
   logic             clear_start;
   logic             clear_write;
@@ -137,10 +141,12 @@ module cal_histogram (
       read_pending  <= 1'b0;
       fit_pending   <= 1'b0;
       clear_pending <= 1'b0;
+      clear_all_pending <= 1'b0;
     end else begin
       read_pending  <= read_req || (read_pending && !r_readout);
       fit_pending   <= fit_read_req || (fit_pending && !r_fit);
-      clear_pending <= fit_clear_req || (clear_pending && !clearing);
+      clear_pending <= fit_clear_req || clear_all || (clear_pending && !clearing);
+      clear_all_pending <= clear_all || (clear_all_pending && !clearing);
     end
 
   always_ff @(posedge core_clk)
@@ -194,18 +200,23 @@ module cal_histogram (
   assign result       = forward ? forward_next : read_next;
 
   // Clear through the write slots that events leave free
+  // The spectrum clear holds every event, so its clear writes in every
+  // cycle that no read takes and ends with the spectrum's, in 512 cycles.
   assign clear_start = clear_pending && !clearing;
-  assign clear_write = clearing && !slot && !u_event;
+  assign clear_write = clearing && (clear_every_cycle ? !read_issue && !u_event : !slot && !u_event);
+  assign clear_busy  = clear_all_pending || (clearing && clear_every_cycle);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      clearing      <= 1'b0;
-      clear_address <= 9'd0;
-      total_count   <= 24'd0;
+      clearing          <= 1'b0;
+      clear_every_cycle <= 1'b0;
+      clear_address     <= 9'd0;
+      total_count       <= 24'd0;
     end else begin
       if (clear_start) begin
-        clearing      <= 1'b1;
-        clear_address <= 9'd0;
+        clearing          <= 1'b1;
+        clear_every_cycle <= clear_all_pending;
+        clear_address     <= 9'd0;
       end else if (clear_write) begin
         clearing      <= clear_address != 9'd511;
         clear_address <= clear_address + 9'd1;

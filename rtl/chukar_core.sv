@@ -147,6 +147,12 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   logic                       clear_spectrum;
   logic                       acquiring;
   logic                       clear_busy;
+  logic                       clear_blocked;
+  logic                       spectrum_clearing;
+  logic                       spectrum_clearing_last;
+  logic                       clear_all;
+  logic [CHANNELS-1:0]        histogram_clearing;
+  logic                       lane_pop_enable;
   logic                       clear_refused;
   logic                       back_end_empty;
   logic                       counted;
@@ -234,7 +240,7 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
       .event_valid  (event_valid[FIRST+:LANE_CHANNELS]),
       .event_energy (event_energy[FIRST+:LANE_CHANNELS]),
       .event_pop    (event_pop[FIRST+:LANE_CHANNELS]),
-      .pop_enable   (pop_enable),
+      .pop_enable   (lane_pop_enable),
       .hold_pops    (bist_active),
       .dropped      (dropped[FIRST+:LANE_CHANNELS]),
       .gain         (gain[FIRST+:LANE_CHANNELS]),
@@ -275,8 +281,8 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
     .read_ack          (spectrum_read_ack),
     .read_data         (spectrum_read_data),
     .clear_req         (clear_spectrum),
-    .acquiring         (acquiring),
-    .clear_busy        (clear_busy),
+    .acquiring         (clear_blocked),
+    .clear_busy        (spectrum_clearing),
     .clear_refused     (clear_refused),
     .back_end_empty    (back_end_empty),
     .counted           (counted),
@@ -289,6 +295,24 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
     .bist_ones         (spectrum_bist_ones),
     .bist_zeros        (spectrum_bist_zeros)
   );
+
+  // ------------------------------------------------------------------
+  // Spectrum and histogram clear
+  // ------------------------------------------------------------------
+
+  // A clear is refused while the fitter holds a histogram, and it clears
+  // the histograms beside the banks; pops wait until both are done.
+  assign clear_blocked = acquiring | (|fit_hold);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      spectrum_clearing_last <= 1'b0;
+    else
+      spectrum_clearing_last <= spectrum_clearing;
+
+  assign clear_all       = spectrum_clearing & ~spectrum_clearing_last;
+  assign clear_busy      = spectrum_clearing | (|histogram_clearing);
+  assign lane_pop_enable = pop_enable & ~(|histogram_clearing);
 
   // ------------------------------------------------------------------
   // Calibration histograms
@@ -314,6 +338,8 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
       .fit_read_data  (fit_read_data[c]),
       .fit_clear_req  (fit_clear_req[c]),
       .fit_clear_done (fit_clear_done[c]),
+      .clear_all      (clear_all),
+      .clear_busy     (histogram_clearing[c]),
       .total_count    (total_count[c]),
       .busy           (histogram_busy[c]),
       .bist_enable    (bist_enable),

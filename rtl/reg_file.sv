@@ -105,6 +105,7 @@ module reg_file
   logic                       register_region;
   logic                       spectrum_region;
   logic                       histogram_region;
+  logic                       memory_blocked;
   logic [CHANNEL_BITS-1:0]    histogram_channel;
   logic [31:0]                register_value;
   logic                       host_write;
@@ -180,7 +181,7 @@ module reg_file
           if (request_new)
             state <= DECODE;
         DECODE:
-          if (!access_write & !bist_active & (spectrum_region | histogram_region))
+          if (!access_write & !memory_blocked & (spectrum_region | histogram_region))
             state <= WAIT_READ;
           else
             state <= IDLE;
@@ -215,14 +216,17 @@ module reg_file
   assign histogram_channel = access_address[9+CHANNEL_BITS-1:9];
 
   // Region reads
+  // BIST and a clear hold the memories, and reads then return 0 at once
+  assign memory_blocked = bist_active | clear_busy;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       spectrum_read_req  <= 1'b0;
       histogram_read_req <= '0;
     end else begin
-      spectrum_read_req  <= (state == DECODE) & !access_write & !bist_active & spectrum_region;
+      spectrum_read_req  <= (state == DECODE) & !access_write & !memory_blocked & spectrum_region;
       for (int c = 0; c < CHANNELS; c++)
-        histogram_read_req[c] <= (state == DECODE) & !access_write & !bist_active & histogram_region
+        histogram_read_req[c] <= (state == DECODE) & !access_write & !memory_blocked & histogram_region
                                  & (histogram_channel == CHANNEL_BITS'(c));
     end
 
@@ -235,7 +239,7 @@ module reg_file
     finish      = 1'b0;
     finish_data = '0;
     if (state == DECODE) begin
-      finish = access_write | bist_active | !(spectrum_region | histogram_region);
+      finish = access_write | memory_blocked | !(spectrum_region | histogram_region);
       if (!access_write & register_region)
         finish_data = register_value;
     end else if (state == WAIT_READ) begin
