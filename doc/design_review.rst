@@ -29,7 +29,7 @@ assertion or sign-off check in its last column. The findings are listed below.
 | R3  | After a reset or a change of k or m,     | high     | A restart clears the sums and forces     | gate-level simulation in       |
 |     | stale or random words in the delay lines |          | each line's output to zero until the     | sign-off from random and       |
 |     | leave a permanent offset in the running  |          | line has been written through once.      | all-ones memory, bench run     |
-|     | sums.                                    |          |                                          | restart (+test=restart)        |
+|     | sums.                                    |          |                                          | shaping (+test=shaping)        |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R4  | BIST started after reset with acq_gate   | high     | The synchronized BIST enable is ORed     | bench run bist (+test=bist)    |
 |     | low finds every root gate closed, so no  |          | into every root gate's enable.           | right after reset, on RTL and  |
@@ -40,8 +40,8 @@ assertion or sign-off check in its last column. The findings are listed below.
 |     | that is written on the same edge, which  |          | register file refuses SHAPE values       | wrapper, bench run shaping at  |
 |     | the macro leaves undefined.              |          | beyond that.                             | the largest k and k + m        |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R6  | A reset synchronizer on spi_sck releases | high     | The framing logic is reset while         | bench run spi_reset            |
-|     | only after two edges of the first frame, |          | spi_cs_n is high and released by its     | (+test=spi_reset)              |
+| R6  | A reset synchronizer on spi_sck releases | high     | The framing logic is reset while         | bench run resets               |
+|     | only after two edges of the first frame, |          | spi_cs_n is high and released by its     | (+test=resets)                 |
 |     | so a first write lands two bits off at a |          | fall, timed as recovery against SCK.     |                                |
 |     | wrong register.                          |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -58,7 +58,7 @@ assertion or sign-off check in its last column. The findings are listed below.
 |     | fetched them.                            |          | shifted out.                             | against core_clk               |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R10 | A bank gate enabled from the queue state | medium   | The bound is at most ten cycles with no  | latency assertion, bench run   |
-|     | adds a cycle, and an event waiting for   |          | stage to spare, and the bank gate's      | latency (+test=latency) on RTL |
+|     | adds a cycle, and an event waiting for   |          | stage to spare, and the bank gate's      | lanes (+test=lanes) on RTL     |
 |     | its read slot is counted after eleven    |          | enable is loaded in stage D.             | and the final netlist          |
 |     | cycles.                                  |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -66,7 +66,7 @@ assertion or sign-off check in its last column. The findings are listed below.
 |     | would pass a grid that drops 2.5% at     |          | with a limit of 1.6% per rail.           | layout                         |
 |     | 1.25 times full load.                    |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R12 | After a restart events are blocked for k | high     | Fixed in the specification, with no      | bench run restart              |
+| R12 | After a restart events are blocked for k | high     | Fixed in the specification, with no      | bench run shaping              |
 |     | + m samples, while the filter settles    |          | trigger and no baseline update before    |                                |
 |     | only after 2k + m.                       |          | sample 2k + m.                           |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -75,7 +75,7 @@ assertion or sign-off check in its last column. The findings are listed below.
 |     | after acquisition restarts.              |          | one word per bank each cycle for 512     |                                |
 |     |                                          |          | cycles.                                  |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R14 | rst_n released during an SPI frame lets  | high     | A flag set by rst_n low and cleared only | bench run spi_reset, bench run |
-|     | the framing logic decode the rest of     |          | by spi_cs_n high with rst_n released     | resets (+test=resets)          |
+| R14 | rst_n released during an SPI frame lets  | high     | A flag set by rst_n low and cleared only | bench run resets               |
+|     | the framing logic decode the rest of     |          | by spi_cs_n high with rst_n released     | (+test=resets)                 |
 |     | that frame from its middle.              |          | holds the framing logic in reset.        |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

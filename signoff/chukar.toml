@@ -58,3 +58,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 role      = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# scan_en is test_mode AND adc_or[0] inside the core, and the scan
+# chains drive adc_data[27:20] only while test_mode is high
+[[inserted]]
+hold   = { test_mode = 0 }
+stage  = "layout"
+reason = "scan chains and lockup latches are stitched after placement; in use test_mode is tied low on the board"
