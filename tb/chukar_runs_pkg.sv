@@ -190,9 +190,16 @@ package chukar_runs_pkg;
         fail("clear refused while acquisition was stopped and the back end empty");
     endtask
 
+    // Accepted clear: spectrum and histograms read 0 from here on
+    function void spectrum_cleared();
+      board.clear_spectrum();
+      foreach (hist_reference[c, i])
+        hist_reference[c][i] = 0;
+    endfunction
+
     task clear_spectrum();
       reg_write(ADDR_CMD, 32'h1);
-      board.clear_spectrum();
+      spectrum_cleared();
       wait_clear_done();
     endtask
 
@@ -600,6 +607,25 @@ package chukar_runs_pkg;
         check_hist(c, rate_hist_bin(c, rate_line1[c]) - 1, rate_hist_bin(c, rate_line1[c]) + 1);
         check_hist(c, rate_hist_bin(c, rate_line2[c]) - 1, rate_hist_bin(c, rate_line2[c]) + 1);
       end
+
+      // Every channel disabled and idle: frames back to back, each word unlike the one read
+      // before it (a line bin, then an empty neighbour)
+      write_ctrl(4'h0, 4'h0, 4'hF);
+      #2us;
+      spi.gap = 20ns;
+      for (int pass = 0; pass < 2; pass++)
+        for (int c = 0; c < 4; c++) begin
+          int line1;
+          int line2;
+          line1 = rate_hist_bin(c, rate_line1[c]);
+          line2 = rate_hist_bin(c, rate_line2[c]);
+          check_hist(c, line1, line1);
+          check_hist(c, line1 + 1, line1 + 1);
+          check_hist(c, line2, line2);
+          check_hist(c, line2 - 1, line2);
+          check_hist(c, line2 + 1, line2 + 1);
+        end
+      spi.gap = 40ns;
     endtask
 
     // ------------------------------------------------------------------
@@ -653,6 +679,7 @@ package chukar_runs_pkg;
       longint ramp;
       logic [31:0] value;
       longint expected_baseline;
+      int unsigned triggers_before[2];
 
       watchdog_limit = 1ms;
       start_chip();
@@ -719,6 +746,33 @@ package chukar_runs_pkg;
       adc.add_step(3, start + 1160, 400);
       wait_drained();
 
+      // THRESHOLD changed during acquisition, twice; the steps fall between the old and the new value
+      triggers_before[0] = board.shaper[1].triggers;
+      triggers_before[1] = board.shaper[2].triggers;
+      for (int change = 0; change < 2; change++) begin
+        int new_threshold[2];
+        new_threshold = (change == 0) ? '{300, 60} : '{100, 500};
+        for (int c = 1; c < 3; c++) begin
+          reg_write(channel_address(c, CHANNEL_THRESHOLD), 32'(new_threshold[c - 1]));
+          board.shaper[c].threshold = new_threshold[c - 1];
+        end
+        start = adc.next_free_sample() + 40;
+        if (change == 0) begin
+          adc.add_step(1, start, 250);
+          adc.add_step(1, start + 100, 301);
+          adc.add_step(2, start + 50, 100);
+          adc.add_step(2, start + 150, 60);
+        end else begin
+          adc.add_step(1, start, 120);
+          adc.add_step(1, start + 100, 100);
+          adc.add_step(2, start + 50, 400);
+          adc.add_step(2, start + 150, 501);
+        end
+        wait_drained();
+      end
+      if (board.shaper[1].triggers - triggers_before[0] != 2 || board.shaper[2].triggers - triggers_before[1] != 2)
+        fail("bench setup: steps around the changed thresholds do not give two triggers on channels 1 and 2");
+
       // SHAPE written during acquisition: m of channel 0 from 8 to 16, channel 3 to k = 100, m = 155
       write_shape(0, make_shape(20, 16, 4, 0));
       write_shape(3, make_shape(100, 155, 4, 2));
@@ -729,7 +783,8 @@ package chukar_runs_pkg;
       adc.add_step(3, start, 300);
       adc.add_step(3, start + 400, 400);
 
-      // Baseline of channel 1 on a ramp of 2 codes a sample: s = k (k + m) 2 = 1440
+      // Baseline of channel 1 on a ramp of 2 codes a sample: s = k (k + m) 2 = 1440. Channel 0
+      // follows 300 samples later at 3 codes a sample (s = 2160), then -2160, then 0 on the flat.
       reg_write(channel_address(1, CHANNEL_BASELINE), 32'd2);
       board.shaper[1].baseline_shift = 2;
       ramp = adc.next_free_sample() + 10;
@@ -737,20 +792,28 @@ package chukar_runs_pkg;
         adc.add_step(1, ramp + i, 2);
       for (int i = 600; i < 1200; i++)
         adc.add_step(1, ramp + i, -2);
-      for (int half = 0; half < 2; half++) begin
-        adc.wait_sample(ramp + 100 + 600 * half);
-        expected_baseline = board.shaper[1].baseline;
-        reg_read(channel_address(1, CHANNEL_BASELINE), value);
-        if (board.shaper[1].baseline != expected_baseline)
-          fail("bench setup: baseline of channel 1 not settled on the ramp");
-        check_equal(value[3:0], 2, "channel 1 BASELINE.bl_shift");
-        check_equal(longint'(signed'(value[31:8])), expected_baseline, "channel 1 BASELINE on a ramp");
-      end
+      for (int i = 0; i < 1200; i++)
+        adc.add_step(0, ramp + 300 + i, (i < 600) ? 3 : -3);
 
       // A pulse on the tail of a falling step, where the baseline with bl_shift 2 still lags s
-      start = ramp + 1300;
-      adc.add_step(1, start, -300);
-      adc.add_step(1, start + 40, 500);
+      adc.add_step(1, ramp + 1300, -300);
+      adc.add_step(1, ramp + 1340, 500);
+      for (int read = 0; read < 5; read++) begin
+        int channel;
+        int offset[5] = '{100, 450, 700, 1050, 1600};
+        channel = (read % 2 == 0 && read < 4) ? 1 : 0;
+        adc.wait_sample(ramp + offset[read]);
+        expected_baseline = board.shaper[channel].baseline;
+        reg_read(channel_address(channel, CHANNEL_BASELINE), value);
+        if (board.shaper[channel].baseline != expected_baseline)
+          fail($sformatf("bench setup: baseline of channel %0d not settled at read %0d", channel, read));
+        check_equal(value[3:0], board.shaper[channel].baseline_shift,
+                    $sformatf("channel %0d BASELINE.bl_shift", channel));
+        check_equal(longint'(signed'(value[31:8])), expected_baseline,
+                    $sformatf("channel %0d BASELINE at ramp sample %0d", channel, offset[read]));
+      end
+      if (board.shaper[0].baseline != 0)
+        fail("bench setup: baseline of channel 0 not back to 0 after its ramp");
       wait_drained();
       set_gate(0);
 
@@ -933,7 +996,7 @@ package chukar_runs_pkg;
         @(posedge pins.adc_dco);
       reg_write(ADDR_CMD, 32'h1);
       clear_time = $realtime;
-      board.clear_spectrum();
+      spectrum_cleared();
       board.hold_events();
       wait_until(clear_time + 1us);
       set_gate(1);
@@ -960,7 +1023,7 @@ package chukar_runs_pkg;
         @(posedge pins.adc_dco);
       reg_write(ADDR_CMD, 32'h1);
       clear_time = $realtime;
-      board.clear_spectrum();
+      spectrum_cleared();
       board.hold_events();
       wait_until(clear_time + 300ns);
       set_gate(1);
@@ -1002,7 +1065,7 @@ package chukar_runs_pkg;
       reg_read(counter_address(0, COUNTER_SKIPPED), skipped_before);
       reg_write(ADDR_CMD, 32'h1);
       clear_time = $realtime;
-      board.clear_spectrum();
+      spectrum_cleared();
       board.hold_events();
       wait_until(clear_time + 1us);
       set_gate(1);
@@ -1028,6 +1091,49 @@ package chukar_runs_pkg;
       check_all_counters();
       check_spectrum_lines();
       check_hist(0, 5, 7);
+
+      // Channel 0 into bin 1 (histogram bin 0), channel 1 into bin 2047 (histogram bin 511). Each
+      // clear is followed at once by one read of the spectrum and one of a histogram, both in the
+      // clear's 512 cycles; one read of each pair is of a word that the clear reaches late
+      // whichever order it takes.
+      configure_channel(0, make_shape(2, 0, 1, 0), 100, 0, 32768, -24 * 1024);
+      configure_channel(1, make_shape(2, 0, 1, 0), 100, 0, 32768, 2022 * 1024);
+      write_ctrl(4'b0011, 4'h0, 4'b0011);
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] value;
+        int spectrum_address;
+        int histogram_address;
+        for (int c = 0; c < 2; c++)
+          adc.add_reset(c, adc.next_free_sample());
+        set_gate(1);
+        start = settle_sample(0);
+        for (int c = 0; c < 2; c++)
+          offer_line(c, start + 12 * c, 30, 3 + c, clear_height(0));
+        wait_drained();
+        set_gate(0);
+        check_spectrum(0, 1);
+        check_spectrum(2046, 2047);
+        check_hist(0, 0, 0);
+        check_hist(1, 511, 511);
+
+        spectrum_address = ADDR_SPECTRUM + ((round == 0) ? 1 : 2047);
+        histogram_address = ADDR_HISTOGRAM + ((round == 0) ? 512 + 511 : 0);
+        reg_write(ADDR_CMD, 32'h1);
+        clear_time = $realtime;
+        spectrum_cleared();
+        reg_read(spectrum_address, value);
+        check_equal(value, 0, $sformatf("spectrum word 0x%04h read during a clear", spectrum_address));
+        if ($realtime > clear_time + 2700ns)
+          fail("bench setup: second read would fall after the clear");
+        reg_read(histogram_address, value);
+        check_equal(value, 0, $sformatf("histogram word 0x%04h read during a clear", histogram_address));
+        wait_clear_done();
+        check_spectrum(0, 1);
+        check_spectrum(2046, 2047);
+        check_zero(ADDR_HISTOGRAM, 8, "histogram 0 after CMD.clear_spectrum");
+        check_zero(ADDR_HISTOGRAM + 512 + 511, 1, "histogram 1 after CMD.clear_spectrum");
+      end
+      check_all_counters();
     endtask
 
     // ------------------------------------------------------------------
@@ -1236,12 +1342,58 @@ package chukar_runs_pkg;
       wait_drained();
     endtask
 
+    // One round of collisions: events wait in the FIFOs during a clear and then reach the lanes
+    // back to back, so that the bank queues fill to depth. Channel c takes bins base[c] + t from
+    // heights of 16 t, which have no fraction, and t = 4 w + h keeps bin[1:0] at base[1:0] + h.
+    task collision_round(input int base[4], input string what);
+      int spread[6] = '{127, 1, 64, 42, 2, 11};
+      realtime clear_time;
+      longint start;
+      logic [31:0] words[$];
+
+      for (int c = 0; c < 4; c++) begin
+        write_offset(c, base[c] * 1024);
+        adc.add_reset(c, adc.next_free_sample());
+      end
+      repeat (20)
+        @(posedge pins.adc_dco);
+      reg_write(ADDR_CMD, 32'h1);
+      clear_time = $realtime;
+      spectrum_cleared();
+      board.hold_events();
+      wait_until(clear_time + 200ns);
+      set_gate(1);
+      start = settle_sample(0);
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < 6; i++)
+          adc.add_step(c, start + 12 * i, 16 * (4 * spread[(i + c) % 6] + (i + c) % 2));
+      adc.wait_sample(start + 70);
+      if ($realtime > clear_time + 3us)
+        fail($sformatf("bench setup: %s events not offered during the clear", what));
+      wait_clear_done();
+
+      // A FIFO that overflowed lost its latest events
+      for (int c = 0; c < 4; c++) begin
+        spi.read_burst(counter_address(c, COUNTER_LOST), 1, words);
+        if (words[0] > board.lost[c]) begin
+          $display("lanes: channel %0d lost %0d events in the %s round", c, words[0] - board.lost[c], what);
+          board.discard_latest_held(c, int'(words[0] - board.lost[c]));
+        end
+      end
+      board.release_events();
+      wait_drained();
+      set_gate(0);
+      check_spectrum_lines(0);
+    endtask
+
     task run_lanes();
       longint pulse;
       realtime bound;
       logic [31:0] value;
+      longint earlier[2];
+      int heights[$];
 
-      watchdog_limit = 1ms;
+      watchdog_limit = 2ms;
       start_chip();
       clear_spectrum();
       for (int c = 0; c < 4; c++) begin
@@ -1291,6 +1443,44 @@ package chukar_runs_pkg;
       check_hist(0, 23, 27);
       check_hist(0, 48, 52);
       check_hist(0, 73, 77);
+
+      // One period of the dither, channel 0 alone on lane 0: E = 256 and G = 32,780 give
+      // E G / 1024 = 8 * 1024 + 3, so p = 408 * 1024 + 3 and bin 409 takes exactly r - 1 = 2 of 1,023
+      write_ctrl(4'b0001, 4'h0, 4'b0001);
+      write_gain_offset(0, 32780, 400 * 1024);
+      earlier[0] = board.expected_bins[408];
+      earlier[1] = board.expected_bins[409];
+      heights = '{128};
+      adc.add_reset(0, adc.next_free_sample());
+      set_gate(1);
+      adc.add_pulse_train(0, settle_sample(0), 8, 1023, heights, 16383, 4);
+      wait_drained();
+      set_gate(0);
+      if (board.expected_bins[408] - earlier[0] != 1021 || board.expected_bins[409] - earlier[1] != 2)
+        fail("bench setup: the model does not put 2 of 1,023 events into bin 409");
+      reg_read(ADDR_SPECTRUM + 409, value);
+      check_equal(value, 2, "bin + 1 over one dither period with r = 3");
+      check_spectrum(406, 411);
+
+      // Collisions with full queues: every lane into bank 1, every lane into bank 0, then one lane
+      // alternating between the banks while the other fills one of them, so that its event for the
+      // idle bank waits behind its own event in the full queue. Each channel takes one pair of word
+      // address bits 8:7.
+      write_ctrl(4'hF, 4'h0, 4'h0);
+      write_gain_offset(0, 32768, 0);
+      collision_round('{2, 514, 1026, 1538}, "bank 1");
+      collision_round('{0, 512, 1024, 1536}, "bank 0");
+      collision_round('{1024, 1538, 0, 512}, "lane 0 split");
+      collision_round('{2, 514, 1026, 1536}, "lane 1 split");
+      check_all_counters();
+    endtask
+
+    task write_gain_offset(input int channel, input int gain, input int offset);
+      logic [31:0] words[$];
+      words = '{32'(gain), 32'(offset) & 32'h003F_FFFF};
+      spi.write_burst(channel_address(channel, CHANNEL_GAIN), words);
+      board.gain[channel] = gain;
+      board.offset[channel] = offset;
     endtask
 
     // ------------------------------------------------------------------
@@ -1529,14 +1719,17 @@ package chukar_runs_pkg;
       reg_check(ADDR_EVENTS_COUNTED, 32'h0, "EVENTS_COUNTED after CMD.clear_counters");
       check_spectrum_lines();
 
-      // Both commands in one write
+      // Both commands in one write; the histograms that held counts read 0 after it
       reg_write(ADDR_CMD, 32'h3);
-      board.clear_spectrum();
+      spectrum_cleared();
       board.clear_counters();
       wait_clear_done();
       check_spectrum(96, 103);
       check_spectrum(196, 203);
       check_zero('h50, 32, "counters after CMD = 3");
+      check_zero(ADDR_HISTOGRAM + 24, 3, "histogram 0 after CMD.clear_spectrum");
+      check_zero(ADDR_HISTOGRAM + 49, 3, "histogram 0 after CMD.clear_spectrum");
+      check_zero(ADDR_HISTOGRAM + 512 + 24, 3, "histogram 1 after CMD.clear_spectrum");
     endtask
 
     // ------------------------------------------------------------------
@@ -1616,6 +1809,12 @@ package chukar_runs_pkg;
       int fits;
       logic [31:0] words[$];
       logic [31:0] status;
+      logic [31:0] skipped;
+      logic [31:0] skipped_before;
+      logic [31:0] bottom_count;
+      logic [31:0] top_count;
+      longint start;
+      realtime clear_time;
 
       watchdog_limit = 2ms;
       start_chip();
@@ -1730,8 +1929,183 @@ package chukar_runs_pkg;
       if (result[0].offset != (1 << 21) - 1)
         fail("bench setup: the offset does not reach its upper clamp");
 
+      // Windows at both ends, lo = 0 and hi = 511. With k = 8, a threshold of 2 and O = -1024, a
+      // step of A lands in bin A / 4 - 1, so steps of 4 to 52 reach histogram bins 0 to 3 and
+      // steps of 8132 to 8188 bins 508 to 511; bins 3 and 508 lie just outside the windows.
+      configure_channel(0, make_shape(8, 4, 2, 0), 2, 0, 32768, -1024);
+      setting[0] = '{low1: 0, high1: 2, low2: 509, high2: 511, target1: 300, target2: 130000,
+                     fit_count: 15, gain_shift: 3, offset_shift: 2, min_count: 4};
+      write_calibration(0, setting[0]);
+      heights[0] = '{4, 8188, 4, 8164, 4, 8188, 16, 8148, 20, 8164, 20, 8188, 36, 52, 8132};
+      heights[1].delete();
+      fit_round(2'b01, heights);
+      if (board.expected_hist[0][0] != 4 || board.expected_hist[0][3] != 1 ||
+          board.expected_hist[0][508] != 1 || board.expected_hist[0][511] != 3)
+        fail("bench setup: events not at the ends of histogram 0");
+      reg_check(ADDR_STATUS, 32'h0, "STATUS.fit_failed after a fit at both ends", 32'h0000_F000);
+      check_fit(0, setting[0], result[0]);
+
+      // A clear written while the fitter holds histogram 0 is refused. Acquisition stops 21 samples
+      // after the step that completes FIT_COUNT, and the clear takes effect 1.42 us after that
+      // step, when the event has been counted and the fit, which clears 512 words, is still running.
+      write_gain_offset(0, 32768, -1024);
+      setting[0].fit_count = 4;
+      setting[0].min_count = 2;
+      write_calibration(0, setting[0]);
+      read_fit_done(0, fits_before[0]);
+      adc.add_reset(0, adc.next_free_sample());
+      set_gate(1);
+      start = settle_sample(0);
+      heights[0] = '{4, 8188, 4, 8188};
+      offer_events(0, heights[0], start, 50);
+      fork
+        begin
+          wait_until(adc.sample_time(start + 150) + 1420ns - 20ns - 55 * 40ns);
+          reg_write(ADDR_CMD, 32'h1);
+        end
+        begin
+          adc.wait_sample(start + 150 + 21);
+          set_gate(0);
+        end
+      join
+      reg_read(ADDR_STATUS, status);
+      if (!status[STATUS_CLEAR_REFUSED])
+        fail("clear while the fitter holds a histogram: STATUS.clear_refused not set");
+      if (status[STATUS_CLEAR_BUSY])
+        fail("clear while the fitter holds a histogram: STATUS.clear_busy set");
+      if (status[STATUS_ACQUIRING] || !status[STATUS_BACK_END_EMPTY])
+        fail("bench setup: acquisition running or back end busy at the refused clear");
+      wait_fit_done(0, fits_before[0]);
+      check_fit(0, setting[0], result[0]);
+      check_spectrum_lines();
+      reg_write(ADDR_STATUS, 32'h8);
+      reg_check(ADDR_STATUS, 32'h0, "STATUS after the refused clear", 32'h0000_F00C);
+
+      // Events during a fit skip the held histogram until its clear is complete. 24 events 1 us
+      // apart alternate between histogram bins 0 and 511, at both ends of the clear, with
+      // FIT_COUNT = 8: the first eight are cleared by the fit, each later one is either skipped or
+      // counted after the release. FIT_COUNT is raised to 100 during the hold so that no second
+      // fit follows, and MIN_COUNT = 100 fails the fit, which keeps G and O.
+      write_gain_offset(0, 32768, -1024);
+      setting[0].fit_count = 8;
+      setting[0].min_count = 100;
+      write_calibration(0, setting[0]);
+      read_fit_done(0, fits_before[0]);
+      reg_read(counter_address(0, COUNTER_SKIPPED), skipped_before);
+      heights[0].delete();
+      for (int i = 0; i < 24; i++)
+        heights[0].push_back((i % 2 == 0) ? 4 : 8188);
+      adc.add_reset(0, adc.next_free_sample());
+      set_gate(1);
+      start = settle_sample(0);
+      offer_events(0, heights[0], start, 50);
+      adc.wait_sample(start + 7 * 50 + 25);
+      setting[0].fit_count = 100;
+      reg_write(channel_address(0, CHANNEL_FIT), fit_word(setting[0]));
+      wait_drained();
+      set_gate(0);
+      wait_fit_done(0, fits_before[0]);
+      read_fit_done(0, fits);
+      check_equal((fits - fits_before[0]) & 255, 1, "channel 0 FIT_DONE with events during the fit");
+      reg_check(ADDR_STATUS, 32'h0000_1000, "STATUS.fit_failed below MIN_COUNT", 32'h0000_F000);
+      reg_write(ADDR_STATUS, 32'h0000_1000);
+      spi.read_burst(channel_address(0, CHANNEL_GAIN), 2, words);
+      check_equal(words[0], 32768, "channel 0 GAIN kept by a failed fit");
+      check_equal(words[1], 32'(-1024) & 32'h003F_FFFF, "channel 0 OFFSET kept by a failed fit");
+      reg_read(counter_address(0, COUNTER_SKIPPED), skipped);
+      skipped -= skipped_before;
+      reg_read(ADDR_HISTOGRAM, bottom_count);
+      reg_read(ADDR_HISTOGRAM + 511, top_count);
+      $display("calibration: %0d events skipped the held histogram, %0d and %0d counted after it",
+               skipped, bottom_count, top_count);
+      if (skipped == 0)
+        fail("no event skipped the histogram while the fitter held it");
+      check_equal(skipped + bottom_count + top_count, 16,
+                  "events after FIT_COUNT, skipped or counted after the fit");
+      if (bottom_count + top_count == 0)
+        fail("bench setup: no event counted in histogram 0 after the fit");
+      board.skipped[0] += skipped;
+      board.expected_hist[0][0] = bottom_count;
+      board.expected_hist[0][511] = top_count;
+
+      // An accepted clear after the fits and events empties the histograms too
+      clear_spectrum();
+      check_zero(ADDR_HISTOGRAM, 4, "histogram 0 after CMD.clear_spectrum");
+      check_zero(ADDR_HISTOGRAM + 508, 4, "histogram 0 after CMD.clear_spectrum");
+      check_spectrum(0, 3);
+      check_spectrum(2044, 2047);
+
+      // Events that pass the skip check just before the hold are summed by the fit. Six events
+      // wait in the FIFO during a clear and then follow each other two core cycles apart, with
+      // FIT_COUNT = 4: histogram bins 511, 0, 0, 0, then 2 and 2 at the top of window 1, which
+      // the fit reads first. Each of the last two is either summed or skipped.
+      setting[0] = '{low1: 0, high1: 2, low2: 509, high2: 511, target1: 300, target2: 130000,
+                     fit_count: 4, gain_shift: 3, offset_shift: 2, min_count: 1};
+      write_calibration(0, setting[0]);
+      read_fit_done(0, fits_before[0]);
+      reg_read(counter_address(0, COUNTER_SKIPPED), skipped_before);
+      adc.add_reset(0, adc.next_free_sample());
+      repeat (20)
+        @(posedge pins.adc_dco);
+      reg_write(ADDR_CMD, 32'h1);
+      clear_time = $realtime;
+      spectrum_cleared();
+      board.hold_events();
+      wait_until(clear_time + 200ns);
+      set_gate(1);
+      start = settle_sample(0);
+      heights[0] = '{8188, 4, 4, 4, 36, 36};
+      foreach (heights[0][i])
+        adc.add_step(0, start + 16 * i, heights[0][i]);
+      adc.wait_sample(start + 100);
+      if ($realtime > clear_time + 3500ns)
+        fail("bench setup: events not offered during the clear");
+      wait_clear_done();
+      board.release_events();
+      wait_drained();
+      set_gate(0);
+      wait_fit_done(0, fits_before[0]);
+      reg_read(counter_address(0, COUNTER_SKIPPED), skipped);
+      skipped -= skipped_before;
+      $display("calibration: %0d of the two events after FIT_COUNT skipped", skipped);
+      if (skipped > 2)
+        fail($sformatf("SKIPPED rose by %0d with two events after FIT_COUNT", skipped));
+      else begin
+        longint hist[512];
+        foreach (hist[i])
+          hist[i] = 0;
+        hist[511] = 1;
+        hist[0] = 3;
+        hist[2] = 2 - skipped;
+        result[0] = fit_model(hist, setting[0], board.gain[0], board.offset[0]);
+        spi.read_burst(channel_address(0, CHANNEL_CENTROID1), 2, words);
+        check_equal(words[0] & 32'h1FFFF, result[0].centroid1, "CENTROID1 with events up to the hold");
+        check_equal(words[1] & 32'h1FFFF, result[0].centroid2, "CENTROID2 with events up to the hold");
+        spi.read_burst(channel_address(0, CHANNEL_GAIN), 2, words);
+        check_equal(words[0], result[0].gain, "channel 0 GAIN after a fit with events up to the hold");
+        check_equal(words[1], 32'(result[0].offset) & 32'h003F_FFFF,
+                    "channel 0 OFFSET after a fit with events up to the hold");
+        board.gain[0] = result[0].gain;
+        board.offset[0] = result[0].offset;
+        board.skipped[0] += skipped;
+        board.clear_hist_channel(0);
+      end
+      check_zero(ADDR_HISTOGRAM, 3, "histogram 0 after a fit");
+
       check_all_counters();
       check_spectrum_lines();
+    endtask
+
+    task wait_fit_done(input int channel, input int fits_before);
+      int fits;
+      int polls;
+      polls = 0;
+      do begin
+        read_fit_done(channel, fits);
+        polls++;
+      end while (fits == fits_before && polls < 40);
+      if (fits == fits_before)
+        fail($sformatf("calibration: channel %0d did not complete a fit", channel));
     endtask
 
   endclass

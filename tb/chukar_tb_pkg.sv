@@ -321,9 +321,11 @@ package chukar_tb_pkg;
       counted = 0;
     endfunction
 
+    // CMD.clear_spectrum empties the histograms as well
     function void clear_spectrum();
       foreach (expected_bins[b])
         expected_bins[b] = 0;
+      clear_hist_reference();
     endfunction
 
     function void clear_hist_reference();
@@ -437,6 +439,18 @@ package chukar_tb_pkg;
       end
       held = kept;
       return dropped;
+    endfunction
+
+    // Events lost at a full FIFO while held: the latest ones of the channel
+    function void discard_latest_held(int channel, int count);
+      for (int i = held.size() - 1; i >= 0 && count > 0; i--) begin
+        if (held[i].channel != channel)
+          continue;
+        held.delete(i);
+        shaper[channel].events--;
+        lost[channel]++;
+        count--;
+      end
     endfunction
 
     // Events lost at a full FIFO, which the model had counted in one bin
