@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# bist_run.sh   Memory BIST through the TAP on a netlist
+# ------------------------------------------------------------------
+set -euo pipefail
+
+# Argument: the netlist. SIMULATE is the simulator's command line, which
+# takes an option file (-f), a top (-top) and plusargs. BIST_BENCH may
+# list the bench files in compile order; else design.json's are taken.
+: "${SIMULATE:?no simulator command line}"
+netlist=${1:?netlist}
+out=${BIST_DIR:-build/checks/bist}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+test -f "$netlist" || { echo "BIST FAIL: no netlist $netlist"; exit 1; }
+
+{
+  echo "-DFUNCTIONAL"
+  python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if f.endswith("_pkg.sv")))'
+  if [ -n "${BIST_BENCH:-}" ]; then
+    printf '%s\n' $BIST_BENCH
+  else
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+  fi
+  echo "$netlist"
+  echo tests/netlist/bondpad_70x70.v
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist; do
+    echo "$kit/sg13g2_sram/verilog/$model.v"
+  done
+  echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+} > "$out/bist.f"
+
+# The bench's BIST run: every engine done, none failed, and BENCH PASS
+status=0
+timeout 1800 $SIMULATE -f "$out/bist.f" -top chukar_tb +test=bist > "$out/bist.log" 2>&1 || status=$?
+grep '^bist:\|^BENCH' "$out/bist.log" || true
+if [ $status -ne 0 ] || ! grep -q '^bist: done 0b11111 fail 0b00000' "$out/bist.log" \
+    || [ "$(grep '^BENCH \(PASS\|FAIL\)' "$out/bist.log" | tail -1)" != "BENCH PASS" ]; then
+  echo "BIST FAIL (exit $status, log $out/bist.log)"
+  exit 1
+fi
+echo "BIST PASS $netlist"

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# reset_x.sh   Four-state reset check on RTL and netlist
+# ------------------------------------------------------------------
+set -euo pipefail
+
+# SIMULATE is the simulator's command line, which takes an option file
+# (-f) and a top (-top). RESET_X_RTL and RESET_X_NETLIST may name other
+# sources, and the arguments pick the views (rtl, netlist).
+: "${SIMULATE:?no simulator command line}"
+rtl_dir=${RESET_X_RTL:-rtl}
+netlist=${RESET_X_NETLIST:-build/synth/chukar.v}
+out=${RESET_X_DIR:-build/checks/reset_x}
+views=${*:-rtl netlist}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+
+# Harness and kit models common to both views
+common() {
+  echo "-DFUNCTIONAL"
+  echo tests/reset_x/reset_x_pkg.sv
+  echo tests/reset_x/reset_x_probe.sv
+  echo tests/reset_x/reset_x_tb.sv
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist; do
+    echo "$kit/sg13g2_sram/verilog/$model.v"
+  done
+  echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+}
+
+failed=""
+for view in $views; do
+  case $view in
+    rtl)
+      python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' \
+        | sed "s|^rtl/|$rtl_dir/|" > "$out/$view.f"
+      ;;
+    netlist)
+      test -f "$netlist" || { echo "RESET-X FAIL $view: no netlist $netlist"; failed="$failed $view"; continue; }
+      echo "$netlist" > "$out/$view.f"
+      ;;
+    *)
+      echo "RESET-X FAIL: unknown view $view"
+      exit 1
+      ;;
+  esac
+  common >> "$out/$view.f"
+
+  # Only a clean exit whose last verdict is a pass counts
+  status=0
+  timeout 900 $SIMULATE -f "$out/$view.f" -top reset_x_tb > "$out/$view.log" 2>&1 || status=$?
+  grep '^RESET-X' "$out/$view.log" | sed "s/^/$view: /" || true
+  if [ $status -ne 0 ] || [ "$(grep '^RESET-X \(PASS\|FAIL\)' "$out/$view.log" | tail -1)" != "RESET-X PASS" ]; then
+    echo "RESET-X FAIL $view (exit $status, log $out/$view.log)"
+    failed="$failed $view"
+  fi
+done
+
+if [ -n "$failed" ]; then
+  exit 1
+fi
+echo "RESET-X PASS $views"

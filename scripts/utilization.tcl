@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# utilization.tcl   Standard cells and macros over the core area
+# ------------------------------------------------------------------
+
+source flow/settings/common.tcl
+
+# A database, or a DEF read against the kit's views
+set layout $::env(UTIL_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macro_masters {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+    source flow/settings/finish.tcl
+    read_lef $bond_pad_lef
+    read_def $layout
+} else {
+    read_db $layout
+}
+set block [ord::get_db_block]
+
+# Fill and other physical-only cells are left out
+set cell_area  0.0
+set macro_area 0.0
+set cells 0
+set left_out 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    } elseif {[string match CORE_* [$master getType]]} {
+        incr left_out
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+if {$cells == 0 || $core_area <= 0} {
+    puts "UTILIZATION FAIL $layout: no cells or no core"
+    exit 1
+}
+
+puts [format "%-28s %s" Layout $layout]
+puts [format "%-28s %12.0f" "Core area (um2)" $core_area]
+puts [format "%-28s %12.0f (%d cells)" "Standard cells (um2)" $cell_area $cells]
+puts [format "%-28s %12.0f" "Macros (um2)" $macro_area]
+puts [format "%-28s %12d" "Fill and other left out" $left_out]
+puts [format "%-28s %11.2f%%" Utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]]

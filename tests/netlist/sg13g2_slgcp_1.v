@@ -1,0 +1,20 @@
+// ------------------------------------------------------------------
+// sg13g2_slgcp_1.v   Clock gate model with test enable
+// ------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
