@@ -126,7 +126,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 CHECK_DIR := build/checks
 
-.PHONY: check-floorplan check-gating utilization check-reset-x
+.PHONY: check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/3_place.odb scripts/floorplan_check.tcl
@@ -140,14 +140,39 @@ check-gating: $(SYNTH_DIR)/chukar.v scripts/gate_share.tcl
 	GATE_NETLIST=$< $(PNR) scripts/gate_share.tcl 2>&1 | tee $(CHECK_DIR)/gate_share.log
 
 # Starting and final utilization
-utilization: $(FLOW_DIR)/2_floorplan.odb scripts/utilization.tcl
+utilization: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb scripts/utilization.tcl
 	@mkdir -p $(CHECK_DIR)
 	UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
-	UTIL_LAYOUT=$(FLOW_DIR)/6_final.def $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
+	UTIL_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
 
 # No unknown control output after reset, on RTL and netlist
 check-reset-x: $(SYNTH_DIR)/chukar.v scripts/reset_x.sh $(wildcard tests/reset_x/*.sv)
 	SIMULATE="$(SIMULATE)" RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x scripts/reset_x.sh rtl netlist
+
+# Final netlist, from the final database
+$(CHECK_DIR)/chukar_final.v: $(FLOW_DIR)/6_final.odb flow/netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	FLOW_DB=$< NETLIST_FILE=$@ $(PNR) flow/netlist.tcl > $(CHECK_DIR)/final_netlist.log 2>&1
+
+# Power ratios of the idle and one-channel runs, and SRAM enables in idle.
+# POWER_SPEF takes sign-off's typical parasitics once they exist.
+POWER_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+POWER_SPEF   ?=
+check-power: $(POWER_LAYOUT) scripts/power.py scripts/power.tcl tests/power/power_dump.sv
+	python3 scripts/power.py --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --pnr "$(PNR)" \
+	    --threads $(THREADS) --out $(CHECK_DIR)/power 2>&1 | tee $(CHECK_DIR)/power.log
+
+# Flush of every scan chain on the final netlist
+check-scan-flush: $(CHECK_DIR)/chukar_final.v $(FLOW_DIR)/scan_chains.txt scripts/scan_flush.sh
+	SIMULATE="$(SIMULATE)" FLUSH_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $< $(FLOW_DIR)/scan_chains.txt
+
+# Memory BIST through the TAP on the final netlist
+check-bist: $(CHECK_DIR)/chukar_final.v scripts/bist_run.sh
+	SIMULATE="$(SIMULATE)" BIST_DIR=$(CHECK_DIR)/bist scripts/bist_run.sh $<
+
+# IR drop pictures from sign-off's voltages
+ir-maps: scripts/ir_map.py
+	python3 scripts/ir_map.py build/signoff/chukar/ir/*.voltage.csv --out $(CHECK_DIR)/ir
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -171,3 +196,14 @@ endif
 	python3 scripts/core_netlist.py --synthesis $(SYNTH_DIR)/chukar.v --layout $(EQUIVALENCE_DIR)/3_place.v \
 	    $(EQUIVALENCE_LEAVE_OUT:%=--leave-out %) -o $(EQUIVALENCE_DIR)/core.v
 	$(PROVE_EQUIVALENCE) $(filter-out rtl/chukar.sv,$(RTL))
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+.PHONY: ci
+
+# Function checks, the flow through placement, the floorplan and scan
+# targets, equivalence and the early constraint check
+ci:
+	scripts/ci.sh
