@@ -2,9 +2,10 @@
 # scan.sdc   Tester timing of the pins in scan shift
 # ------------------------------------------------------------------
 
-# Tester drives inputs on the falling shift clock edge; adc_data[27:20]
-# carry scan_out in this mode and are driven by the chip
-set tester_inputs [get_ports {adc_data[19:0] adc_or[3:1] acq_gate spi_cs_n spi_mosi jtag_tms jtag_tdi}]
+# Tester drives inputs on the falling shift clock edge. adc_data[27:20]
+# carry scan_out in this mode; their read-back stops at the core's
+# test-mode mask, so their input delay times nothing
+set tester_inputs [get_ports {adc_data[*] adc_or[3:1] acq_gate spi_cs_n spi_mosi jtag_tms jtag_tdi}]
 set_input_delay -clock core_clk -clock_fall -max 5.0 $tester_inputs
 set_input_delay -clock core_clk -clock_fall -min 0.0 $tester_inputs
 

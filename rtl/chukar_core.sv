@@ -25,7 +25,8 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
 
   logic adc_clock;
   logic spi_clock;
-  logic scan_en;
+  logic        scan_en;
+  logic [27:0] adc_data_capture;
 
   clock_mux u_adc_dco_mux (
     .clk_func (adc_dco),
@@ -44,6 +45,10 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   assign scan_en         = test_mode & adc_or[0];
   assign scan_out        = '0;
   assign scan_out_enable = test_mode;
+
+  // In test mode adc_data[27:20] read back the chip's own scan outputs, so
+  // they are held off the capture registers there
+  assign adc_data_capture = {adc_data[27:20] & {8{~test_mode}}, adc_data[19:0]};
 
   // ------------------------------------------------------------------
   // Core reset
@@ -192,7 +197,7 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
       .rst_n                       (rst_n),
       .test_mode                   (test_mode),
       .scan_en                     (scan_en),
-      .adc_data                    (adc_data[7*c+6:7*c]),
+      .adc_data                    (adc_data_capture[7*c+6:7*c]),
       .adc_or                      (adc_or[c]),
       .acq_gate                    (acq_gate),
       .enable                      (enable[c]),
