@@ -41,6 +41,18 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# The kit's own technology LEF, whose via rules the grid's TopMetal via
+# arrays were generated from, the cells and pads, and the bond pads
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# ------------------------------------------------------------------
 # Corners, with the pad library of each
 # ------------------------------------------------------------------
 
