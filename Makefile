@@ -207,3 +207,14 @@ endif
 # targets, equivalence and the early constraint check
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every result from the RTL to GDS, the sign-off command and the
+# project's own checks; outside CI
+signoff:
+	scripts/signoff.sh
