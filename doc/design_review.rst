@@ -70,12 +70,16 @@ assertion or sign-off check in its last column. The findings are listed below.
 |     | + m samples, while the filter settles    |          | trigger and no baseline update before    |                                |
 |     | only after 2k + m.                       |          | sample 2k + m.                           |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R13 | A spectrum clear overlaps events popped  | high     | The clear stops FIFO pops until it ends, | bench run clear                |
-|     | at its start and events that arrive      |          | waits for stage W to drain, and writes   |                                |
-|     | after acquisition restarts.              |          | one word per bank each cycle for 512     |                                |
-|     |                                          |          | cycles.                                  |                                |
+| R13 | A spectrum clear overlaps events popped  | high     | A clear is accepted only with the back   | bench run clear                |
+|     | at its start and events that arrive      |          | end empty and no histogram held by the   | (+test=clear), with the        |
+|     | after acquisition restarts.              |          | fitter. It stops FIFO pops until it      | histograms checked after the   |
+|     |                                          |          | ends, writes one word per bank each      | clear, bench run calibration   |
+|     |                                          |          | cycle for 512 cycles, and clears the     | (+test=calibration) for a      |
+|     |                                          |          | four histograms in the same time.        | clear refused during a fit     |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R14 | rst_n released during an SPI frame lets  | high     | A flag set by rst_n low and cleared only | bench run resets               |
-|     | the framing logic decode the rest of     |          | by spi_cs_n high with rst_n released     | (+test=resets)                 |
-|     | that frame from its middle.              |          | holds the framing logic in reset.        |                                |
+| R14 | rst_n released during an SPI frame lets  | high     | Two spi_sck flip-flops mark the start of | bench run resets               |
+|     | the framing logic decode the rest of     |          | a frame and a frame cut by rst_n low.    | (+test=resets)                 |
+|     | that frame from its middle.              |          | The rest of a cut frame is ignored, and  |                                |
+|     |                                          |          | the cut flag clears at the first edge of |                                |
+|     |                                          |          | the next frame.                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -52,8 +52,8 @@ rst_n is asserted asynchronously, so its low time needs only to cover the supply
    its own clock after rst_n is high and the clock runs. STATUS.channel_in_reset shows the channels still in reset.
 3. Release rst_n while spi_cs_n is high. The first SPI frame may start at once. A good first frame reads the ID
    register.
-4. Write CMD.clear_spectrum and wait until STATUS.clear_busy is 0, because the spectrum macros power up with random
-   contents.
+4. Write CMD.clear_spectrum, which clears the sum spectrum and the four calibration histograms, and wait until
+   STATUS.clear_busy is 0, because these macros power up with random contents.
 5. Write the channel settings (SHAPE, THRESHOLD, BASELINE, calibration registers), set CTRL.enable for the channels
    in use and raise acq_gate.
 
@@ -106,6 +106,10 @@ datasheet, section 1.2, and adc_data[27:20] become outputs, so scan is run on a 
 driving the bus. Scan shifts at 25 MHz on the core_clk pad. The scan outputs use 4 mA pads, which take about 8.7 ns
 into 10 pF at the slow corner, so the tester strobes them late in the cycle.
 
+The reset synchronizers are neither scanned nor bypassed in test mode (Chukar-DPP specification, section 4), so the
+tester raises rst_n at least two rising core_clk edges before the first shift and holds it high through shift and
+capture. It also holds jtag_trst_n low, because the TAP is not scanned either.
+
 Memory BIST runs through the TAP with core_clk and adc_dco running:
 
 1. Stop acquisition (acq_gate low).
@@ -113,5 +117,5 @@ Memory BIST runs through the TAP with core_clk and adc_dco running:
    EVENTS_DROPPED, and reads of the spectrum and histograms return 0.
 3. Wait at least 60 us. The delay-line engines need about 52 us and engine 4 about 45 us.
 4. Read MBIST_STAT. Bits [4:0] must all be 1 (done) and bits [9:5] all 0 (no fail).
-5. Shift MBIST_CTRL with 0, then clear the spectrum before the next acquisition, because BIST leaves the macros with
-   undefined contents.
+5. Shift MBIST_CTRL with 0, then write CMD.clear_spectrum before the next acquisition, because BIST leaves the
+   spectrum and histogram macros with undefined contents.

@@ -201,7 +201,8 @@ and writing there has no effect.
 ---------------------------
 
 The framing logic is held in reset while spi_cs_n is high. rst_n low ends any frame in progress. The rest of that
-frame is ignored, and the next frame is decoded only after spi_cs_n has been high while rst_n is high. A frame that
+frame is ignored, and the next frame is decoded normally. A frame whose first rising SCK edge comes while rst_n is
+low is ignored to its end. A frame that
 starts while the core domain is in reset is ignored for its whole length, so its writes are discarded and its reads
 return 0.
 
@@ -310,8 +311,9 @@ Clear against acquisition                     CMD.clear_spectrum clears the sum 
                                               It is accepted only while STATUS.acquiring is 0, the back end is
                                               empty and the fitter holds no histogram. Otherwise
                                               STATUS.clear_refused is set and nothing is cleared. An accepted clear
-                                              stops FIFO pops, waits for the pipeline to drain and writes 0 to all
-                                              words of the banks and histograms in 512 cycles. Events that
+                                              stops FIFO pops from the cycle it is accepted and writes 0 to all
+                                              words of the banks in 512 cycles and of the histograms in about 515.
+                                              STATUS.clear_busy stays 1 until both are done. Events that
                                               arrive meanwhile wait in the FIFOs and are counted after the clear.
                                               A FIFO that fills meanwhile loses further events as section 3.2 says.
 SPI readout during a clear                    Reads of the sum spectrum and histograms while STATUS.clear_busy is 1

@@ -10,7 +10,7 @@ Chukar-DPP is a four-channel digital pulse processor for silicon-drift X-ray det
 ADC at 50 MS/s, shapes each channel into energy events, calibrates and rebins the events and accumulates them into a
 sum spectrum of 2,048 bins that a host reads over SPI. It replaces the FPGA pulse processor of existing four-element
 spectrometer boards and keeps that part's pinout. The chip is built in IHP SG13G2 with 64 pads, 14 SRAM macros and
-about 32,000 standard cells (an estimate until the first synthesis).
+about 37,000 standard cells.
 
 The chip is implemented flat as one level named chukar. Its top module holds the pad cells and one instance u_core of
 chukar_core. At this size a partition would add port budgets and abstract views without any need for capacity, so
@@ -44,16 +44,16 @@ TAP                   jtag_tap       jtag_tck       1         IEEE 1149.1 state 
 Memory BIST           mbist_engine   memory's clock 5         March C- over all 14 macros through their BIST ports
 ===================== ============== ============== ========= ========================================================
 
-N_LANES is the size parameter of the design. Four lanes are planned and two to four are accepted. It is set after the
-first synthesis to bring the cell count nearest to 32,000.
+N_LANES is the size parameter of the design. Two or four lanes are accepted, so that every lane serves the same
+number of channels, and N_LANES is set to 2 in the package chukar_pkg. The first synthesis gave 40,218 cells with four
+lanes and 37,006 with two, which is the nearer count to the planned 32,000 (Run synthesis-lanes).
 
 1.1 ADC capture
 ---------------
 
 Each channel's seven data pads and its over-range pad are registered on both edges of adc_dco, and the falling-edge
 bits are joined with the rising-edge bits into one 14-bit sample and flag per DCO period (interface datasheet,
-section 2). The capture registers are placed in a band about 60 um deep beside their pads and head the channel's scan
-chain.
+section 2). The capture registers are placed in a band about 60 um deep beside their pads.
 
 1.2 Shaper and delay lines
 --------------------------
@@ -91,9 +91,9 @@ gate is closed is then still seen, and it opens the gate. An event that finds th
 
 A lane pops one event per cycle and computes the bin of the interface datasheet, section 4.1. Its multiplier is split
 over two pipeline stages, because a 16 x 16 product does not fit one cycle at the slow corner. The lane then adds the
-offset and compares its LFSR value with the 10-bit fraction to choose the bin. With N_LANES = 4 lane l serves channel
-l, and with N_LANES = 2 lane l alternates between channels 2l and 2l + 1. Bins outside the spectrum are counted and
-dropped.
+offset and compares its LFSR value with the 10-bit fraction to choose the bin. With N_LANES = 2 lane l offers its pop
+to channel 2l in even core cycles and to channel 2l + 1 in odd ones, counted from reset, and a cycle whose channel has
+no event stays unused (interface datasheet, section 4.1). Bins outside the spectrum are counted and dropped.
 
 1.5 Calibration histograms and peak fitter
 ------------------------------------------
@@ -103,7 +103,8 @@ writing in alternate cycles behind a short queue (interface datasheet, section 4
 with CAL.enable set in turn (interface datasheet, section 5). It holds a channel's histogram, reads all 512 bins
 through the histogram's fitter port, sums both windows, divides, and then clears the histogram through the write slots
 before it releases it. While a histogram is held, that channel's events still enter the sum spectrum but skip the
-histogram and are counted as skipped. The fitter is the one control-heavy unit of the chip.
+histogram and are counted as skipped. The host clears all four histograms with the spectrum (section 2.2). The fitter
+is the one control-heavy unit of the chip.
 
 1.6 SPI slave and register file
 -------------------------------
@@ -147,37 +148,41 @@ A later event of the same bin reads before the earlier one writes. Stage U there
 previous event of its bank and takes that event's write data in place of the read data. Increment, compare and
 write-data select are one cycle.
 
-Each bank's queue (interface datasheet, section 9) is filled from the lanes in round-robin order. A lane pops its FIFO
-only while both bank queues have room for every event already in the lanes' pipelines, so a full queue stops the pops
-and the events wait in the FIFOs. Without this rule four lanes aimed at one bank would deliver four events per cycle
-against one retired every two cycles, and the queue would overflow within two cycles.
+Each bank has a queue of four events (interface datasheet, section 9), which is filled from the lanes in round-robin
+order. A lane whose event finds no free entry holds it, and the whole lane stalls, so it pops no further events and
+they wait in the FIFOs. A lane with an event queued at one bank also holds its next event for the other bank until the
+first has left its queue, so the events of each lane are written in order.
 
 2.1 Readout
 -----------
 
 An SPI readout is read-only. It takes the bank's next read slot with priority, and the event that wanted the slot
 waits one slot. The word is returned as it stands in the macro. An event is included exactly when its write comes
-before the readout's read, and a readout cut short loses nothing. While a clear runs, reads of the spectrum return 0
-without taking a slot. A read-and-clear is not offered, because a clear racing in-flight increments either loses
-counts or counts them twice.
+before the readout's read, and a readout cut short loses nothing. While a clear runs (STATUS.clear_busy), reads of the
+spectrum and the histograms return 0 at once without taking a slot. A read-and-clear is not offered, because a clear
+racing in-flight increments either loses counts or counts them twice.
 
 2.2 Clear
 ---------
 
-CMD.clear_spectrum is accepted only while acquisition is stopped and the back end is empty, as the interface
-datasheet, section 9, states. An accepted clear proceeds in three steps:
+CMD.clear_spectrum clears the sum spectrum and the four calibration histograms. It is accepted only while acquisition
+is stopped, the FIFOs, lanes, bank queues and banks are empty and the fitter holds no histogram, as the interface
+datasheet, section 9, states. A fit would otherwise sum a histogram that is being cleared. An accepted clear proceeds
+in four steps:
 
-1. The FIFO pops stop in the cycle in which the clear is accepted and stay stopped until the clear ends.
-2. The clear waits until every event already popped has passed stage W. An event may leave its FIFO in the cycle in
-   which the clear is accepted, because its write pointer may reach the core domain in that very cycle.
-3. The clear writes zero to one word per bank in every cycle, using both slots of each bank, and is done after 512
-   cycles (4.45 us).
+1. The FIFO pops stop in the cycle in which the clear is accepted. The back end is empty in that cycle, so no event
+   is in flight at the banks.
+2. From the next cycle the banks write zero to one word per bank in every cycle, using both slots of each bank, and
+   are done after 512 cycles (4.45 us).
+3. The histograms start their clear a few cycles after the banks. Each writes zero to one word in every cycle that
+   its reads and events leave free, and it ends a few cycles after the banks.
+4. The pops resume when both clears have ended. STATUS.clear_busy is set until then.
 
 Acquisition may restart during the clear. A restarted channel produces no event before sample 2k + m, and its events
-then wait in its FIFO. The clear with its drain lasts at most 521 cycles, or 4.53 us. At the workload's spacing of
-1 us at most five events per channel arrive in that time, so the FIFO of eight holds them all. With random arrival
-at a mean of 1 Mcps a channel that acquires throughout the clear receives more than eight events in about 4% of
-clears, and the excess is lost and counted.
+then wait in its FIFO. The pops stop for about 515 cycles, or 4.5 us. At the workload's spacing of 1 us at most five
+events per channel arrive in that time, so the FIFO of eight holds them all. With random arrival at a mean of 1 Mcps
+a channel that acquires throughout the clear receives more than eight events in about 4% of clears, and the excess is
+lost and counted.
 
 3 Clocks and modes
 ==================
@@ -203,8 +208,8 @@ variation. The design has three modes, and every constraint file, limit and run 
 Mode   Static settings                          Clocks
 ====== ======================================== ====================================================================
 func   test_mode = 0, BIST off                  all four at the periods above
-shift  test_mode = 1, scan_en = 1               core_clk at 40 ns, also driving the adc_dco and spi_sck logic
-                                                through test clock multiplexers
+shift  test_mode = 1, scan_en = 1, rst_n = 1,   core_clk at 40 ns, also driving the adc_dco and spi_sck logic
+       jtag_trst_n = 0                          through test clock multiplexers
 bist   test_mode = 0, BIST run through the TAP  as func
 ====== ======================================== ====================================================================
 
@@ -223,15 +228,15 @@ each reset alone is given below.
 Reset              Domains                       Effect                                          Release
 ================== ============================= =============================================== ============================
 rst_n              core_clk, every adc_dco,      All registers take their reset values, counters Two edges of each domain's
-                   SPI framing (through the      clear, FIFOs empty, lanes reseed their LFSRs,   root clock after rst_n
-                   reset flag), BIST engines     events in flight are lost uncounted. The macros rises. The channels then
+                   SPI framing, BIST engines     clear, FIFOs empty, lanes reseed their LFSRs,   root clock after rst_n
+                                                 events in flight are lost uncounted. The macros rises. The channels then
                                                  keep their contents, and the TAP is untouched.  restart.
 CTRL.soft_reset[c] adc_dco of channel c, the     The channel stops sampling, its shaper state    The read side leaves reset
                    read side of its FIFO         clears and its FIFO is emptied. Its counters,   after the write side. The
                                                  its registers and its events already in the     channel then restarts.
                                                  lanes and banks are kept.
-spi_cs_n high or   SPI framing                   The frame ends. A word cut short is not written Fall of spi_cs_n, timed as
-reset flag                                       and a pending read is discarded.                recovery against SCK.
+spi_cs_n high      SPI framing                   The frame ends. A word cut short is not written Fall of spi_cs_n, timed as
+                                                 and a pending read is discarded.                recovery against SCK.
 jtag_trst_n        TAP                           The TAP enters Test-Logic-Reset with IDCODE     TCK edges with jtag_tms
                                                  selected and the BIST run level cleared, which  low.
                                                  ends BIST as writing MBIST_CTRL with 0 does.
@@ -242,12 +247,19 @@ both sides have been reset. No half-reset Gray pointer is then ever read. STATUS
 channel whose adc_dco is stopped stays in reset until two edges after the clock starts. If rst_n falls during BIST,
 the engines restart their test when it is released, because MBIST_CTRL still holds 1.
 
-The SPI framing logic is reset asynchronously while spi_cs_n is high and released by the fall of spi_cs_n, because
-SCK does not run between frames, and a synchronizer on it would swallow the first bits of a frame. A reset flag keeps
-a frame that rst_n cuts from being decoded from its middle. The flag is set while rst_n is low and cleared while
-spi_cs_n and rst_n are both high, and it holds the framing logic in reset while it is set. The flag must be cleared
-by that level and not by the rising edge of spi_cs_n, because rst_n may rise while spi_cs_n is already high, and no
-edge would then clear it before the first frame.
+The reset synchronizers have no test-mode bypass. A reset path from the rst_n pin would leave every register behind an
+untimed clear, and synthesis could then turn no register enable into a clock gate. Their flip-flops are kept out of
+the scan chains instead, and the tester holds rst_n high through shift and capture, so every synchronized reset stays
+released in test.
+
+The SPI framing logic is reset asynchronously while spi_cs_n is high or rst_n is low, and released by the fall of
+spi_cs_n, because SCK does not run between frames, and a synchronizer on it would swallow the first bits of a frame.
+Two spi_sck flip-flops keep a frame that rst_n cuts from being decoded from its middle. frame_started is set by the
+first rising edge of a frame and cleared while spi_cs_n is high. frame_cut is set while rst_n is low and cleared by the
+first rising edge of the next frame, the edge at which frame_started is still 0. While both are set, the rest of the
+frame is ignored. A frame whose first edge follows the release of rst_n is decoded as usual (interface datasheet,
+section 6.2), also when rst_n rose while spi_cs_n was already high. Both flags are flip-flops rather than a latch, so that they are timed against SCK like the
+rest of the framing logic.
 
 5 Clock gating
 ==============
@@ -257,6 +269,10 @@ adc_dco root, at each channel's core_clk root and at each bank root, and synthes
 into further gates. Each root gate is placed near its clock source, and its enable comes from a register on the
 ungated root clock placed beside it, because the gate's enable setup otherwise loses the insertion delay of the whole
 tree behind it.
+
+Synthesis builds the core (chukar_core) as its own top and then the pad ring around it, with the core as a black box.
+Behind the pad cells rst_n reads as plain logic and not as a reset, and synthesis would then take no register enable
+for a clock gate. The two netlists are joined for the flat layout.
 
 The enables are as follows:
 
@@ -331,16 +347,18 @@ Corner cells, 2 x 180                                        360
 Bond pad and seal ring, 2 x (70 + 70)                        280
 Die width                                                    3,790
 Core inset from die edge, 70 + 70 + 180 + 40                 360
-Core width                                                   3,070
-Core height at 52% utilization (estimate)                    1,050
-Die height (estimate)                                        1,770
+Core width, on the 0.48 um site grid                         3,069.6
+Core height at 52% utilization, 283 rows of 3.78 um          1,069.74
+Die height, 362.88 + 1,069.74 + 360, rounded up              1,793
 ============================================================ =============
 
-Utilization counts standard cells and macros over the core area. The macros cover 0.942 mm^2. The standard cells are
-estimated at 0.736 mm^2 from 32,000 cells at a mean of 23 um^2, which assumes that one cell in five is a scan
-flip-flop of 69 um^2 and the rest average 11 um^2. The sum of 1.678 mm^2 at 52% needs 3.23 mm^2, or a core 1,050 um
-high. The core height is fixed at RTL freeze from the first synthesis. At 1,770 um the west edge has 1,130 um of pad
-row for its nine pads, and the short edges are not limiting.
+Utilization counts standard cells and macros over the core area. The core height is set from the current netlist at
+N_LANES = 2, with the scan flip-flops swapped in (section 9), and is fixed at RTL freeze. The netlist's standard
+cells cover 0.762 mm^2 and the macros 0.942 mm^2. The sum of 1.703 mm^2 at 52% over the core width needs 1,067.16 um, which is
+rounded up to whole rows and gives a starting utilization of 51.9% (Run placement-first). The macro columns with a
+middle band of at least 200 um would need only 965.28 um. The lower core edge is the inset of 360 um rounded up to
+the row grid, 362.88 um. At 1,793 um the west edge has 1,153 um of pad row for its nine pads, and the short edges
+are not limiting.
 
 7.2 Macro placement
 -------------------
@@ -364,11 +382,11 @@ band of 40 um for the registers at the pins. The sizes that follow from this are
 Item                                                         Size (um)
 ============================================================ ================
 North row, 4 x 236.80 + 2 x 784.48 + 5 channels x 80         2,916
-North row with 40 um halos at both ends, against core width  2,996 of 3,070
+North row with 40 um halos at both ends, against core width  2,996 of 3,069.6
 North row depth with its halo                                231
 Delay-line stack, 40 + 136.97 + 120 + 136.97 + 40            474
 South capture band                                           60
-Middle band, 1,050 - 60 - 474 - 231 (estimate)               285
+Middle band, 1,069.74 - 60 - 473.94 - 231.34                 304
 Vertical tracks in one 80 um channel, Metal2 and Metal4      332
 ============================================================ ================
 
@@ -508,8 +526,21 @@ are covered by directed runs.
 9 Test
 ======
 
-Scan uses eight chains. Four hold the channels' adc_dco flip-flops, one chain per channel, with the negative-edge
-capture flip-flops at the head of each. Four hold the core_clk and spi_sck flip-flops, with a lockup latch where a
-chain changes clock tree. The chains use scan_in, scan_out and scan_en on the ADC pads (interface datasheet,
-section 1.2). Scan flip-flops are swapped in after the floorplan and stitched by location after a first global
-placement. The TAP is not scanned.
+Scan uses eight chains, which run from scan_in[i] to scan_out[i] on the ADC pads (interface datasheet, section 1.2).
+Chains 0 to 3 hold the adc_dco flip-flops of channels 0 to 3, one chain per channel, with the falling-edge capture
+flip-flops at the head. Chains 4 to 7 share the core_clk and spi_sck flip-flops in four equal parts from west to east.
+Within a chain the falling-edge flip-flops lead, because one placed behind a rising-edge flip-flop would take the bit
+that flip-flop has just taken and lose a shift position, and spi_sck goes ahead of core_clk. A lockup latch
+(sg13g2_dllrq_1) is placed where the clock source changes. It is transparent while the earlier clock is low, so the
+bit reaches the next tree half a cycle late whatever the skew between the two trees. Every flip-flop is scanned except
+those of the reset synchronizers (section 4) and of the TAP (section 1.7). The scan flip-flops are swapped in before
+the core is sized, so that the starting utilization counts them (section 7.1), and the chains are stitched by location
+after a first global placement.
+
+scan_out leaves on the bidirectional pads adc_data[27:20], whose input side would return the chip's own scan outputs
+to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
+constant in test mode.
+
+The equivalence check proves the placed core (chukar_core) against its RTL with test_mode held at 0, as the board
+ties it. The pad ring is checked for its cells and wiring only. Test mode is not proved, and scan is covered by a
+shift simulation through all eight chains on the final netlist.

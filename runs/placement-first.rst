@@ -7,7 +7,7 @@ Run placement-first: first placement
 =====================================
 
 The full chip (N_LANES = 2, 37,006 synthesized cells, 7,473 scan flops) was placed on the floorplan of the
-specification, section 8, at commit d2b5ce9. The die is 3,790 x 1,793 um and the core 3,069.6 x 1,069.7 um. The
+specification, section 7, at commit d2b5ce9. The die is 3,790 x 1,793 um and the core 3,069.6 x 1,069.7 um. The
 starting utilization, counted as standard cells plus macros over the core area with the scan flops swapped in, is
 51.9%. Global placement at a target density of 0.60 ended with an overflow of 0.0994, and detailed placement
 reported 53.7% utilization with 807,274 um2 of movable cells. Eight scan chains were stitched by location, with
