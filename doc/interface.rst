@@ -319,6 +319,9 @@ Clear against acquisition                     CMD.clear_spectrum clears the sum 
 SPI readout during a clear                    Reads of the sum spectrum and histograms while STATUS.clear_busy is 1
                                               return 0 and take no slot.
 Fitter against histogram updates              While the fitter holds a histogram its events skip it (SKIPPED).
+Fitter against a clear                        No fit starts in the cycle of a clear request or while
+                                              STATUS.clear_busy is 1, and a clear resets every histogram's event
+                                              count, so a channel must count FIT_COUNT events again after it.
 Host against fitter on GAIN or OFFSET         The host write wins in that cycle (section 5).
 SPI access while the core is in reset         Ignored, section 6.2.
 BIST against functional access                While BIST is active, events leaving the FIFOs are dropped and

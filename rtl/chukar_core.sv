@@ -152,6 +152,7 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   logic                       clear_spectrum;
   logic                       acquiring;
   logic                       clear_busy;
+  logic                       fit_blocked;
   logic                       clear_blocked;
   logic                       spectrum_clearing;
   logic                       spectrum_clearing_last;
@@ -361,11 +362,18 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   // Peak fitter
   // ------------------------------------------------------------------
 
+  // No fit starts in the cycle of a clear request or during a clear, and a
+  // clear is refused while a fit holds a histogram, so the two never meet
+  assign fit_blocked = bist_active | clear_spectrum | clear_busy;
+
+  clear_excludes_fit: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(clear_busy && (|fit_hold)))
+    else $error("a fit holds a histogram during a clear");
+
   peak_fitter u_peak_fitter (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .cal_enable     (cal_enable),
-    .bist_active    (bist_active),
+    .bist_active    (fit_blocked),
     .fit_count      (fit_count),
     .gain_shift     (gain_shift),
     .offset_shift   (offset_shift),
