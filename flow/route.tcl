@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# route.tcl   Global route, antennas, fillers and detailed route
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set input_db build/flow/4_cts.odb
+source flow/setup.tcl
+source flow/modes.tcl
+source flow/settings/route.tcl
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set congestion_report $build_dir/reports/5_route_congestion.rpt
+global_route -congestion_report_file $congestion_report -verbose
+
+# Overflow as the gcell edges over their adjusted capacity, from the
+# report of the last global route
+proc overflow {report} {
+    set edges 0
+    set tracks 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {congestion:([0-9]+)} $line -> over]} {
+            incr edges
+            incr tracks $over
+        }
+    }
+    close $channel
+    list $edges $tracks
+}
+
+# Timing on the global routes; repaired only where it fails
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $route_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+# Antennas on the global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+global_connect
+check_antennas -report_file $build_dir/reports/5_route_antenna_global.rpt
+
+lassign [overflow $congestion_report] overflow_edges overflow_tracks
+puts "Route: global route overflow $overflow_tracks tracks on $overflow_edges gcell edges"
+write_db $build_dir/5_1_global_route.odb
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+# Fillers go in first, so the router sees their rails and wells
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+detailed_route \
+    -output_drc $build_dir/reports/5_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+set antenna_violations [check_antennas -report_file $build_dir/reports/5_route_antenna.rpt]
+
+# Stage summary
+set summary [open $build_dir/reports/5_route_summary.rpt w]
+puts $summary "global route overflow   $overflow_tracks tracks on $overflow_edges gcell edges"
+puts $summary "router violations       [detailed_route_num_drvs]"
+puts $summary "antenna violations      $antenna_violations"
+close $summary
+report_wire_length -summary
+report_design_area
+
+# The database and DEF are written before any extraction, which drops
+# the router's patches
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
