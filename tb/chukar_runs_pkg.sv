@@ -1813,6 +1813,7 @@ package chukar_runs_pkg;
       logic [31:0] skipped_before;
       logic [31:0] bottom_count;
       logic [31:0] top_count;
+      logic [31:0] centroids_before[$];
       longint start;
       realtime clear_time;
 
@@ -2091,6 +2092,116 @@ package chukar_runs_pkg;
         board.clear_hist_channel(0);
       end
       check_zero(ADDR_HISTOGRAM, 3, "histogram 0 after a fit");
+
+      // CAL.enable set during a clear. Histogram 0 holds six events with FIT_COUNT = 4 while its
+      // loop is off, then one burst writes CMD, STATUS and CAL. CAL takes effect 64 SCK periods
+      // (294 core cycles) after CMD, and the STATUS read that follows samples within 3.9 us of
+      // CMD, before the 512 cycles of the clear end, so clear_busy is still 1 there.
+      reg_write(ADDR_CAL, 32'h0);
+      write_gain_offset(0, 32768, -1024);
+      setting[0] = '{low1: 0, high1: 2, low2: 509, high2: 511, target1: 300, target2: 130000,
+                     fit_count: 4, gain_shift: 3, offset_shift: 2, min_count: 1};
+      write_calibration(0, setting[0]);
+      read_fit_done(0, fits_before[0]);
+      adc.add_reset(0, adc.next_free_sample());
+      set_gate(1);
+      start = settle_sample(0);
+      heights[0] = '{4, 8188, 4, 8188, 4, 8188};
+      offer_events(0, heights[0], start, 50);
+      wait_drained();
+      set_gate(0);
+      if (board.expected_hist[0][0] + board.expected_hist[0][511] != 6)
+        fail("bench setup: histogram 0 does not hold six events before the clear");
+      check_hist(0, 0, 3);
+      check_hist(0, 508, 511);
+      read_fit_done(0, fits);
+      check_equal((fits - fits_before[0]) & 255, 0, "channel 0 FIT_DONE with CAL.enable at 0");
+      reg_check(ADDR_STATUS, 32'h0000_0002, "STATUS before the clear and CAL burst", 32'h0000_F00F);
+
+      words = '{32'h1, 32'h0, 32'h1};
+      spi.write_burst(ADDR_CMD, words);
+      spectrum_cleared();
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_CLEAR_REFUSED])
+        fail("clear written with CAL in one burst: STATUS.clear_refused set");
+      if (!status[STATUS_CLEAR_BUSY])
+        fail("clear written with CAL in one burst: STATUS.clear_busy not set after CAL was written");
+      wait_clear_done();
+
+      // A fit of windows this narrow ends well within 20 us
+      wait_until($realtime + 20us);
+      read_fit_done(0, fits);
+      check_equal((fits - fits_before[0]) & 255, 0, "channel 0 FIT_DONE after CAL.enable during a clear");
+      reg_check(ADDR_STATUS, 32'h0, "STATUS.fit_failed after CAL.enable during a clear", 32'h0000_F00C);
+      check_zero(ADDR_HISTOGRAM, 4, "histogram 0 after a clear with CAL.enable");
+      check_zero(ADDR_HISTOGRAM + 508, 4, "histogram 0 after a clear with CAL.enable");
+      check_spectrum(0, 3);
+      check_spectrum(2044, 2047);
+
+      // Exactly FIT_COUNT new events then start one fit
+      heights[0] = '{4, 8188, 4, 8188};
+      heights[1].delete();
+      fit_round(2'b01, heights);
+      read_fit_done(0, fits);
+      check_equal((fits - fits_before[0]) & 255, 1, "channel 0 FIT_DONE after FIT_COUNT events past the clear");
+      reg_check(ADDR_STATUS, 32'h0, "STATUS.fit_failed after FIT_COUNT events past the clear", 32'h0000_F000);
+      check_fit(0, setting[0], result[0]);
+
+      // The same burst with FIT_COUNT = 0, where a fit is due at once and only clear_busy keeps
+      // the fitter off. The clear resets the event count as it starts and holds every event, so
+      // a nonzero FIT_COUNT never lets a fit start during it. Every fit after the clear finds an
+      // empty histogram and fails, which keeps G, O and the centroids. A fit started during the
+      // clear shows at the pins only as an earlier FIT_DONE, and the core's own assertion
+      // reports it.
+      reg_write(ADDR_CAL, 32'h0);
+      write_gain_offset(0, 32768, -1024);
+      setting[0] = '{low1: 500, high1: 504, low2: 509, high2: 511, target1: 300, target2: 130000,
+                     fit_count: 0, gain_shift: 3, offset_shift: 2, min_count: 1};
+      write_calibration(0, setting[0]);
+      spi.read_burst(channel_address(0, CHANNEL_CENTROID1), 2, centroids_before);
+      read_fit_done(0, fits_before[0]);
+      adc.add_reset(0, adc.next_free_sample());
+      set_gate(1);
+      start = settle_sample(0);
+      heights[0] = '{8036, 8180, 8036, 8180, 8036, 8180};
+      offer_events(0, heights[0], start, 50);
+      wait_drained();
+      set_gate(0);
+      if (board.expected_hist[0][502] != 3 || board.expected_hist[0][511] != 3)
+        fail("bench setup: events not in histogram 0 bins 502 and 511");
+      check_hist(0, 500, 511);
+      read_fit_done(0, fits);
+      check_equal((fits - fits_before[0]) & 255, 0, "channel 0 FIT_DONE with CAL.enable at 0 and FIT_COUNT = 0");
+      reg_check(ADDR_STATUS, 32'h0000_0002, "STATUS before the burst with FIT_COUNT = 0", 32'h0000_F00F);
+
+      words = '{32'h1, 32'h0, 32'h1};
+      spi.write_burst(ADDR_CMD, words);
+      spectrum_cleared();
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_CLEAR_REFUSED])
+        fail("clear written with CAL and FIT_COUNT = 0: STATUS.clear_refused set");
+      if (!status[STATUS_CLEAR_BUSY])
+        fail("clear written with CAL and FIT_COUNT = 0: STATUS.clear_busy not set after CAL was written");
+      wait_clear_done();
+      wait_until($realtime + 20us);
+      reg_write(ADDR_CAL, 32'h0);
+      wait_until($realtime + 20us);
+
+      read_fit_done(0, fits);
+      if (((fits - fits_before[0]) & 255) == 0)
+        fail("channel 0: no fit after a clear with FIT_COUNT = 0");
+      reg_check(ADDR_STATUS, 32'h0000_1000, "STATUS.fit_failed after fits on an empty histogram", 32'h0000_F00C);
+      spi.read_burst(channel_address(0, CHANNEL_GAIN), 2, words);
+      check_equal(words[0], 32768, "channel 0 GAIN kept by fits on an empty histogram");
+      check_equal(words[1], 32'(-1024) & 32'h003F_FFFF, "channel 0 OFFSET kept by fits on an empty histogram");
+      spi.read_burst(channel_address(0, CHANNEL_CENTROID1), 2, words);
+      check_equal(words[0] & 32'h1FFFF, centroids_before[0] & 32'h1FFFF,
+                  "channel 0 CENTROID1 kept by fits on an empty histogram");
+      check_equal(words[1] & 32'h1FFFF, centroids_before[1] & 32'h1FFFF,
+                  "channel 0 CENTROID2 kept by fits on an empty histogram");
+      check_zero(ADDR_HISTOGRAM + 500, 12, "histogram 0 after a clear with FIT_COUNT = 0");
+      check_spectrum(2000, 2047);
+      reg_write(ADDR_STATUS, 32'h0000_1000);
 
       check_all_counters();
       check_spectrum_lines();
