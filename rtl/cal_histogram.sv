@@ -43,7 +43,7 @@ module cal_histogram (
   output logic        bist_zeros
 );
 
-  // Requests, on the ungated clock so that no pulse is lost while the channel gate is closed
+  // Requests, on the request gate of the back end, so that no pulse is lost while the channel gate is closed
   logic [1:0]       queue_valid;
   logic [1:0][8:0]  queue_bin;
   logic [1:0]       queue_next_valid;

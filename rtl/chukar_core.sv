@@ -103,6 +103,7 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   logic [N_LANES-1:0][1:0]    lane_bank_request;
   logic [N_LANES-1:0]         lane_busy;
   logic [CHANNELS-1:0][10:0]  channel_bin;
+  logic [N_LANES-1:0]         lane_open;
 
   // Calibration
   logic [CHANNELS-1:0]        hist_enable;
@@ -163,6 +164,7 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   logic                       back_end_empty;
   logic                       counted;
   logic                       saturated;
+  logic                       spectrum_open;
 
   // SPI word handshake
   logic                       request_toggle;
@@ -171,6 +173,15 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   logic [31:0]                request_data;
   logic                       acknowledge_toggle;
   logic [31:0]                acknowledge_data;
+
+  // Root gates of the back end and control
+  logic                       fitter_open;
+  logic                       host_open;
+  logic                       back_end_open;
+  logic                       histogram_open;
+  logic                       histogram_clk;
+  logic                       bist_open;
+  logic                       bist_clk;
 
   // Memory BIST
   logic                       bist_run;
@@ -243,6 +254,8 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
     remap_lane #(.INDEX(l), .CHANNELS(LANE_CHANNELS)) u_lane (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .clock_open   (lane_open[l]),
       .event_valid  (event_valid[FIRST+:LANE_CHANNELS]),
       .event_energy (event_energy[FIRST+:LANE_CHANNELS]),
       .event_pop    (event_pop[FIRST+:LANE_CHANNELS]),
@@ -275,6 +288,7 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .clock_open        (spectrum_open),
     .lane_valid        (lane_valid),
     .lane_bin          (lane_bin),
     .lane_taken        (lane_taken),
@@ -324,9 +338,26 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   // Calibration histograms
   // ------------------------------------------------------------------
 
+  // The request side of the histograms opens one cycle ahead of every
+  // request: lane events, host reads, fitter reads and clears, and the
+  // spectrum clear. Their pipelines run on the channels' own gates.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      histogram_open <= 1'b0;
+    else
+      histogram_open <= (|lane_open) | fitter_open | host_open | clear_spectrum | spectrum_clearing
+                        | (|histogram_busy) | bist_active;
+
+  clock_gate u_histogram_gate (
+    .clk         (core_clk),
+    .enable      (histogram_open),
+    .test_enable (scan_en),
+    .gated_clk   (histogram_clk)
+  );
+
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_histogram
     cal_histogram u_histogram (
-      .core_clk       (core_clk),
+      .core_clk       (histogram_clk),
       .clk            (core_clk_gated[c]),
       .rst_n          (core_rst_n),
       .event_valid    (lane_hist_valid[c]),
@@ -372,6 +403,8 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   peak_fitter u_peak_fitter (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .clock_open     (fitter_open),
     .cal_enable     (cal_enable),
     .bist_active    (fit_blocked),
     .fit_count      (fit_count),
@@ -408,9 +441,15 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
   // Register file and SPI
   // ------------------------------------------------------------------
 
+  // Units whose pulses reach the register file's counters and flags
+  assign back_end_open = (|lane_open) | spectrum_open | fitter_open;
+
   reg_file u_reg_file (
     .clk                         (core_clk),
     .rst_n                       (core_rst_n),
+    .scan_en                     (scan_en),
+    .back_end_open               (back_end_open),
+    .host_open                   (host_open),
     .spi_request_toggle          (request_toggle),
     .spi_request_write           (request_write),
     .spi_request_address         (request_address),
@@ -511,9 +550,23 @@ module chukar_core #(parameter int N_LANES = chukar_pkg::N_LANES) (
     .bist_fail       (bist_fail)
   );
 
+  // The engine stays open until it has seen run fall and cleared its outputs
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      bist_open <= 1'b0;
+    else
+      bist_open <= bist_active | bist_enable | bist_done[4] | bist_fail[4];
+
+  clock_gate u_bist_gate (
+    .clk         (core_clk),
+    .enable      (bist_open),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // Engine 4: both spectrum banks, then the four histograms
   mbist_engine #(.ADDR_BITS(9), .MACROS(6)) u_core_bist (
-    .clk         (core_clk),
+    .clk         (bist_clk),
     .rst_n       (core_rst_n),
     .run         (bist_run),
     .bist_enable (bist_enable),

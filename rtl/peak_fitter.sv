@@ -7,6 +7,8 @@ module peak_fitter
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
+  output logic                         clock_open,
 
   // Calibration settings
   input  logic [CHANNELS-1:0]          cal_enable,
@@ -85,6 +87,9 @@ module peak_fitter
   logic signed [18:0]        gain_step;
   logic signed [21:0]        offset_step;
 
+  logic                      open_request;
+  logic                      fitter_clk;
+  logic [CHANNELS-1:0]       count_reached;
   logic                      ready;
   logic [8:0]                window_lo;
   logic [8:0]                window_hi;
@@ -100,8 +105,30 @@ module peak_fitter
   logic signed [19:0]        gain_sum;
   logic signed [22:0]        offset_sum;
 
+  // Root gate
+  // SCAN only turns the channel pointer until a channel is ready, so the
+  // gate opens for a ready channel or a fit in progress.
+  always_comb
+    for (int c = 0; c < CHANNELS; c++)
+      count_reached[c] = total_count[c] >= fit_count[c];
+
+  assign open_request = (|(cal_enable & count_reached)) || (state != SCAN) || bist_active;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      clock_open <= 1'b0;
+    else
+      clock_open <= open_request;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .test_enable (scan_en),
+    .gated_clk   (fitter_clk)
+  );
+
   // Channel selection
-  assign ready     = cal_enable[channel] && (total_count[channel] >= fit_count[channel]) && !bist_active;
+  assign ready     = cal_enable[channel] && count_reached[channel] && !bist_active;
   assign window_lo = window ? win2_lo[channel] : win1_lo[channel];
   assign window_hi = window ? win2_hi[channel] : win1_hi[channel];
 
@@ -149,7 +176,7 @@ module peak_fitter
   end
 
   // Histogram read data, registered at the input
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fitter_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ack_q  <= 1'b0;
       read_data_q <= '0;
@@ -162,7 +189,7 @@ module peak_fitter
   end
 
   // Sequencer and datapath
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fitter_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= SCAN;
       channel        <= '0;

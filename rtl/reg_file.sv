@@ -7,6 +7,11 @@ module reg_file
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // Root gates: units whose events reach the counters, and the host side
+  input  logic                       back_end_open,
+  output logic                       host_open,
 
   // SPI word handshake, spi_sck domain
   input  logic                       spi_request_toggle,
@@ -94,6 +99,11 @@ module reg_file
   } access_state_t;
 
   access_state_t              state;
+  logic                       host_request;
+  logic                       status_request;
+  logic                       status_open;
+  logic                       host_clk;
+  logic                       status_clk;
   logic                       request_sync;
   logic                       request_seen;
   logic                       request_new;
@@ -167,6 +177,40 @@ module reg_file
   );
 
   // ------------------------------------------------------------------
+  // Root gates
+  // ------------------------------------------------------------------
+
+  // The synchronizers, the access state and the request fields stay on the
+  // root, so that a request that arrives opens the host gate in time for
+  // the write strobes one cycle later. The status gate also follows every
+  // unit whose pulses reach the counters and flags, one cycle ahead.
+  assign host_request   = request_new | (state != IDLE) | bist_active;
+  assign status_request = host_request | clear_spectrum | back_end_open;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      host_open   <= 1'b0;
+      status_open <= 1'b0;
+    end else begin
+      host_open   <= host_request;
+      status_open <= status_request;
+    end
+
+  clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_open),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_open),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Word handshake
   // ------------------------------------------------------------------
 
@@ -219,7 +263,7 @@ module reg_file
   // BIST and a clear hold the memories, and reads then return 0 at once
   assign memory_blocked = bist_active | clear_busy;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n) begin
       spectrum_read_req  <= 1'b0;
       histogram_read_req <= '0;
@@ -254,13 +298,13 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n)
       spi_acknowledge_toggle <= 1'b0;
     else if (finish)
       spi_acknowledge_toggle <= access_toggle;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n)
       spi_acknowledge_data <= '0;
     else if (finish & !access_write)
@@ -300,7 +344,7 @@ module reg_file
   // Global registers
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n) begin
       enable      <= '0;
       soft_reset  <= '0;
@@ -311,13 +355,13 @@ module reg_file
       hist_enable <= access_data[11:8];
     end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n)
       cal_enable <= '0;
     else if (write_cal)
       cal_enable <= access_data[3:0];
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n) begin
       clear_spectrum <= 1'b0;
       clear_counters <= 1'b0;
@@ -327,7 +371,7 @@ module reg_file
     end
 
   // Status flags, write 1 to clear; a new event in the same cycle wins
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge status_clk or negedge rst_n)
     if (!rst_n) begin
       clear_refused_flag  <= 1'b0;
       saturated_flag      <= 1'b0;
@@ -358,7 +402,7 @@ module reg_file
   // Channel registers
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n) begin
       shape_k                     <= {CHANNELS{SHAPE_K_RESET}};
       shape_m                     <= {CHANNELS{SHAPE_M_RESET}};
@@ -376,7 +420,7 @@ module reg_file
         end
       end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge host_clk or negedge rst_n)
     if (!rst_n) begin
       threshold      <= '0;
       baseline_shift <= '0;
@@ -418,7 +462,7 @@ module reg_file
       end
 
   // Gain and offset: a host write wins over a fitter update in the same cycle
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge status_clk or negedge rst_n)
     if (!rst_n) begin
       gain   <= {CHANNELS{GAIN_RESET}};
       offset <= '0;
@@ -444,7 +488,7 @@ module reg_file
       dropped_sum = dropped_sum + (CHANNEL_BITS+1)'(dropped[c]);
   end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge status_clk or negedge rst_n)
     if (!rst_n) begin
       events_counted <= '0;
       events_dropped <= '0;
@@ -458,7 +502,7 @@ module reg_file
         events_dropped <= events_dropped + 32'(dropped_sum);
     end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge status_clk or negedge rst_n)
     if (!rst_n) begin
       out_of_range_count <= '0;
       skipped_count      <= '0;

@@ -8,6 +8,8 @@ module remap_lane #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
+  output logic                      clock_open,
 
   // Event FIFO read sides
   input  logic [CHANNELS-1:0]       event_valid,
@@ -44,6 +46,8 @@ module remap_lane #(
   logic [21:0]         d_scaled;
   logic [9:0]          dither;
 
+  logic                open_request;
+  logic                lane_clk;
   logic                advance;
   logic [CHANNELS-1:0] serve;
   logic [15:0]         pop_energy;
@@ -55,6 +59,24 @@ module remap_lane #(
   logic                in_range;
   logic                d_valid;
 
+  // Root gate
+  // Pops are held to cycles that end with a gated edge, so a waiting event
+  // opens the gate first and is popped one cycle later.
+  assign open_request = (|event_valid) || (|busy) || hold_pops;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      clock_open <= 1'b0;
+    else
+      clock_open <= open_request;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // Stall
   // The whole lane holds while its last event waits for a bank queue, which keeps the lane in order.
   assign out_valid = |out_event;
@@ -65,7 +87,7 @@ module remap_lane #(
   if (CHANNELS == 2) begin : gen_pair
     logic turn;
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge lane_clk or negedge rst_n)
       if (!rst_n)
         turn <= 1'b0;
       else
@@ -83,45 +105,45 @@ module remap_lane #(
   end
 
   // P: pop
-  assign event_pop = event_valid & serve & {CHANNELS{advance && pop_enable}};
+  assign event_pop = event_valid & serve & {CHANNELS{advance && pop_enable && clock_open}};
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge lane_clk or negedge rst_n)
     if (!rst_n)
       dropped <= '0;
     else
       dropped <= event_pop & {CHANNELS{hold_pops}};
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge lane_clk or negedge rst_n)
     if (!rst_n)
       m1_event <= '0;
     else if (advance)
       m1_event <= event_pop & {CHANNELS{!hold_pops}};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge lane_clk)
     if (|event_pop && !hold_pops)
       m1_energy <= pop_energy;
 
   // M1: partial products
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge lane_clk or negedge rst_n)
     if (!rst_n)
       m2_event <= '0;
     else if (advance)
       m2_event <= m1_event;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge lane_clk)
     if (advance && |m1_event) begin
       m2_low  <= m1_energy * m1_gain[7:0];
       m2_high <= m1_energy * m1_gain[15:8];
     end
 
   // M2: product over 1024
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge lane_clk or negedge rst_n)
     if (!rst_n)
       d_event <= '0;
     else if (advance)
       d_event <= m2_event;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge lane_clk)
     if (advance && |m2_event)
       d_scaled <= 22'(({m2_high, 8'h00} + {8'h00, m2_low}) >> 10);
 
@@ -135,14 +157,14 @@ module remap_lane #(
   assign bank_request[1] = d_valid && in_range && bin_wide[1];
 
   // Dither generator x^10 + x^7 + 1, feedback into bit 0
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge lane_clk or negedge rst_n)
     if (!rst_n)
       dither <= 10'(INDEX + 1);
     else if (advance && d_valid)
       dither <= {dither[8:0], dither[9] ^ dither[6]};
 
   // Q: output register
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge lane_clk or negedge rst_n)
     if (!rst_n) begin
       out_event    <= '0;
       out_fresh    <= 1'b0;
@@ -154,7 +176,7 @@ module remap_lane #(
         out_event <= d_event & {CHANNELS{in_range}};
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge lane_clk)
     if (advance && d_valid && in_range)
       out_bin <= bin_wide[10:0];
 

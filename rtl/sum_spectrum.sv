@@ -9,6 +9,7 @@ module sum_spectrum #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  output logic                   clock_open,
 
   // Lanes
   input  logic [LANES-1:0]       lane_valid,
@@ -250,8 +251,9 @@ module sum_spectrum #(
 
   end
 
-  assign counted   = |bank_counted;
-  assign saturated = |bank_saturated;
+  assign clock_open = |gate_enable;
+  assign counted    = |bank_counted;
+  assign saturated  = |bank_saturated;
 
   // The two banks write in opposite cycles, so one counted pulse serves both
   one_count: assert property (@(posedge clk) disable iff (!rst_n)
