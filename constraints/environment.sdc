@@ -4,7 +4,11 @@
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [get_ports {spi_miso jtag_tdo}]
+set_load 10.0 [get_ports spi_miso]
+
+# A JTAG header and probe on a short trace; the 16 mA cell's tables end
+# at 10 pF
+set_load 5.0 [get_ports jtag_tdo]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

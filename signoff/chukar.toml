@@ -108,3 +108,95 @@ reason = "scan chains and lockup latches are stitched after placement; in use te
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+# Checked first: resets that act without a synchronizer by design
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*"]
+reason = "SCK stops between frames, so rst_n resets the SPI framing logic directly and spi_cs_n releases it; the release is timed as recovery against SCK, and a frame that rst_n cuts is ignored to its end"
+
+[[crossing]]
+scheme = "other"
+from   = ["jtag_trst_n"]
+reason = "IEEE 1149.1 reset of the TAP, asynchronous by the standard; the TAP leaves Test-Logic-Reset only through TMS on later TCK edges"
+
+# Chip reset into each domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "asserted asynchronously, released through a reset synchronizer in each domain"
+
+# Resets made in one domain and released into another
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.gen_channel[*].u_channel.adc_ready", "u_core.u_core_reset.stage[1]", "u_core.u_reg_file.soft_reset"]
+reason = "a channel's soft reset and the state of its adc_dco reset reach the other domain only through reset synchronizers"
+
+# Asynchronous input pin
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acq_gate"]
+reason = "acquisition gate pin, synchronized on the ungated root of each domain that reads it"
+
+# Single-bit controls, toggles and Gray codes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.gen_channel[*].u_channel.adc_gate_enable", "u_core.gen_channel[*].u_channel.shape_toggle",
+          "u_core.gen_channel[*].u_channel.threshold_toggle", "u_core.gen_channel[*].u_channel.u_baseline.acknowledge",
+          "u_core.gen_channel[*].u_channel.u_baseline.request", "u_core.gen_channel[*].u_channel.u_events.source_gray",
+          "u_core.gen_channel[*].u_channel.u_fifo.read_gray", "u_core.gen_channel[*].u_channel.u_fifo.write_gray",
+          "u_core.gen_channel[*].u_channel.u_lost.source_gray", "u_core.gen_channel[*].u_channel.u_mbist.done",
+          "u_core.gen_channel[*].u_channel.u_mbist.fail", "u_core.gen_channel[*].u_channel.u_over_range.source_gray",
+          "u_core.gen_channel[*].u_channel.u_pileups.source_gray", "u_core.gen_channel[*].u_channel.u_triggers.source_gray",
+          "u_core.u_core_bist.done", "u_core.u_core_bist.fail", "u_core.u_jtag_tap.bist_run", "u_core.u_reg_file.enable",
+          "u_core.u_reg_file.spi_acknowledge_toggle", "u_core.u_spi_slave.request_toggle"]
+reason = "one-bit levels and toggles, and Gray-coded FIFO pointers and counts, each into a two-flop synchronizer"
+
+# Held words taken when a synchronized toggle or pointer shows them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_reg_file.spi_acknowledge_data"]
+to     = ["u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.spi_miso"]
+reason = "read data held from the acknowledge toggle on, loaded once the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_data", "u_core.u_spi_slave.request_address"]
+to     = ["u_core.u_reg_file.access_write", "u_core.u_reg_file.access_data", "u_core.u_reg_file.access_address"]
+reason = "request fields held from the request toggle on, loaded in the cycle in which the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.gen_channel[*].u_channel.u_fifo.storage"]
+to     = ["u_core.gen_lane[*].u_lane.m1_energy"]
+reason = "event FIFO words, read only where the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.gen_channel[*].u_channel.u_baseline.held"]
+to     = ["u_core.gen_channel[*].u_channel.u_baseline.target_value"]
+reason = "baseline held by a request and acknowledge handshake, loaded when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.gen_channel[*].u_channel.threshold_held", "u_core.gen_channel[*].u_channel.baseline_shift_held",
+          "u_core.u_reg_file.shape_k", "u_core.u_reg_file.shape_m", "u_core.u_reg_file.shape_fast_length_minus_one",
+          "u_core.u_reg_file.energy_shift"]
+to     = ["u_core.gen_channel[*].u_channel.adc_threshold", "u_core.gen_channel[*].u_channel.adc_baseline_shift",
+          "u_core.gen_channel[*].u_channel.adc_shape_k", "u_core.gen_channel[*].u_channel.adc_shape_m",
+          "u_core.gen_channel[*].u_channel.adc_fast_length_minus_one", "u_core.gen_channel[*].u_channel.adc_energy_shift"]
+reason = "settings held in the core domain and loaded in the adc_dco domain when the synchronized write toggle changes"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the spi_sck tree to the core_clk tree"
