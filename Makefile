@@ -67,13 +67,13 @@ $(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flo
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sum
 	$(PNR) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
-$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_place.odb $(SETUP) flow/cts.tcl flow/settings/cts.tcl FORCE
+$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_place.odb $(SETUP) flow/cts.tcl flow/modes.tcl flow/settings/cts.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sum
 	$(PNR) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 
-$(FLOW_DIR)/5_route.sum: $(FLOW_DIR)/4_cts.odb $(SETUP) flow/route.tcl flow/settings/route.tcl FORCE
+$(FLOW_DIR)/5_route.sum: $(FLOW_DIR)/4_cts.odb $(SETUP) flow/route.tcl flow/modes.tcl flow/settings/route.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
@@ -147,6 +147,7 @@ utilization: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb scripts/utiliza
 
 # No unknown control output after reset, on RTL and netlist
 check-reset-x: $(SYNTH_DIR)/chukar.v scripts/reset_x.sh $(wildcard tests/reset_x/*.sv)
+	@mkdir -p $(CHECK_DIR)
 	SIMULATE="$(SIMULATE)" RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x scripts/reset_x.sh rtl netlist
 
 # Final netlist, from the final database
@@ -159,19 +160,23 @@ $(CHECK_DIR)/chukar_final.v: $(FLOW_DIR)/6_final.odb flow/netlist.tcl
 POWER_LAYOUT ?= $(FLOW_DIR)/6_final.odb
 POWER_SPEF   ?=
 check-power: $(POWER_LAYOUT) scripts/power.py scripts/power.tcl tests/power/power_dump.sv
+	@mkdir -p $(CHECK_DIR)
 	python3 scripts/power.py --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --pnr "$(PNR)" \
 	    --threads $(THREADS) --out $(CHECK_DIR)/power 2>&1 | tee $(CHECK_DIR)/power.log
 
 # Flush of every scan chain on the final netlist
 check-scan-flush: $(CHECK_DIR)/chukar_final.v $(FLOW_DIR)/scan_chains.txt scripts/scan_flush.sh
+	@mkdir -p $(CHECK_DIR)
 	SIMULATE="$(SIMULATE)" FLUSH_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $< $(FLOW_DIR)/scan_chains.txt
 
 # Memory BIST through the TAP on the final netlist
 check-bist: $(CHECK_DIR)/chukar_final.v scripts/bist_run.sh
+	@mkdir -p $(CHECK_DIR)
 	SIMULATE="$(SIMULATE)" BIST_DIR=$(CHECK_DIR)/bist scripts/bist_run.sh $<
 
 # IR drop pictures from sign-off's voltages
 ir-maps: scripts/ir_map.py
+	@mkdir -p $(CHECK_DIR)
 	python3 scripts/ir_map.py build/signoff/chukar/ir/*.voltage.csv --out $(CHECK_DIR)/ir
 
 # ------------------------------------------------------------------
