@@ -8,8 +8,10 @@
 # mode leaves out. The BIST mode has the functional constraints.
 set_mode $mode
 read_sdc -mode $mode constraints/$mode.sdc
-read_sdc -mode shift constraints/shift.sdc
-dict for {corner libs} $corner_libs {
-    define_scene shift_$corner -mode shift -liberty $libs
+if {$mode ne "shift"} {
+    read_sdc -mode shift constraints/shift.sdc
+    dict for {corner libs} $corner_libs {
+        define_scene shift_$corner -mode shift -liberty $libs
+    }
 }
 set_scene [lindex [dict keys $corner_libs] 0]

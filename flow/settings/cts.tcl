@@ -17,8 +17,8 @@ set test_delay_cell   sg13g2_dlygate4sd3_1
 set test_delay_step   0.5
 
 # Port registers: sign-off's bound around the mean clock arrival with
-# macros in the design, 3% of the period or 0.5 ns, and the share of it
-# that the tree keeps
+# macros in the design, the larger of 3% of the period and 0.5 ns, and
+# the share of it that the tree keeps
 set skew_ports        {adc_data* adc_or* spi_mosi spi_cs_n spi_miso}
 set skew_share        0.03
 set skew_floor        0.5

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# finish.tcl   Bond pad, seal ring and fill settings
+# finish.tcl   Bond pad settings of the final stage
 # ------------------------------------------------------------------
 
 # Bond pads from the flow platform's views, in front of each pad cell:
