@@ -11,6 +11,10 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
+
+# The final stage adds bond pads in front of the pad cells
+source flow/settings/finish.tcl
+read_lef $bond_pad_lef
 read_def $::env(PICTURE_DEF)
 
 # The whole die; without an area the image has no size off screen
