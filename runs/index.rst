@@ -8,17 +8,23 @@ Runs
 
 Each run that decided something has a record in this folder. The table below gives one line per run, with the
 stage reached and the figures at that stage. Slack is at the slow corner (setup) and the fast corner (hold) in mode
-func, from the flow's own timing report with ideal clocks before the clock tree. Area is the standard-cell area
-after the stage.
+func, from the flow's own timing report: with ideal clocks at placement, with the built trees and extracted
+parasitics after routing. Overflow is that of global placement, or of global routing in tracks. The DRC count is the
+router's after routing and the kit's deck at GDS. Utilization is detailed placement's (cells and macros over the
+core) and area the standard-cell area, where the run reports them.
 
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 Run                         Stage        WNS (ns) TNS (ns)  Hold (ns) Overflow   DRC count Util  Area (um2)
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 synthesis-lanes             synthesis    --       --        --        --         --        --    --
 placement-first             placement    -0.054   -0.213    -0.228    0.0994     --        53.7% 807,274
+signoff-first               GDS          +0.380   0         +0.048    58 tracks  26,145    55.9% --
+power-gating                routing      +0.564   0         +0.055    151 tracks 0         --    --
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
 
 - synthesis-lanes: the first synthesis, the clock gates that it failed to infer and the choice of N_LANES.
 - placement-first: the first placement of the full chip on the designed floorplan.
+- signoff-first: the first full sign-off run, from a clean checkout to GDS.
+- power-gating: idle power, and the hierarchical core_clk gating that followed.

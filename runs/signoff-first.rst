@@ -1,0 +1,65 @@
+.. ------------------------------------------------------------------
+.. signoff-first.rst   First full sign-off run of the routed chip
+.. ------------------------------------------------------------------
+
+=================================
+Run signoff-first: full sign-off
+=================================
+
+The first full run of make signoff built the chip from a clean checkout of commit 68b2818 to GDS and ran the
+sign-off command on it in every mode (func, shift, bist) at the slow, typical and fast corners. The flow took 8.5
+minutes to GDS on four threads (eight for detailed routing), most of it in the GDS merge and metal fill. The RTL of
+this commit is the one before the hierarchical core_clk gating of run power-gating, so the power figures below are
+those of the older RTL.
+
+.. image:: layout.png
+   :width: 100%
+
+The flow's own reports on the final database, with extracted parasitics, are given below.
+
+====== ======= =========== ========== ========== ==========
+Mode   Corner  Setup WNS   Setup TNS  Hold WNS   Hold TNS
+====== ======= =========== ========== ========== ==========
+func   slow    +0.380      0          +0.190     0
+func   fast    +2.424      0          +0.048     0
+shift  slow    +10.646     0          +0.233     0
+shift  fast    +13.060     0          +0.073     0
+bist   slow    +0.380      0          +0.190     0
+bist   fast    +2.424      0          +0.048     0
+====== ======= =========== ========== ========== ==========
+
+Global routing ended with an overflow of 58 tracks on 50 gcell edges, which detailed routing resolved with no router
+violation and no antenna violation. Detailed placement reported 55.9% utilization after routing repair. The
+starting utilization was 51.9% on a die of 3,790 x 1,793 um.
+
+The sign-off command's verdict per check is given below.
+
+============================================ ===================================================================
+Checks                                       Result
+============================================ ===================================================================
+lock, design, size, bench, coverage, mutants pass
+gatesim, equiv, rtl                          pass; rtl compared with test_mode = 0, 60 of 25,165 points rest on
+                                             20,000 random cycles (the lanes' partial products)
+placement, macros, grid, routing, antenna    pass
+corners, parasitics, slack, clocks           pass in every mode and corner
+power, ir                                    pass; static drop 0.46% on VDD and 0.30% on VSS at full load
+lvs                                          pass, 28 of 28 items
+structure                                    fail: the two scan lockup latches were not listed; now allowed
+electrical                                   fail: jtag_tdo at 10.25 pF (its cell's tables end at 10 pF), now
+                                             5 pF; the scan-output ports carry 10 pF in shift mode against the
+                                             input driver's limit, open in signoff/pending
+crossings                                    fail: 1,169 crossings had no entry; now listed by scheme
+sdc, constrained                             open: no locked budgets for JTAG and tester pins; the inout ADC
+                                             bits counted as outputs (signoff/pending)
+drc                                          fail: 26,144 metal fill tiles off the 5 nm grid (Metal1 3,136,
+                                             Metal3 7,652, Metal4 7,704, Metal5 7,652), GatPoly density 9.22%
+                                             against 15%. The Pad.fR markers of bond pad against pad cell are
+                                             not counted; front-end, well and extra rules clean
+============================================ ===================================================================
+
+The fixes named in the table were made after the run (commits 5fad2e5 and later) and have not been through a second
+full run. The DRC findings come from the GDS merge's own fill (flow/gds.py). It places its smaller metal squares in each gap
+on an origin of their own rather than on the die's grid, which is the likely source of the off-grid markers; the
+markers' places have not yet been matched against those squares. It fills Activ but not GatPoly. The density of every metal is within
+its limits (Metal1 51.2%, Metal5 57.4%, TopMetal2 45.7%), and Activ is at 39.5%. The deck took 49 minutes for the
+density rules alone. The idle power target is open, as run power-gating records.
