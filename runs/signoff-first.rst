@@ -57,8 +57,10 @@ drc                                          fail: 26,144 metal fill tiles off t
                                              not counted; front-end, well and extra rules clean
 ============================================ ===================================================================
 
-The fixes named in the table were made after the run (commits 5fad2e5 and later) and have not been through a second
-full run. The DRC findings come from the GDS merge's own fill (flow/gds.py). It places its smaller metal squares in each gap
+The fixes named in the table were made after the run (commits 5fad2e5 and later). A partial run of structure,
+electrical and crossings on the same layout with the later configuration and constraints then passed structure (7 of
+7) and crossings (15 of 15, the two direct resets listed with a reason and not verified) and left electrical open on
+the shift-mode scan-output ports only, as signoff/pending lists. They have not been through a second full run. The DRC findings come from the GDS merge's own fill (flow/gds.py). It places its smaller metal squares in each gap
 on an origin of their own rather than on the die's grid, which is the likely source of the off-grid markers; the
 markers' places have not yet been matched against those squares. It fills Activ but not GatPoly. The density of every metal is within
 its limits (Metal1 51.2%, Metal5 57.4%, TopMetal2 45.7%), and Activ is at 39.5%. The deck took 49 minutes for the
