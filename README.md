@@ -22,7 +22,7 @@ figures come from commit 68b2818, before it.
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup and hold met in func, shift and bist at the slow, typical and fast corners | signoff-first |
-| Cells | about 32,000 | 36,859 at N_LANES = 2 | power-gating (synthesis) |
+| Cells | about 32,000 | 36,859 in the core at N_LANES = 2 | power-gating (synthesis) |
 | Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | bench run workload |
 | Idle standard-cell power | at most 15% of full load | 15.5% (3.18 of 20.46 mW), **not met** | power-gating |
 | One channel acquiring | at most 40% of full load | 36.1% | power-gating |
@@ -31,7 +31,7 @@ figures come from commit 68b2818, before it.
 | Static IR drop | 1.6% per rail at full load | VDD 0.46%, VSS 0.30% | signoff-first |
 | Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | CI at commit 76ea7d7; mutants 27 of 30 and 17 of 20 |
 | LVS | clean | clean | signoff-first |
-| DRC | clean | **not clean**: 26,144 fill tiles off the manufacturing grid, GatPoly density 9.2% (min 15%) | signoff-first |
+| DRC | clean | **not clean**: 26,144 markers of metal fill off the manufacturing grid, GatPoly density 9.2% (min 15%) | signoff-first |
 
 ## Status
 
