@@ -32,7 +32,12 @@ Global routing ended with an overflow of 58 tracks on 50 gcell edges, which deta
 violation and no antenna violation. Detailed placement reported 55.9% utilization after routing repair. The
 starting utilization was 51.9% on a die of 3,790 x 1,793 um.
 
-The sign-off command's verdict per check is given below.
+The sign-off command took 78 minutes, 62 of them in DRC (with the kit's extra rules). Its own figures, read from
+its report, were: setup slack +0.561 ns (func, slow corner), hold slack +0.055 ns (func, fast corner), clock skew
+0.94 ns, port skew 0.57 ns, clock slew 63 ps at the typical corner, 37,031 synthesized cells, 48,815 placed cells of
+892,619 um2, 55.9% utilization, 3.14 m of signal wire, 45.3 mW at full load (13.2 mW of it in the macros and 2.4 mW
+in the pads, on the RTL before the gating of run power-gating), and 5.5 mV of static drop (0.46%). Its verdict per
+check is given below.
 
 ============================================ ===================================================================
 Checks                                       Result
@@ -42,7 +47,9 @@ gatesim, equiv, rtl                          pass; rtl compared with test_mode =
                                              20,000 random cycles (the lanes' partial products)
 placement, macros, grid, routing, antenna    pass
 corners, parasitics, slack, clocks           pass in every mode and corner
-power, ir                                    pass; static drop 0.46% on VDD and 0.30% on VSS at full load
+power, ir, goals                             pass; static drop 0.46% on VDD and 0.30% on VSS at full load
+record                                       error: runs/signoff.csv has no row yet; it is written by a whole run
+                                             with --record
 lvs                                          pass, 28 of 28 items
 structure                                    fail: the two scan lockup latches were not listed; now allowed
 electrical                                   fail: jtag_tdo at 10.25 pF (its cell's tables end at 10 pF), now
