@@ -32,7 +32,7 @@ Global routing ended with an overflow of 58 tracks on 50 gcell edges, which deta
 violation and no antenna violation. Detailed placement reported 55.9% utilization after routing repair. The
 starting utilization was 51.9% on a die of 3,790 x 1,793 um.
 
-The sign-off command took 78 minutes, 62 of them in DRC (with the kit's extra rules). Its own figures, read from
+The sign-off command took 78 minutes, most of them in DRC with the kit's extra rules. Its own figures, read from
 its report, were: setup slack +0.561 ns (func, slow corner), hold slack +0.055 ns (func, fast corner), clock skew
 0.94 ns, port skew 0.57 ns, clock slew 63 ps at the typical corner, 37,031 synthesized cells, 48,815 placed cells of
 892,619 um2, 55.9% utilization, 3.14 m of signal wire, 45.3 mW at full load (13.2 mW of it in the macros and 2.4 mW
