@@ -172,10 +172,13 @@ note(f"activ fill: {coverage(activ):.1f}% of the die")
 
 # Metal1 to Metal5: large squares in open space, then small ones in the
 # gaps between the routes, each gap on a grid of its own. Fill keeps at
-# least 0.6 um from fill and 0.45 um from metal.
-metals = {"metal1": 8, "metal2": 10, "metal3": 30, "metal4": 50, "metal5": 67}
-for name, number in metals.items():
-    large, large_pitch = fill_cell(f"{name}_fill", (3.7, 3.7), [((number, 22), (0.35, 0.35, 3.35, 3.35))])
+# least 0.6 um from fill and 0.45 um from metal. The squares on Metal4
+# and Metal5 are smaller, because the grid and the long routes already
+# bring these layers near the 60% limit of global density.
+metals = {"metal1": (8, 3.0), "metal2": (10, 3.0), "metal3": (30, 3.0), "metal4": (50, 2.7), "metal5": (67, 2.7)}
+for name, (number, square) in metals.items():
+    edge = (3.7 - square) / 2
+    large, large_pitch = fill_cell(f"{name}_fill", (3.7, 3.7), [((number, 22), (edge, edge, edge + square, edge + square))])
     small, small_pitch = fill_cell(f"{name}_fill_small", (1.6, 1.6), [((number, 22), (0.3, 0.3, 1.3, 1.3))])
     for tile in tiles:
         taken = shapes_near(tile, [(number, 0), (number, 2)], 0.5).sized(microns(0.15))
