@@ -49,7 +49,9 @@ The idle target is still missed by 0.5 points. Most of the remaining idle power 
 4 ns after the pad while the ADC's data may change 1.0 ns after each edge. These cells switch with the ADC's baseline
 whether or not any clock runs, and drew 0.81 mW in idle. An earlier build of the same RTL had a 3.5 ns tree and
 passed at 14.8%. A short clock branch from the DCO pad to the capture band, which the specification plans (about
-0.6 ns of added data delay), is the next change.
+0.6 ns of added data delay), is the next change. The flow also repairs hold in shift mode on the capture registers'
+data pins, which scan enable deselects there; that repair added about 600 of these buffers, and a written hold
+exception for those pins in shift mode would remove it.
 
 The bench passed on the changed RTL, mutants stood at 27 of 30 and 17 of 20, and equivalence passed. A further root
 gate on the sum spectrum's top level reached 13.1% idle on the clock-tree database but missed func setup by 59 ps on
