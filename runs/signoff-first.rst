@@ -64,6 +64,27 @@ drc                                          fail: 26,144 metal fill tiles off t
                                              not counted; front-end, well and extra rules clean
 ============================================ ===================================================================
 
+The project's own checks then ran on the final netlist and database of the same commit, with sign-off's typical
+parasitics for power. They are given below.
+
+=================== ========================================================================================
+Check               Result
+=================== ========================================================================================
+check-gating        pass, 93.8% of flops behind clock gates (this RTL; 95.7% after run power-gating)
+check-reset-x       pass, no unknown control output or macro enable after reset, on RTL and netlist
+check-scan-flush    pass, all eight chains flushed with a pattern 200 bits longer than each chain
+check-bist          pass, memory BIST through the TAP on the final netlist, all five engines done, no fail
+check-power         fail, idle 28.7% and one channel 48.8% of full load (22.82 mW), before the gating change
+ir-maps             written, ir_vdd.png and ir_vss.png, scaled to 1.6% of 1.2 V
+utilization         51.9% at the floorplan, 55.96% final
+=================== ========================================================================================
+
+.. image:: ir_vdd.png
+   :width: 49%
+
+.. image:: ir_vss.png
+   :width: 49%
+
 The fixes named in the table were made after the run (commits 5fad2e5 and later). A partial run of structure,
 electrical and crossings on the same layout with the later configuration and constraints then passed structure (7 of
 7) and crossings (15 of 15, the two direct resets listed with a reason and not verified) and left electrical open on
