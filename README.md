@@ -28,7 +28,7 @@ figures come from commit 68b2818, before it.
 | One channel acquiring | at most 40% of full load | 36.1% | power-gating |
 | Flops behind clock gates | at least 92% | 95.7% | power-gating |
 | SRAM enables in idle | none in any cycle | none | power-gating |
-| Static IR drop | 1.6% per rail at full load | VDD 0.46%, VSS 0.30% | signoff-first |
+| Static IR drop | 1.6% per rail at full load | VDD 0.46%, VSS 0.30% ([maps](runs/ir_vdd.png)) | signoff-first |
 | Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | CI at commit 76ea7d7; mutants 27 of 30 and 17 of 20 |
 | LVS | clean | clean | signoff-first |
 | DRC | clean | **not clean**: 26,144 markers of metal fill off the manufacturing grid, GatPoly density 9.2% (min 15%) | signoff-first |
@@ -37,7 +37,8 @@ figures come from commit 68b2818, before it.
 
 The RTL, testbench, reference model, constraints and flow are complete at full size, and CI checks every landing
 with `make ci` (about 6 minutes). The chip has been taken to GDS and through one full sign-off run, which passed
-timing in every mode and corner, routing, LVS, the grid, static IR drop, gate-level simulation and equivalence. The
+timing in every mode and corner, routing, LVS, the grid, static IR drop, gate-level simulation and equivalence, and
+the project's scan flush, reset and memory BIST checks passed on its final netlist. The
 RTL is not frozen yet, and the core height is still set from the current netlist.
 
 Open items, each with its figure and reason in [signoff/pending](signoff/pending):
