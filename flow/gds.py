@@ -134,18 +134,35 @@ filler = layout.create_cell(f"{top_name}_fill")
 # Places fill cells whose footprints lie inside the fillable region of a
 # tile, on one grid from the die's corner, or on a grid of their own in
 # each piece of the region. Returns the parts that no footprint covers.
-def fill(cell, footprint, fillable, on_grid=True):
+def fill(cell, footprint, fillable, on_grid=True, into=None):
     left = pya.Region()
     origin = pya.Point(die.left, die.bottom) if on_grid else None
-    filler.fill_region(fillable, cell.cell_index(), footprint, origin, left)
+    (into or filler).fill_region(fillable, cell.cell_index(), footprint, origin, left)
     return left
 
 
-def coverage(*cells):
+# Moves every fill cell in a holder onto the 5 nm manufacturing grid. A
+# fill on an origin of its own lies on the database grid of 1 nm only;
+# the move is at most 2 nm, against margins of 30 nm or more.
+manufacturing_grid = microns(0.005)
+def snap_to_grid(holder):
+    def snap(value):
+        return int(round(value / manufacturing_grid)) * manufacturing_grid
+    for instance in list(holder.each_inst()):
+        trans = instance.trans
+        instance.trans = pya.Trans(trans.rot, trans.is_mirror(), pya.Vector(snap(trans.disp.x), snap(trans.disp.y)))
+
+
+# Share of the die that a layer's shapes of the given fill cells cover
+def coverage(*cells, layer=None):
     area = 0
     for cell in cells:
-        count = sum(instance.size() for instance in filler.each_inst() if instance.cell_index == cell.cell_index())
-        area += count * cell.bbox().area()
+        count = sum(instance.size() for holder in [filler] + [layout.cell(child) for child in filler.each_child_cell()]
+                    for instance in holder.each_inst() if instance.cell_index == cell.cell_index())
+        if layer is None:
+            area += count * cell.bbox().area()
+        else:
+            area += count * pya.Region(cell.shapes(layout.layer(*layer))).area()
     return 100.0 * area / die.area()
 
 
@@ -158,8 +175,17 @@ no_fill_layers = [(160, 0)]
 
 # Front end: Activ squares in the space that no cell covers. Cell
 # outlines are the keep-out, which keeps the fill clear of every well,
-# diffusion and gate inside them.
+# diffusion and gate inside them. The cells alone give too little
+# GatPoly for the global density minimum of 15%, so where the space
+# allows, a GatPoly square covers the Activ square with 0.3 um to spare
+# on each side (end cap over Activ fill at least 0.18 um). Those cells
+# keep 0.6 um more from the keep-out, so that their poly stands 1.1 um
+# clear of the cells' diffusion, poly, implants and wells and of the
+# seal ring; 1.0 um between poly squares (0.8 um minimum).
 activ, activ_pitch = fill_cell("activ_fill", (5.0, 5.0), [((1, 22), (0.8, 0.8, 4.2, 4.2))])
+gate, gate_pitch = fill_cell("activ_gatpoly_fill", (5.0, 5.0),
+                             [((1, 22), (0.8, 0.8, 4.2, 4.2)), ((5, 22), (0.5, 0.5, 4.5, 4.5))])
+poly_clearance = microns(0.6)
 for tile in tiles:
     outlines = pya.Region()
     for instance in top.each_touching_inst(tile.enlarged(microns(2.0), microns(2.0))):
@@ -167,8 +193,11 @@ for tile in tiles:
             outlines.insert(instance.bbox())
     keep_out = outlines.merged().sized(microns(1.1)) + shapes_near(tile, [(26, 0)], 1.0).sized(microns(1.0))
     fillable = (inside & pya.Region(tile)) - keep_out - shapes_near(tile, no_fill_layers + [(1, 23)])
-    fill(activ, activ_pitch, fillable)
-note(f"activ fill: {coverage(activ):.1f}% of the die")
+    poly_fillable = fillable.sized(-poly_clearance) - shapes_near(tile, [(5, 23)], 1.0).sized(microns(1.0))
+    unused = fill(gate, gate_pitch, poly_fillable)
+    fill(activ, activ_pitch, fillable - (poly_fillable - unused))
+note(f"activ fill: {coverage(activ, gate):.1f}% of the die")
+note(f"gatpoly fill: {coverage(gate, layer=(5, 22)):.1f}% of the die in GatPoly")
 
 # Metal1 to Metal5: large squares in open space, then small ones in the
 # gaps between the routes, each gap on a grid of its own. Fill keeps at
@@ -180,12 +209,15 @@ for name, (number, square) in metals.items():
     edge = (3.7 - square) / 2
     large, large_pitch = fill_cell(f"{name}_fill", (3.7, 3.7), [((number, 22), (edge, edge, edge + square, edge + square))])
     small, small_pitch = fill_cell(f"{name}_fill_small", (1.6, 1.6), [((number, 22), (0.3, 0.3, 1.3, 1.3))])
+    small_holder = layout.create_cell(f"{name}_fill_small_set")
     for tile in tiles:
         taken = shapes_near(tile, [(number, 0), (number, 2)], 0.5).sized(microns(0.15))
         taken += shapes_near(tile, [(26, 0)], 1.0).sized(microns(1.0))
         fillable = (inside & pya.Region(tile)) - taken - shapes_near(tile, no_fill_layers + [(number, 23), (number, 24)])
         left = fill(large, large_pitch, fillable)
-        fill(small, small_pitch, left, on_grid=False)
+        fill(small, small_pitch, left, on_grid=False, into=small_holder)
+    snap_to_grid(small_holder)
+    filler.insert(pya.CellInstArray(small_holder.cell_index(), pya.Trans()))
     note(f"{name} fill: {coverage(large, small):.1f}% of the die")
 
 # Top metals: larger squares, 3 um from their metal and off the pad openings
