@@ -352,13 +352,15 @@ Core height at 52% utilization, 283 rows of 3.78 um          1,069.74
 Die height, 362.88 + 1,069.74 + 360, rounded up              1,793
 ============================================================ =============
 
-Utilization counts standard cells and macros over the core area. The core height is set from the current netlist at
-N_LANES = 2, with the scan flip-flops swapped in (section 9), and is fixed at RTL freeze. The netlist's standard
-cells cover 0.762 mm^2 and the macros 0.942 mm^2. The sum of 1.703 mm^2 at 52% over the core width needs 1,067.16 um, which is
-rounded up to whole rows and gives a starting utilization of 51.9% (Run placement-first). The macro columns with a
-middle band of at least 200 um would need only 965.28 um. The lower core edge is the inset of 360 um rounded up to
-the row grid, 362.88 um. At 1,793 um the west edge has 1,153 um of pad row for its nine pads, and the short edges
-are not limiting.
+Utilization counts standard cells and macros over the core area. The RTL is frozen (section 7.4), and the outline is
+fixed from the frozen netlist at N_LANES = 2 with the scan flip-flops swapped in (section 9). Its standard cells
+cover 762,845 um^2 and the macros 941,606 um^2. The sum of 1.704 mm^2 at 52% over the core width needs 1,067.82 um,
+which is rounded up to 283 whole rows of 3.78 um, 1,069.74 um, and gives a starting utilization of 51.9%. The
+floorplan takes these 283 rows as a fixed setting and stops where a netlist would start outside 50% to 54% on them.
+The macro columns with a middle band of at least 200 um would need only 965.28 um. The lower core edge is the inset
+of 360 um rounded up to the row grid, 362.88 um. At 1,793 um the west edge has 1,153 um of pad row for its nine
+pads, and the short edges are not limiting. The die is thus 3,790 x 1,793 um and the core 3,069.6 x 1,069.74 um,
+from (360.00, 362.88) to (3,429.60, 1,432.62).
 
 7.2 Macro placement
 -------------------
@@ -402,6 +404,16 @@ The grid is a core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizo
 VSS pads, with Metal1 rails in the rows. Each macro's Metal4 supply pins are reached by Metal5 stripes over that macro
 only. Static IR drop must stay within 2% per rail at 1.25 times full-load power. Because static drop scales with
 current, it is checked at full-load power with a limit of 1.6% per rail.
+
+7.4 RTL freeze
+--------------
+
+The RTL is frozen from the first full sign-off pass onwards: the files under rtl/ at the commit that fixed the outline
+of section 7.1 are the design that the layout carries. A later change to the RTL needs a reason from a sign-off or
+flow report, a finding of the design review or a failing test, and that reason is given in the change's record.
+Constraints, layout scripts and the testbench are not frozen. A frozen netlist whose starting utilization leaves 50%
+to 54% on the fixed outline stops the floorplan, so that a change which moves the cell area by more than about 4%
+asks for a new outline instead of silently crowding the old one.
 
 8 Budgets
 =========

@@ -86,9 +86,18 @@ set delay_line_height [microns [[$db findMaster $delay_line_master] getHeight]]
 set north_row_height  [microns [[$db findMaster $histogram_master] getHeight]]
 set stack_height [expr {$capture_band + $macro_halo + 2 * $delay_line_height + $delay_line_channel}]
 set macro_height [expr {$stack_height + 2 * $macro_halo + $middle_band_min + $north_row_height}]
-set core_height [snap [expr {max($utilization_height, $macro_height)}] $row_height]
+set core_height [expr {$core_rows * $row_height}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (utilization %.2f um, macro columns %.2f um)" \
     $cell_area $macro_area $core_width $core_height $utilization_height $macro_height]
+if {$core_height < $macro_height} {
+    error [format "the fixed core height %.2f um is below the %.2f um that the macro columns need" $core_height $macro_height]
+}
+set start_fraction [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign $utilization_band band_low band_high
+if {$start_fraction < $band_low || $start_fraction > $band_high} {
+    error [format "starting utilization %.1f%% on the fixed outline leaves the band %.0f%% to %.0f%%" \
+        [expr {100 * $start_fraction}] [expr {100 * $band_low}] [expr {100 * $band_high}]]
+}
 
 set core_bottom [snap [expr {$ring_depth + $core_margin}] $row_height]
 set core_top    [expr {$core_bottom + $core_height}]

@@ -7,8 +7,15 @@ set seal_ring_width    70.0
 set south_pad_pitch    90.0
 set core_margin        40.0
 
-# Core size
+# Core size. The outline is fixed at RTL freeze: 283 rows of 3.78 um
+# give the frozen netlist (762,845 um2 of cells with the scan flops,
+# 941,606 um2 of macros) a starting utilization of 51.9%, the fewest
+# whole rows that keep it at or below 52%. The floorplan reports the
+# utilization that the current netlist gives on it, and stops where it
+# leaves the band below.
+set core_rows          283
 set start_utilization  0.52
+set utilization_band   {0.50 0.54}
 
 # Pads by name stem (u_pad_STEM), west to east and south to north
 set south_pads {
