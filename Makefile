@@ -220,6 +220,9 @@ ci:
 .PHONY: signoff
 
 # Every result from the RTL to GDS, the sign-off command and the
-# project's own checks; outside CI
+# project's own checks; outside CI. RECORD=1 has the sign-off command
+# write its figures to runs/signoff.csv, to be committed after a change
+# that moves them.
+RECORD ?= 0
 signoff:
-	scripts/signoff.sh
+	SIGNOFF_RECORD=$(RECORD) scripts/signoff.sh

@@ -31,7 +31,11 @@ step() {
 step layout      make final
 
 # Sign-off command; OPEN counts as a pass here, its open items are listed
-step signoff     signoff run signoff/chukar.toml --out "$out"
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff     signoff run signoff/chukar.toml --out "$out" "${record[@]}"
 
 # Project checks on the final design, with sign-off's typical parasitics
 spef=$(ls "$out"/parasitics/typ*.spef 2>/dev/null | head -n 1)
