@@ -103,7 +103,9 @@ derivation of these figures is given in the Chukar-DPP specification, section 8.
 
 test_mode is tied low on the board. With test_mode high the ADC pads carry the scan signals of the interface
 datasheet, section 1.2, and adc_data[27:20] become outputs, so scan is run on a tester and never with the ADC
-driving the bus. Scan shifts at 25 MHz on the core_clk pad. The scan outputs use 4 mA pads, which take about 8.7 ns
+driving the bus. Scan shifts at 25 MHz on the core_clk pad. The tester changes its inputs (scan_in on adc_data[7:0]
+and the other inputs) between 10 ns and 15 ns after each falling edge of core_clk, not on the edge itself, because
+the ADC capture registers take their pads on both edges. The scan outputs use 4 mA pads, which take about 8.7 ns
 into 10 pF at the slow corner, so the tester strobes them late in the cycle.
 
 The reset synchronizers are neither scanned nor bypassed in test mode (Chukar-DPP specification, section 4), so the
