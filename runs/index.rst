@@ -20,6 +20,7 @@ synthesis-lanes             synthesis    --       --        --        --        
 placement-first             placement    -0.054   -0.213    -0.228    0.0994     --        53.7% 807,274
 signoff-first               GDS          +0.380   0         +0.048    58 tracks  26,145    55.9% --
 power-gating                routing      +0.564   0         +0.055    151 tracks 0         --    --
+signoff-second              GDS          +0.928   0         +0.039    149 tracks 0         56.4% 895,229
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -28,3 +29,5 @@ Records:
 - placement-first: the first placement of the full chip on the designed floorplan.
 - signoff-first: the first full sign-off run, from a clean checkout to GDS.
 - power-gating: idle power, and the hierarchical core_clk gating that followed.
+- signoff-second: the second full sign-off run, on the frozen RTL with the fixed outline, the shift-mode tester
+  timing and the GDS merge's GatPoly fill; it wrote runs/signoff.csv.

@@ -14,42 +14,50 @@ synthesized cells.
 ![Routed chip](runs/layout.png)
 
 The targets of the specification and the results measured so far are listed below, each with the run in
-[runs/](runs/index.rst) that gave it. The design is not signed off: the idle power target is missed by 0.5 points,
-and the first full sign-off run (commit 68b2818) left the items in [signoff/pending](signoff/pending) open.
-Power, gating and cell figures come from commit b0c2d28, which added the hierarchical clock gating; the sign-off
-figures come from commit 68b2818, before it.
+[runs/](runs/index.rst) that gave it. The design is not signed off. The second full sign-off run (run signoff-second,
+clean checkout of commit b6d6d16) broke no rule of the kit and passed every check of its own design; it leaves open
+only the items in [signoff/pending](signoff/pending), where the locked limits give no budget or the sign-off command
+misreads the inout ADC bus, and its verdict was FAIL because two pending rows for DRC no longer matched any failure
+(they have since been removed).
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup and hold met in func, shift and bist at the slow, typical and fast corners | signoff-first |
-| Cells | about 32,000 | 36,859 in the core at N_LANES = 2 | power-gating (synthesis) |
-| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | bench run workload |
-| Idle standard-cell power | at most 15% of full load | 15.5% (3.18 of 20.46 mW), **not met** | power-gating |
-| One channel acquiring | at most 40% of full load | 36.1% | power-gating |
-| Flops behind clock gates | at least 92% | 95.7% | power-gating |
-| SRAM enables in idle | none in any cycle | none | power-gating |
-| Static IR drop | 1.6% per rail at full load | VDD 0.46%, VSS 0.30% ([maps](runs/ir_vdd.png)) | signoff-first |
-| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | CI at commit 76ea7d7; mutants 27 of 30 and 17 of 20 |
-| LVS | clean | clean | signoff-first |
-| DRC | clean | **not clean**: 26,144 markers of metal fill off the manufacturing grid, GatPoly density 9.2% (min 15%) | signoff-first |
+| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +1.185 ns (func, slow), hold +0.045 ns (func, fast); met in func, shift and bist at every corner | signoff-second |
+| Cells | about 32,000 | 36,891 synthesized at N_LANES = 2, 48,898 placed | signoff-second |
+| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | signoff-second (bench run workload) |
+| Idle standard-cell power | at most 15% of full load | 12.6% (2.78 of 22.02 mW) | signoff-second |
+| One channel acquiring | at most 40% of full load | 35.5% | signoff-second |
+| Flops behind clock gates | at least 92% | 95.7% | signoff-second |
+| SRAM enables in idle | none in any cycle | none, on all 14 macros | signoff-second |
+| Static IR drop | 1.6% per rail at full load | VDD 0.67%, VSS 0.29% ([maps](runs/ir_vdd.png)) | signoff-second |
+| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 90% and 85% (control) | signoff-second |
+| LVS | clean | clean, 28 of 28 items | signoff-second |
+| DRC | clean | no rule of the kit broken | signoff-second |
+| Starting utilization | 52% | 51.9% on the fixed outline, 55.9% final | signoff-second |
 
 ## Status
 
+The RTL is frozen (specification, section 7.4), and the outline is fixed from the frozen netlist: die 3,790 x
+1,793 um, core 3,069.6 x 1,069.74 um (283 rows), starting utilization 51.9% (specification, section 7.1). A later
+RTL change needs a reason from a report, a review finding or a failing test.
+
 The RTL, testbench, reference model, constraints and flow are complete at full size, and CI checks every landing
-with `make ci` (about 6 minutes). The chip has been taken to GDS and through one full sign-off run, which passed
-timing in every mode and corner, routing, LVS, the grid, static IR drop, gate-level simulation and equivalence, and
-the project's scan flush, reset and memory BIST checks passed on its final netlist. The
-RTL is not frozen yet, and the core height is still set from the current netlist.
+with `make ci` (about 6 minutes), coverage included. `make signoff RECORD=1` rebuilt every result from a clean
+checkout to GDS in about 10 minutes, ran the sign-off command (92 minutes, most of it DRC) and then the project's
+checks: clock gating, power of the three workloads with idle SRAM enables, reset to known values, scan flush of
+all eight chains and memory BIST through the TAP on the final netlist, IR maps and utilization. All of the
+project's checks passed.
 
 Open items, each with its figure and reason in [signoff/pending](signoff/pending):
 
-- idle standard-cell power, 15.5% against 15%, caused by hold repair on the ADC capture inputs;
 - port budgets that the locked limits do not give (JTAG pins, tester timing in shift mode, loads of the inout ADC
-  bus), and the inout ADC bits that the timer counts as undriven outputs;
-- DRC: some of the GDS merge's metal fill lies off the 5 nm grid, and GatPoly fill is missing;
-- the locked cell count of 64,000, twice the specification's 32,000;
-- a second full sign-off run after the fixes that the first one called for (crossings listed, lockup latches
-  allowed, JTAG load).
+  bus); the constraints state their own, and the integration notes, section 6, give the tester timing;
+- the inout ADC bits that the sign-off command counts as outputs without delay, also where their pads cannot drive,
+  and the tester's 10 pF on the scan-output ports that it holds to the input driver's limit; both were tried again
+  with signoff 1.6d and still fail. The flow's own constraint check (flow/check.tcl, run in CI) stands in for the
+  first, skipping ports that no cell drives in a mode; for the second, the scan-output pads' own pins are listed
+  under [[timing.macro_pin]], where sign-off holds the 10 pF to the pads' delay tables;
+- the locked cell count of 64,000, twice the specification's 32,000.
 
 ## Documents
 
@@ -71,7 +79,7 @@ where that command judges.
 |---|---|
 | `make ci` | the test command: model tests, bench with mutants, flow through placement, floorplan and scan check, equivalence, early sign-off |
 | `make synth place cts route final` | the flow by stage, each restarting from the stage whose inputs changed |
-| `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
 | `make check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps utilization` | the project's own checks |
 
 Built files go to `build/`, which may be a link to a cache folder.
