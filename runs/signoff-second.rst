@@ -93,6 +93,9 @@ utilization         51.9% at the floorplan, 55.94% final (895,190 um2 of cells, 
    :width: 49%
 
 The hold repair of the flow put 2,044 delay cells into the design. At the end, the ADC data inputs carry 8 to 12
-of them each and meet hold with 1.5 ns to spare at the fast corner and 2.3 ns at the slow one: the repair after
-global routing adds three or four cells to inputs that already met hold there by 0.45 ns. This costs area and some
-idle power; idle power stays within its target, and the cause in the repair has not been found.
+of them each and meet hold with 1.5 ns to spare at the fast corner and 2.3 ns at the slow one. The repair after
+global routing adds most of this excess: on the same tree database, global routing left 66 endpoints below the hold
+margin (worst -0.171 ns, a synchronizer's first stage), and the repair then placed 1,026 cells in front of 814
+loads, among them three or four on ADC inputs that met hold there by 0.45 ns. A run that repaired setup only where
+it failed changed nothing (2,047 delay cells). This costs area and some idle power; idle power stays within its
+target. Repairing those few endpoints by an ECO after detailed routing instead has not been tried.
