@@ -17,8 +17,9 @@ The targets of the specification and the results measured so far are listed belo
 [runs/](runs/index.rst) that gave it. The design is not signed off. The second full sign-off run (run signoff-second,
 clean checkout of commit b6d6d16) broke no rule of the kit and passed every check of its own design; it leaves open
 only the items in [signoff/pending](signoff/pending), where the locked limits give no budget or the sign-off command
-misreads the inout ADC bus, and its verdict was FAIL because two pending rows for DRC no longer matched any failure
-(they have since been removed).
+misreads the inout ADC bus. Its verdict was FAIL only because two pending rows for DRC no longer matched any failure.
+With them removed, the sign-off command ran again on the same build (commit 38649ea) and gave SIGNOFF OPEN: 27
+checks passed, DRC and record among them, and electrical, sdc and constrained stayed open.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
