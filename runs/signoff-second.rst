@@ -71,7 +71,7 @@ The run's verdict was SIGNOFF FAIL, for the two stale DRC rows alone. An excerpt
     not applicable: frozen, rebuilt, levels, faults, record
 
 Once the two rows were removed (commit 38649ea), the sign-off command ran again, whole and without recording, on
-the same build from a checkout of that commit. It took 75 minutes. DRC passed 3 of 3 items, record passed 18 of 18
+the same build from a checkout of that commit. It took about 75 minutes. DRC passed 3 of 3 items, record passed 18 of 18
 items against runs/signoff.csv, and every other check gave the result of the table above. Its summary line::
 
     SIGNOFF OPEN chukar (not signed off): 27 passed; open: electrical, sdc, constrained;
