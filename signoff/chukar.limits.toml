@@ -57,9 +57,11 @@ uncertainty_ns = [0.05, 1.2]
 # Ports
 # ------------------------------------------------------------------
 
+# Board drivers in use. In scan shift the tester drives the inputs and
+# the scan outputs drive the tester, so no driver cell is given there.
 [[timing.port]]
 name   = "*"
-modes  = ["func", "shift", "bist"]
+modes  = ["func", "bist"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -95,9 +97,96 @@ output_ns = [0.0, 14.0]
 load_ff   = 10000
 against   = "pin"
 
+# JTAG probe: TMS and TDI change within 10 ns of the falling TCK edge,
+# TDO is sampled 10 ns ahead of the rising edge
+[[timing.port]]
+name     = "jtag_tms"
+modes    = ["func", "bist"]
+input_ns = [0.0, 10.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "jtag_tdi"
+modes    = ["func", "bist"]
+input_ns = [0.0, 10.0]
+against  = "pin"
+
+[[timing.port]]
+name      = "jtag_tdo"
+modes     = ["func", "bist"]
+output_ns = [0.0, 10.0]
+load_ff   = 10000
+against   = "pin"
+
+# Tester in scan shift: inputs change 10 to 15 ns after the falling
+# shift edge, outputs are strobed 10 ns ahead of the rising edge, and
+# each pin carries 10 pF
+[[timing.port]]
+name      = "adc_data*"
+modes     = ["shift"]
+input_ns  = [10.0, 15.0]
+output_ns = [0.0, 10.0]
+load_ff   = 10000
+against   = "pin"
+
+[[timing.port]]
+name     = "adc_or*"
+modes    = ["shift"]
+input_ns = [10.0, 15.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "acq_gate"
+modes    = ["shift"]
+input_ns = [10.0, 15.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "spi_mosi"
+modes    = ["shift"]
+input_ns = [10.0, 15.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "spi_cs_n"
+modes    = ["shift"]
+input_ns = [10.0, 15.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "jtag_tms"
+modes    = ["shift"]
+input_ns = [10.0, 15.0]
+against  = "pin"
+
+[[timing.port]]
+name     = "jtag_tdi"
+modes    = ["shift"]
+input_ns = [10.0, 15.0]
+against  = "pin"
+
+[[timing.port]]
+name      = "spi_miso"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff   = 10000
+against   = "pin"
+
+[[timing.port]]
+name      = "jtag_tdo"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff   = 10000
+against   = "pin"
+
 # ------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------
+
+# Outline fixed at RTL freeze: 3,790 x 1,793 um
+[[goal]]
+figure = "die_area_um2"
+max    = 6795500
 
 [[goal]]
 figure = "bench_workload_kcps"
