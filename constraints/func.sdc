@@ -7,6 +7,7 @@ source constraints/clocks_func.sdc
 # Scan off; test_mode is tied on the board
 set_case_analysis 0 [get_ports test_mode]
 
+source constraints/board.sdc
 source constraints/environment.sdc
 source constraints/adc.sdc
 source constraints/spi.sdc

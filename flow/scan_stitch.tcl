@@ -230,7 +230,7 @@ proc scan_order {flops members x y} {
 set segment_order {fall adc_dco fall spi_sck fall core_clk rise adc_dco rise spi_sck rise core_clk}
 set chain_orders [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [scan_centre [scan_pad "adc_data\[$chain\]"]] x y
+    lassign [scan_centre [scan_pad "adc_data_in\[$chain\]"]] x y
     set order {}
     foreach {edge clock} $segment_order {
         set members [lmap inst [dict get $chains $chain] {
@@ -255,16 +255,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Stitching
 # ------------------------------------------------------------------
 
-# scan_in[i] is the core side of adc_data[i]; scan_out[i] leaves on the
-# pad of adc_data[20 + i], tied low in the RTL
+# scan_in[i] is the core side of adc_data_in[i]; scan_out[i] leaves on
+# the pad of adc_data_io[20 + i], tied low in the RTL
 set lockup_master [$scan_db findMaster sg13g2_dllrq_1]
 set tie_master [$scan_db findMaster sg13g2_tiehi]
 set chain_file [open $::build_dir/scan_chains.txt w]
 puts $chain_file "# chain order instance clock edge"
 set lockup_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set in_port "adc_data\[$chain\]"
-    set out_port "adc_data\[[expr {20 + $chain}]\]"
+    set in_port "adc_data_in\[$chain\]"
+    set out_port "adc_data_io\[[expr {20 + $chain}]\]"
     set scan_net [[[scan_pad $in_port] findITerm p2c] getNet]
     lassign [scan_centre [scan_pad $in_port]] last_x last_y
     set order [dict get $chain_orders $chain]

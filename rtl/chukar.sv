@@ -3,22 +3,23 @@
 // ------------------------------------------------------------------
 
 module chukar (
-  input  wire        core_clk,
-  input  wire        rst_n,
-  input  wire        acq_gate,
-  input  wire        test_mode,
-  input  wire        adc_dco,
-  inout  wire [27:0] adc_data,
-  input  wire [3:0]  adc_or,
-  input  wire        spi_sck,
-  input  wire        spi_cs_n,
-  input  wire        spi_mosi,
-  output wire        spi_miso,
-  input  wire        jtag_tck,
-  input  wire        jtag_tms,
-  input  wire        jtag_tdi,
-  output wire        jtag_tdo,
-  input  wire        jtag_trst_n
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire         acq_gate,
+  input  wire         test_mode,
+  input  wire         adc_dco,
+  input  wire [19:0]  adc_data_in,
+  inout  wire [27:20] adc_data_io,
+  input  wire [3:0]   adc_or,
+  input  wire         spi_sck,
+  input  wire         spi_cs_n,
+  input  wire         spi_mosi,
+  output wire         spi_miso,
+  input  wire         jtag_tck,
+  input  wire         jtag_tms,
+  input  wire         jtag_tdi,
+  output wire         jtag_tdo,
+  input  wire         jtag_trst_n
 );
 
   // Core side of the pads
@@ -27,7 +28,7 @@ module chukar (
   wire        acq_gate_in;
   wire        test_mode_in;
   wire        adc_dco_in;
-  wire [27:0] adc_data_in;
+  wire [27:0] adc_data_core;
   wire [3:0]  adc_or_in;
   wire        spi_sck_in;
   wire        spi_cs_n_in;
@@ -43,42 +44,42 @@ module chukar (
   wire        scan_out_enable;
 
   // South edge, west to east
-  sg13g2_IOPadIn         u_pad_adc_data_0    (.pad(adc_data[0]), .p2c(adc_data_in[0]));
-  sg13g2_IOPadIn         u_pad_adc_data_1    (.pad(adc_data[1]), .p2c(adc_data_in[1]));
-  sg13g2_IOPadIn         u_pad_adc_data_2    (.pad(adc_data[2]), .p2c(adc_data_in[2]));
-  sg13g2_IOPadIn         u_pad_adc_data_3    (.pad(adc_data[3]), .p2c(adc_data_in[3]));
-  sg13g2_IOPadIn         u_pad_adc_data_4    (.pad(adc_data[4]), .p2c(adc_data_in[4]));
-  sg13g2_IOPadIn         u_pad_adc_data_5    (.pad(adc_data[5]), .p2c(adc_data_in[5]));
-  sg13g2_IOPadIn         u_pad_adc_data_6    (.pad(adc_data[6]), .p2c(adc_data_in[6]));
+  sg13g2_IOPadIn         u_pad_adc_data_0    (.pad(adc_data_in[0]), .p2c(adc_data_core[0]));
+  sg13g2_IOPadIn         u_pad_adc_data_1    (.pad(adc_data_in[1]), .p2c(adc_data_core[1]));
+  sg13g2_IOPadIn         u_pad_adc_data_2    (.pad(adc_data_in[2]), .p2c(adc_data_core[2]));
+  sg13g2_IOPadIn         u_pad_adc_data_3    (.pad(adc_data_in[3]), .p2c(adc_data_core[3]));
+  sg13g2_IOPadIn         u_pad_adc_data_4    (.pad(adc_data_in[4]), .p2c(adc_data_core[4]));
+  sg13g2_IOPadIn         u_pad_adc_data_5    (.pad(adc_data_in[5]), .p2c(adc_data_core[5]));
+  sg13g2_IOPadIn         u_pad_adc_data_6    (.pad(adc_data_in[6]), .p2c(adc_data_core[6]));
   sg13g2_IOPadIn         u_pad_adc_or_0      (.pad(adc_or[0]), .p2c(adc_or_in[0]));
-  sg13g2_IOPadIn         u_pad_adc_data_7    (.pad(adc_data[7]), .p2c(adc_data_in[7]));
-  sg13g2_IOPadIn         u_pad_adc_data_8    (.pad(adc_data[8]), .p2c(adc_data_in[8]));
-  sg13g2_IOPadIn         u_pad_adc_data_9    (.pad(adc_data[9]), .p2c(adc_data_in[9]));
-  sg13g2_IOPadIn         u_pad_adc_data_10   (.pad(adc_data[10]), .p2c(adc_data_in[10]));
-  sg13g2_IOPadIn         u_pad_adc_data_11   (.pad(adc_data[11]), .p2c(adc_data_in[11]));
-  sg13g2_IOPadIn         u_pad_adc_data_12   (.pad(adc_data[12]), .p2c(adc_data_in[12]));
-  sg13g2_IOPadIn         u_pad_adc_data_13   (.pad(adc_data[13]), .p2c(adc_data_in[13]));
+  sg13g2_IOPadIn         u_pad_adc_data_7    (.pad(adc_data_in[7]), .p2c(adc_data_core[7]));
+  sg13g2_IOPadIn         u_pad_adc_data_8    (.pad(adc_data_in[8]), .p2c(adc_data_core[8]));
+  sg13g2_IOPadIn         u_pad_adc_data_9    (.pad(adc_data_in[9]), .p2c(adc_data_core[9]));
+  sg13g2_IOPadIn         u_pad_adc_data_10   (.pad(adc_data_in[10]), .p2c(adc_data_core[10]));
+  sg13g2_IOPadIn         u_pad_adc_data_11   (.pad(adc_data_in[11]), .p2c(adc_data_core[11]));
+  sg13g2_IOPadIn         u_pad_adc_data_12   (.pad(adc_data_in[12]), .p2c(adc_data_core[12]));
+  sg13g2_IOPadIn         u_pad_adc_data_13   (.pad(adc_data_in[13]), .p2c(adc_data_core[13]));
   sg13g2_IOPadIn         u_pad_adc_or_1      (.pad(adc_or[1]), .p2c(adc_or_in[1]));
   (* keep *)
   sg13g2_IOPadVdd        u_pad_vdd_south     ();
   sg13g2_IOPadIn         u_pad_adc_dco       (.pad(adc_dco), .p2c(adc_dco_in));
   (* keep *)
   sg13g2_IOPadVss        u_pad_vss_south     ();
-  sg13g2_IOPadIn         u_pad_adc_data_14   (.pad(adc_data[14]), .p2c(adc_data_in[14]));
-  sg13g2_IOPadIn         u_pad_adc_data_15   (.pad(adc_data[15]), .p2c(adc_data_in[15]));
-  sg13g2_IOPadIn         u_pad_adc_data_16   (.pad(adc_data[16]), .p2c(adc_data_in[16]));
-  sg13g2_IOPadIn         u_pad_adc_data_17   (.pad(adc_data[17]), .p2c(adc_data_in[17]));
-  sg13g2_IOPadIn         u_pad_adc_data_18   (.pad(adc_data[18]), .p2c(adc_data_in[18]));
-  sg13g2_IOPadIn         u_pad_adc_data_19   (.pad(adc_data[19]), .p2c(adc_data_in[19]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_20   (.pad(adc_data[20]), .c2p(scan_out[0]), .c2p_en(scan_out_enable), .p2c(adc_data_in[20]));
+  sg13g2_IOPadIn         u_pad_adc_data_14   (.pad(adc_data_in[14]), .p2c(adc_data_core[14]));
+  sg13g2_IOPadIn         u_pad_adc_data_15   (.pad(adc_data_in[15]), .p2c(adc_data_core[15]));
+  sg13g2_IOPadIn         u_pad_adc_data_16   (.pad(adc_data_in[16]), .p2c(adc_data_core[16]));
+  sg13g2_IOPadIn         u_pad_adc_data_17   (.pad(adc_data_in[17]), .p2c(adc_data_core[17]));
+  sg13g2_IOPadIn         u_pad_adc_data_18   (.pad(adc_data_in[18]), .p2c(adc_data_core[18]));
+  sg13g2_IOPadIn         u_pad_adc_data_19   (.pad(adc_data_in[19]), .p2c(adc_data_core[19]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_20   (.pad(adc_data_io[20]), .c2p(scan_out[0]), .c2p_en(scan_out_enable), .p2c(adc_data_core[20]));
   sg13g2_IOPadIn         u_pad_adc_or_2      (.pad(adc_or[2]), .p2c(adc_or_in[2]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_21   (.pad(adc_data[21]), .c2p(scan_out[1]), .c2p_en(scan_out_enable), .p2c(adc_data_in[21]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_22   (.pad(adc_data[22]), .c2p(scan_out[2]), .c2p_en(scan_out_enable), .p2c(adc_data_in[22]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_23   (.pad(adc_data[23]), .c2p(scan_out[3]), .c2p_en(scan_out_enable), .p2c(adc_data_in[23]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_24   (.pad(adc_data[24]), .c2p(scan_out[4]), .c2p_en(scan_out_enable), .p2c(adc_data_in[24]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_25   (.pad(adc_data[25]), .c2p(scan_out[5]), .c2p_en(scan_out_enable), .p2c(adc_data_in[25]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_26   (.pad(adc_data[26]), .c2p(scan_out[6]), .c2p_en(scan_out_enable), .p2c(adc_data_in[26]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_27   (.pad(adc_data[27]), .c2p(scan_out[7]), .c2p_en(scan_out_enable), .p2c(adc_data_in[27]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_21   (.pad(adc_data_io[21]), .c2p(scan_out[1]), .c2p_en(scan_out_enable), .p2c(adc_data_core[21]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_22   (.pad(adc_data_io[22]), .c2p(scan_out[2]), .c2p_en(scan_out_enable), .p2c(adc_data_core[22]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_23   (.pad(adc_data_io[23]), .c2p(scan_out[3]), .c2p_en(scan_out_enable), .p2c(adc_data_core[23]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_24   (.pad(adc_data_io[24]), .c2p(scan_out[4]), .c2p_en(scan_out_enable), .p2c(adc_data_core[24]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_25   (.pad(adc_data_io[25]), .c2p(scan_out[5]), .c2p_en(scan_out_enable), .p2c(adc_data_core[25]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_26   (.pad(adc_data_io[26]), .c2p(scan_out[6]), .c2p_en(scan_out_enable), .p2c(adc_data_core[26]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_27   (.pad(adc_data_io[27]), .c2p(scan_out[7]), .c2p_en(scan_out_enable), .p2c(adc_data_core[27]));
   sg13g2_IOPadIn         u_pad_adc_or_3      (.pad(adc_or[3]), .p2c(adc_or_in[3]));
 
   // North edge, west to east
@@ -138,7 +139,7 @@ module chukar (
     .acq_gate        (acq_gate_in),
     .test_mode       (test_mode_in),
     .adc_dco         (adc_dco_in),
-    .adc_data        (adc_data_in),
+    .adc_data        (adc_data_core),
     .adc_or          (adc_or_in),
     .spi_sck         (spi_sck_in),
     .spi_cs_n        (spi_cs_n_in),

@@ -175,6 +175,11 @@ foreach item $north_row {
     }
 }
 
+# ADC data bit to pin: bits 20 to 27 share their pads with scan_out
+proc adc_port {bit} {
+    expr {$bit < 20 ? "adc_data_in\[$bit\]" : "adc_data_io\[$bit\]"}
+}
+
 # Pad cell of a chip port
 proc port_pad {port_name} {
     set port [[ord::get_db_block] findBTerm $port_name]
@@ -200,7 +205,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     }
     set pad_x {}
     foreach bit {0 1 2 3 4 5 6} {
-        set pad [port_pad "adc_data\[[expr {7 * $channel + $bit}]\]"]
+        set pad [port_pad [adc_port [expr {7 * $channel + $bit}]]]
         if {$pad ne ""} {
             lappend pad_x [expr {([[$pad getBBox] xMin] + [[$pad getBBox] xMax]) / 2}]
         }
@@ -298,7 +303,7 @@ foreach group {0 1 2 3} {
         lappend south_order VDD adc_dco VSS
     }
     foreach bit {0 1 2 3 4 5 6} {
-        lappend south_order "adc_data\[[expr {7 * $group + $bit}]\]"
+        lappend south_order [adc_port [expr {7 * $group + $bit}]]
     }
     lappend south_order "adc_or\[$group\]"
 }
@@ -444,8 +449,8 @@ if {[lsort -integer [dict keys $chains]] ne {0 1 2 3 4 5 6 7}} {
 # Each chain against the database: links, clocks, edges, lockups, ends
 set chained [dict create]
 dict for {chain record} $chains {
-    set in_port  "adc_data\[$chain\]"
-    set out_port "adc_data\[[expr {20 + $chain}]\]"
+    set in_port  [adc_port $chain]
+    set out_port [adc_port [expr {20 + $chain}]]
     if {[dict get $record in] ne $in_port || [dict get $record out] ne $out_port} {
         fail "chain $chain runs from [dict get $record in] to [dict get $record out], expected $in_port to $out_port"
     }

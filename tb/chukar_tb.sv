@@ -10,12 +10,13 @@ module chukar_tb;
 
   chip_pins pins ();
 
-  wire        adc_dco;
-  wire [27:0] adc_data;
-  wire [27:0] adc_drive;
-  wire [3:0]  adc_or;
-  wire        spi_miso;
-  wire        jtag_tdo;
+  wire         adc_dco;
+  wire [19:0]  adc_data_in;
+  wire [27:20] adc_data_io;
+  wire [27:0]  adc_drive;
+  wire [3:0]   adc_or;
+  wire         spi_miso;
+  wire         jtag_tdo;
 
   adc_source u_adc (
     .adc_dco  (adc_dco),
@@ -23,9 +24,11 @@ module chukar_tb;
     .adc_or   (adc_or)
   );
 
-  assign adc_data = pins.test_mode ? 28'bz : adc_drive;
+  // The scan outputs drive the bidirectional pads in test mode, so the ADC lets go of them
+  assign adc_data_in = adc_drive[19:0];
+  assign adc_data_io = pins.test_mode ? 8'bz : adc_drive[27:20];
   assign pins.adc_dco = adc_dco;
-  assign pins.adc_data = adc_data;
+  assign pins.adc_data = {adc_data_io, adc_data_in};
   assign pins.adc_or = adc_or;
   assign pins.spi_miso = spi_miso;
   assign pins.jtag_tdo = jtag_tdo;
@@ -36,7 +39,8 @@ module chukar_tb;
     .acq_gate    (pins.acq_gate),
     .test_mode   (pins.test_mode),
     .adc_dco     (adc_dco),
-    .adc_data    (adc_data),
+    .adc_data_in (adc_data_in),
+    .adc_data_io (adc_data_io),
     .adc_or      (adc_or),
     .spi_sck     (pins.spi_sck),
     .spi_cs_n    (pins.spi_cs_n),

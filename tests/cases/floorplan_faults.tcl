@@ -44,8 +44,8 @@ $histogram setLocation {*}$location
 $histogram setPlacementStatus FIRM
 
 # Two ADC pads swapped
-set left  [pad_of {adc_data[3]}]
-set right [pad_of {adc_data[4]}]
+set left  [pad_of {adc_data_in[3]}]
+set right [pad_of {adc_data_in[4]}]
 set left_location  [$left getLocation]
 set right_location [$right getLocation]
 foreach pad [list $left $right] {
@@ -89,7 +89,7 @@ foreach line $lines {
     lappend output $line
 }
 lappend output "7 end of chains"
-set out_pin [[pad_of {adc_data[20]}] findITerm c2p]
+set out_pin [[pad_of {adc_data_io[20]}] findITerm c2p]
 $out_pin disconnect
 $out_pin connect [[[inst $first_stage] findITerm Q] getNet]
 

@@ -8,9 +8,10 @@ module scan_flush_tb;
 
   localparam int CHAINS = 8;
 
-  // Shift clock of 40 ns on core_clk: scan_in changes 10 ns after the
-  // rising edge, ahead of the falling-edge flops at some chain heads,
-  // and scan_out is sampled 10 ns before the next rising edge.
+  // Shift clock of 40 ns on core_clk, with the tester's timing of the
+  // shift constraints: scan_out is strobed 10 ns before the rising edge,
+  // and scan_in changes 12 ns after the falling edge, so a falling-edge
+  // flop at a chain head takes its bit one whole cycle later.
   logic             core_clk = 0;
   logic             rst_n = 0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -27,7 +28,8 @@ module scan_flush_tb;
     .acq_gate    (1'b0),
     .test_mode   (1'b1),
     .adc_dco     (1'b0),
-    .adc_data    (adc_data),
+    .adc_data_in (adc_data[19:0]),
+    .adc_data_io (adc_data[27:20]),
     .adc_or      (4'b0001),
     .spi_sck     (1'b0),
     .spi_cs_n    (1'b1),
@@ -69,12 +71,7 @@ module scan_flush_tb;
 
     for (int k = 0; k < cycles; k++) begin
       @(posedge core_clk);
-      #10;
-      for (int c = 0; c < CHAINS; c++) begin
-        pattern[c].push_back(1'($urandom));
-        scan_in[c] = pattern[c][k];
-      end
-      #20;
+      #30;
       for (int c = 0; c < CHAINS; c++) begin
         if (k >= delay[c]) begin
           checked[c]++;
@@ -84,6 +81,11 @@ module scan_flush_tb;
             errors++;
           end
         end
+      end
+      #2;
+      for (int c = 0; c < CHAINS; c++) begin
+        pattern[c].push_back(1'($urandom));
+        scan_in[c] = pattern[c][k];
       end
     end
 
