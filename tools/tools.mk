@@ -8,12 +8,13 @@ THREADS := 4
 # Synthesis: output folder, threads, then the RTL files
 SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS)
 
-# Place and route: runs one OpenROAD Tcl script from the project's root
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+# Place and route: runs one OpenROAD Tcl script from the project's root,
+# with the tool's own repair options in a hook
+PNR = FLOW_HOOKS=tools/flow_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
 
 # Detailed routing gets eight threads, also fixed
 ROUTE_THREADS := 8
-ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+ROUTE = FLOW_HOOKS=tools/flow_hooks.tcl laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
 # GDS merge in KLayout's batch mode, with the kit's technology and cells
 GDS_MERGE = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz

@@ -12,3 +12,6 @@ EQUIVALENCE_LEAVE_OUT := scan_out
 # the RTL follows
 PROVE_EQUIVALENCE = tools/equivalence/run.sh $(EQUIVALENCE_DIR) $(EQUIVALENCE_DIR)/core.v \
     $(SYNTH_DIR)/hints_core $(THREADS) "$(EQUIVALENCE_LEAVE_OUT)"
+
+# Chip netlist of synthesis and threads; the RTL follows
+PROVE_TOP_EQUIVALENCE = tools/equivalence/top.sh $(EQUIVALENCE_DIR)/top $(SYNTH_DIR)/chukar.v $(THREADS)
