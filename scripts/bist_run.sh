@@ -22,6 +22,7 @@ test -f "$netlist" || { echo "BIST FAIL: no netlist $netlist"; exit 1; }
   else
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
   fi
+  echo tests/bist/sram_bist_probe.sv
   echo "$netlist"
   echo tests/netlist/bondpad_70x70.v
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
@@ -33,7 +34,8 @@ test -f "$netlist" || { echo "BIST FAIL: no netlist $netlist"; exit 1; }
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 } > "$out/bist.f"
 
-# The bench's BIST run: every engine done, none failed, and BENCH PASS
+# The bench's BIST run: every engine done, none failed, and BENCH PASS.
+# The probe adds one line for each macro port with its BIST accesses.
 status=0
 timeout 1800 $SIMULATE -f "$out/bist.f" -top chukar_tb +test=bist > "$out/bist.log" 2>&1 || status=$?
 grep '^bist:\|^BENCH' "$out/bist.log" || true

@@ -51,7 +51,8 @@ for path in arguments.voltages:
         with open(path, newline="") as stream:
             for number, row in enumerate(csv.DictReader(stream), start=2):
                 try:
-                    points.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+                    points.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"]),
+                                   row["Instance"]))
                 except (KeyError, TypeError, ValueError):
                     sys.exit(f"IR FAIL {path}:{number}: unparsed row {row}")
     except OSError as error:
@@ -60,8 +61,8 @@ for path in arguments.voltages:
         sys.exit(f"IR FAIL {path}: no voltages")
 
     # A rail that sits near 0 V is a ground, which rises instead of drops
-    nominal = 0.0 if max(v for _, _, v in points) < arguments.supply / 2 else arguments.supply
-    drops = [(x, y, abs(v - nominal)) for x, y, v in points]
+    nominal = 0.0 if max(v for _, _, v, _ in points) < arguments.supply / 2 else arguments.supply
+    drops = [(x, y, abs(v - nominal), name) for x, y, v, name in points]
     limit = arguments.limit_pct / 100 * arguments.supply
     x0, x1 = min(p[0] for p in drops), max(p[0] for p in drops)
     y0, y1 = min(p[1] for p in drops), max(p[1] for p in drops)
@@ -70,7 +71,7 @@ for path in arguments.voltages:
 
     # Worst drop in each pixel, north up, and a colour bar below
     grid = {}
-    for x, y, drop in drops:
+    for x, y, drop, _ in drops:
         key = (int((x - x0) / arguments.pixel_um), height - 1 - int((y - y0) / arguments.pixel_um))
         grid[key] = max(grid.get(key, 0.0), drop)
     # Pixels between cells take their neighbours' worst drop
@@ -96,4 +97,4 @@ for path in arguments.voltages:
     worst = max(drops, key=lambda p: p[2])
     share = 100 * worst[2] / arguments.supply
     print(f"IR {net}: worst {1e3 * worst[2]:.2f} mV ({share:.2f}% of {arguments.supply} V) at "
-          f"({worst[0]:.1f}, {worst[1]:.1f}) um, {len(drops)} points; colour scale 0 to {1e3 * limit:.1f} mV; {picture}")
+          f"({worst[0]:.1f}, {worst[1]:.1f}) um on {worst[3]}, {len(drops)} points; colour scale 0 to {1e3 * limit:.1f} mV; {picture}")

@@ -29,3 +29,39 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 # Activity of the bench's window, in the dump's time steps
 read_vcd -scope $::env(POWER_SCOPE) -begin_time $::env(POWER_BEGIN) -end_time $::env(POWER_END) $::env(POWER_VCD)
 report_power -corner typ -digits 6
+
+# ------------------------------------------------------------------
+# SRAM and pad instances behind the Macro and Pad groups
+# ------------------------------------------------------------------
+
+# Classes come from the layout's masters, not from Liberty, so that the
+# script can hold the report's groups to the instances they should cover
+set corner [sta::find_corner typ]
+set class_count [dict create sram 0 pad 0]
+set class_power [dict create sram 0.0 pad 0.0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set class sram
+    } elseif {[string match sg13g2_IOPad* [$master getName]] || [string match bondpad* [$master getName]]} {
+        set class pad
+    } else {
+        continue
+    }
+    set power [lindex [sta::instance_power [sta::find_instance [string map {\\ {}} [$inst getName]]] $corner] 3]
+    dict incr class_count $class
+    dict set class_power $class [expr {[dict get $class_power $class] + $power}]
+}
+foreach class {sram pad} {
+    puts [format "CLASS %-5s %4d %.6e" $class [dict get $class_count $class] [dict get $class_power $class]]
+}
+
+# Power of every instance, for the drop analysis of the power grid
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    set stream [open $::env(POWER_INSTANCES) w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        puts $stream "$name [lindex [sta::instance_power [sta::find_instance $name] $corner] 3]"
+    }
+    close $stream
+}

@@ -16,19 +16,18 @@ for file in "$netlist" "$chains"; do
   test -f "$file" || { echo "FLUSH FAIL: no $file"; exit 1; }
 done
 
-# Shift positions of each chain: its flops, less one where a falling-edge
-# flop leads, since that flop takes its bit half a cycle after the input
-# changes. Lockup latches add none.
+# Shift positions of each chain: its flops. Lockup latches add none, and
+# a falling-edge flop at the head adds none either, because the tester
+# changes scan_in after the falling edge.
 plusargs=$(awk '
   /^# chain [0-9]+ in / { chain = $3; flops[chain] = $9; seen[chain] = 1; next }
   /^#/ || NF == 0 { next }
   NF != 5 { print "unparsed: " $0 > "/dev/stderr"; bad = 1; next }
-  $5 != "low" && !($1 in head) { head[$1] = $5 }
   END {
     if (bad) exit 1
     for (chain = 0; chain < 8; chain++) {
       if (!(chain in seen)) { print "no chain " chain > "/dev/stderr"; exit 1 }
-      printf "+delay_%d=%d ", chain, flops[chain] - (head[chain] == "fall" ? 1 : 0)
+      printf "+delay_%d=%d ", chain, flops[chain]
     }
   }' "$chains") || { echo "FLUSH FAIL: chain file $chains"; exit 1; }
 
