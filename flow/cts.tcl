@@ -153,6 +153,131 @@ clock_tree_synthesis \
     -max_skew $max_skew
 report_cts -out_file $build_dir/reports/4_cts_tree.rpt
 
+# Clock pins of the registers behind input ports and ahead of outputs
+proc port_registers {patterns} {
+    set pins [dict create]
+    foreach port [get_ports $patterns] {
+        set ends {}
+        if {[get_property $port direction] in {input bidirect}} {
+            lappend ends {*}[get_fanout -from $port -endpoints_only]
+        }
+        if {[get_property $port direction] in {output bidirect}} {
+            lappend ends {*}[get_fanin -to $port -startpoints_only]
+        }
+        foreach end $ends {
+            if {![get_property $end is_port]} {
+                foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter is_register_clock] {
+                    dict set pins [get_full_name $pin] $pin
+                }
+            }
+        }
+    }
+    dict values $pins
+}
+
+# ------------------------------------------------------------------
+# Capture band on a short branch
+# ------------------------------------------------------------------
+
+# The ADC pins are timed against the DCO pin, so the capture registers
+# take their clock from their channel's root gate through two buffers
+# instead of from the end of the channel's tree. Their inputs then need
+# no delay for hold; the registers behind them absorb the difference.
+# A netlist inverter in front of negative-edge registers moves with them.
+proc capture_loads {pins} {
+    set block [ord::get_db_block]
+    set loads [dict create]
+    foreach pin $pins {
+        set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_name $pin]]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm A]
+        }
+        set root [driver_through_repeaters [$iterm getNet]]
+        if {$root eq "" || [[[$root getInst] getMaster] getName] ne $::root_gate_master} {
+            error "capture register [get_full_name $pin] has no root gate above it"
+        }
+        dict set loads [[$root getInst] getName] $iterm 1
+    }
+    return $loads
+}
+
+proc new_clock_buffer {master name input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    return $inst
+}
+
+# Tree buffers and inverters left without loads once the band has moved
+proc remove_idle_repeaters {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            set net [$output getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+set capture_pins {}
+foreach pin [port_registers $capture_ports] {
+    if {[string match $capture_pattern [get_full_name $pin]]} {
+        lappend capture_pins $pin
+    }
+}
+if {[llength $capture_pins] != $capture_count} {
+    error "capture branch: [llength $capture_pins] capture registers at the ADC pins, expected $capture_count"
+}
+set branch_loads [capture_loads $capture_pins]
+dict for {gate_name iterms} $branch_loads {
+    set gate [$block findInst $gate_name]
+    set root_net [[$gate findITerm GCLK] getNet]
+    set index [llength [$block getInsts]]
+    set trunk [new_clock_buffer $capture_trunk_cell capture_trunk_$index $root_net]
+    lassign [centre [[$gate findITerm GCLK] getBBox]] x y
+    place_near [list $trunk] $x $y
+    set loads [dict keys $iterms]
+    set leaves 0
+    for {set first 0} {$first < [llength $loads]} {incr first $cluster_size} {
+        set group [lrange $loads $first [expr {$first + $cluster_size - 1}]]
+        set leaf [new_clock_buffer $capture_leaf_cell capture_leaf_${index}_$leaves [[$trunk findITerm X] getNet]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [centre [[$iterm getInst] getBBox]] load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+            $iterm disconnect
+            $iterm connect [[$leaf findITerm X] getNet]
+        }
+        place_near [list $leaf] [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        incr leaves
+    }
+    puts "Capture branch: [llength $loads] loads of $gate_name on $leaves leaf buffers"
+}
+puts "Capture branch: [remove_idle_repeaters] tree buffers without loads removed"
+detailed_placement
+
 # ------------------------------------------------------------------
 # Test clock into the muxes
 # ------------------------------------------------------------------
@@ -222,14 +347,28 @@ foreach {input net} $test_inputs {
     set target [expr {$core_latency - $tree}]
     set location [lmap dbu [$mux getLocation] { ord::dbu_to_microns $dbu }]
     set cells 0
-    set step $test_delay_step
-    while {[latency $test] + $step / 2 < $target} {
-        set before [latency $test]
-        insert_buffer -buffer_cell $test_delay_cell -load_pins $test -location $location \
-            -buffer_name test_clock_delay -net_name test_clock_delay
-        estimate_parasitics -placement
-        set step [expr {[latency $test] - $before}]
-        incr cells
+    foreach {cell step} $test_delay_cells {
+        while {[latency $test] + $step / 2 < $target} {
+            set before [latency $test]
+            insert_buffer -buffer_cell $cell -load_pins $test -location $location \
+                -buffer_name test_clock_delay -net_name test_clock_delay
+            estimate_parasitics -placement
+            set step [expr {[latency $test] - $before}]
+            if {abs([latency $test] - $target) < abs($before - $target)} {
+                incr cells
+                continue
+            }
+
+            # Too far past the target: the cell comes out again
+            set new_net [$input getNet]
+            set cell_inst [[$new_net getFirstOutput] getInst]
+            $input disconnect
+            $input connect [[$cell_inst findITerm A] getNet]
+            odb::dbInst_destroy $cell_inst
+            odb::dbNet_destroy $new_net
+            estimate_parasitics -placement
+            break
+        }
     }
     puts [format "Test clock: %s tree %.3f ns, test input at %.3f ns for %.3f, %d delay cells" \
         $mux_name $tree [latency $test] $target $cells]
@@ -238,28 +377,6 @@ foreach {input net} $test_inputs {
 # ------------------------------------------------------------------
 # Port registers near the mean arrival
 # ------------------------------------------------------------------
-
-# Clock pins of the registers behind input ports and ahead of outputs
-proc port_registers {patterns} {
-    set pins [dict create]
-    foreach port [get_ports $patterns] {
-        set ends {}
-        if {[get_property $port direction] in {input bidirect}} {
-            lappend ends {*}[get_fanout -from $port -endpoints_only]
-        }
-        if {[get_property $port direction] in {output bidirect}} {
-            lappend ends {*}[get_fanin -to $port -startpoints_only]
-        }
-        foreach end $ends {
-            if {![get_property $end is_port]} {
-                foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter is_register_clock] {
-                    dict set pins [get_full_name $pin] $pin
-                }
-            }
-        }
-    }
-    dict values $pins
-}
 
 # Moves a register's clock pin one tree buffer up, or two inverters so
 # that the edge stays. A netlist inverter in front of negative-edge
@@ -294,6 +411,9 @@ proc move_up_tree {pin} {
             break
         }
     }
+    if {[llength [$net getITerms]] > $::cluster_size} {
+        return 0
+    }
     $iterm disconnect
     $iterm connect $net
     return 1
@@ -319,6 +439,34 @@ foreach pin [port_registers $skew_ports] {
 }
 puts "Port skew: $moved moves up the tree"
 
+# ------------------------------------------------------------------
+# SRAM clocks ahead of the registers
+# ------------------------------------------------------------------
+
+# The macros' hold times lie 0.3 to 0.5 ns above the flops', so every
+# SRAM input took delay cells. Their clock pins take the clock from
+# higher up the tree instead, which gives the read paths that much more
+# time and takes it from the writes, whose setup has several ns spare.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match *_CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set mean [mean_latency [lindex [get_property $pin clocks] 0]]
+        while {[latency $pin] > $mean - $sram_clock_advance && [move_up_tree $pin]} {
+            estimate_parasitics -placement
+            incr moved
+        }
+        puts [format "SRAM clock: %s at %.3f ns, registers at %.3f" [get_full_name $pin] [latency $pin] $mean]
+    }
+}
+puts "SRAM clock: $moved moves up the tree"
+
 detailed_placement
 write_db $build_dir/4_1_tree.odb
 
@@ -336,7 +484,8 @@ repair_timing -setup -setup_margin $setup_margin
 
 # More hold margin into the SRAMs alone, as a pin uncertainty for the
 # repair. A pin's value replaces the clock's, so it holds the
-# constraints' own hold uncertainty too.
+# constraints' own hold uncertainty too. The SRAM inputs are left as
+# far short of their margin as the registers are of theirs.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -347,8 +496,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
-repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 unset_clock_uncertainty -hold $sram_clock_pins
 
 detailed_placement

@@ -89,11 +89,22 @@ name   = ["u_pad_adc_data_20/pad", "u_pad_adc_data_21/pad", "u_pad_adc_data_22/p
 reason = "pad pins on the board: the ADC's driver in use, the tester's 10 pF load in shift mode"
 
 # ------------------------------------------------------------------
+# Capture band
+# ------------------------------------------------------------------
+
+# The ADC pins are timed against the DCO pin, so each channel's capture
+# registers take their clock from a short branch off the channel's root
+# gate, about 2 ns (slow corner) ahead of the channel's tree
+[[timing.offset]]
+name   = ["u_core/gen_channel*.u_channel.u_capture.*"]
+reason = "registers clocked apart for pin timing: the ADC capture band of each channel is clocked from a short branch off its root gate, so that its inputs meet hold against the adc_dco pin without delay cells; the window is derived in the specification, section 8.2"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
 # scan_en is test_mode AND adc_or[0] inside the core, and the scan
-# chains drive adc_data[27:20] only while test_mode is high
+# chains drive adc_data_io only while test_mode is high
 [[inserted]]
 hold   = { test_mode = 0 }
 stage  = "layout"
