@@ -14,10 +14,10 @@ include tools/tools.mk
 
 RTL   := $(sort $(wildcard rtl/*.sv))
 SDC   := $(sort $(wildcard constraints/*.sdc))
-SETUP := flow/setup.tcl flow/settings/common.tcl $(SDC)
+SETUP := flow/setup.tcl flow/settings/common.tcl tools/flow_hooks.tcl $(SDC)
 VIEW  := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth floorplan place cts route final gds ci-place picture FORCE
+.PHONY: synth floorplan place cts route eco final gds ci-place picture FORCE
 
 synth: $(SYNTH_DIR)/chukar.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -25,6 +25,7 @@ place: $(FLOW_DIR)/3_place.odb $(MODES:%=$(FLOW_DIR)/reports/3_place_%.rpt)
 picture: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png
 cts: $(FLOW_DIR)/4_cts.odb $(MODES:%=$(FLOW_DIR)/reports/4_cts_%.rpt)
 route: $(FLOW_DIR)/5_route.odb $(MODES:%=$(FLOW_DIR)/reports/5_route_%.rpt)
+eco: $(FLOW_DIR)/5_2_eco.odb
 final: $(FLOW_DIR)/6_final.gds $(MODES:%=$(FLOW_DIR)/reports/6_final_%.rpt)
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -79,7 +80,14 @@ $(FLOW_DIR)/5_route.sum: $(FLOW_DIR)/4_cts.odb $(SETUP) flow/route.tcl flow/mode
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sum
 	$(ROUTE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
-$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/5_route.odb $(SETUP) flow/finish.tcl flow/settings/finish.tcl FORCE
+$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_route.odb $(SETUP) flow/eco.tcl flow/parasitics.tcl flow/modes.tcl flow/settings/route.tcl \
+		flow/settings/eco.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.sum
+	$(ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_eco.log
+
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/5_2_eco.odb $(SETUP) flow/finish.tcl flow/settings/finish.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sum
@@ -101,10 +109,10 @@ $(FLOW_DIR)/reports/3_place_%.rpt: $(FLOW_DIR)/3_place.odb flow/report.tcl
 $(FLOW_DIR)/reports/4_cts_%.rpt: $(FLOW_DIR)/4_cts.odb flow/report.tcl
 	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 $(PNR) flow/report.tcl > $@ 2>&1
 
-$(FLOW_DIR)/reports/5_route_%.rpt: $(FLOW_DIR)/5_route.odb flow/report.tcl flow/settings/route.tcl
+$(FLOW_DIR)/reports/5_route_%.rpt: $(FLOW_DIR)/5_route.odb flow/report.tcl flow/parasitics.tcl flow/settings/route.tcl
 	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 FLOW_PARASITICS=extraction $(PNR) flow/report.tcl > $@ 2>&1
 
-$(FLOW_DIR)/reports/6_final_%.rpt: $(FLOW_DIR)/6_final.odb flow/report.tcl flow/settings/route.tcl
+$(FLOW_DIR)/reports/6_final_%.rpt: $(FLOW_DIR)/6_final.odb flow/report.tcl flow/parasitics.tcl flow/settings/route.tcl
 	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 FLOW_PARASITICS=extraction $(PNR) flow/report.tcl > $@ 2>&1
 
 # Constraints, macros and supplies of the globally placed design
@@ -126,7 +134,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 CHECK_DIR := build/checks
 
-.PHONY: check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps
+.PHONY: check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps \
+	clock-trees adc-window ir-scaled
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/3_place.odb scripts/floorplan_check.tcl
@@ -174,10 +183,120 @@ check-bist: $(CHECK_DIR)/chukar_final.v scripts/bist_run.sh
 	@mkdir -p $(CHECK_DIR)
 	SIMULATE="$(SIMULATE)" BIST_DIR=$(CHECK_DIR)/bist scripts/bist_run.sh $<
 
+# Insertion delay and skew of every clock and root gate, one corner a
+# session. CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST take sign-off's
+# parasitics; left empty, the routed metal is extracted.
+CLOCK_LAYOUT    ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SDC       ?= constraints/func.sdc
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+clock-trees: $(CLOCK_LAYOUT) scripts/clock_tree.tcl
+	@mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/clock_tree_slow.txt $(CHECK_DIR)/clock_tree_fast.txt
+	FLOW_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_SLOW) \
+	    CLOCK_TABLE=$(CHECK_DIR)/clock_tree_slow.txt $(PNR) scripts/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_slow.log
+	FLOW_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_SPEF_FAST) \
+	    CLOCK_TABLE=$(CHECK_DIR)/clock_tree_fast.txt $(PNR) scripts/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_fast.log
+
+# ADC pin timing and the delay cells at each pin, one corner a session,
+# with sign-off's parasitics. WINDOW_PORTS may name other ports, and the
+# check stops on a port that reaches no capture register.
+WINDOW_SPEF_SLOW ?= build/signoff/chukar/parasitics/slow_1p08V_125C.spef
+WINDOW_SPEF_FAST ?= build/signoff/chukar/parasitics/fast_1p32V_m40C.spef
+adc-window: $(FLOW_DIR)/6_final.odb scripts/adc_window.tcl
+	@mkdir -p $(CHECK_DIR)
+	FLOW_DB=$< WINDOW_CORNER=slow WINDOW_SPEF=$(WINDOW_SPEF_SLOW) WINDOW_TABLE=$(CHECK_DIR)/adc_window_slow.txt \
+	    $(PNR) scripts/adc_window.tcl > $(CHECK_DIR)/adc_window_slow.log 2>&1
+	FLOW_DB=$< WINDOW_CORNER=fast WINDOW_SPEF=$(WINDOW_SPEF_FAST) WINDOW_TABLE=$(CHECK_DIR)/adc_window_fast.txt \
+	    $(PNR) scripts/adc_window.tcl > $(CHECK_DIR)/adc_window_fast.log 2>&1
+	cat $(CHECK_DIR)/adc_window_slow.txt $(CHECK_DIR)/adc_window_fast.txt
+
+# IR drop of both rails at full load and at 1.25 times it, the
+# specification's case, from the full-load instance powers that
+# check-power lists. Run check-power first.
+IR_INSTANCES ?= $(CHECK_DIR)/power/workload_instances.txt
+IR_SCALES    ?= 1.00 1.25
+ir-scaled: scripts/ir_drop.tcl scripts/ir_map.py
+	for scale in $(IR_SCALES); do \
+	    mkdir -p $(CHECK_DIR)/ir_scaled/$$scale; \
+	    for net in VDD VSS; do \
+	        IR_DB=$(POWER_LAYOUT) IR_INSTANCES=$(IR_INSTANCES) IR_SCALE=$$scale IR_NET=$$net \
+	            IR_OUT=$(CHECK_DIR)/ir_scaled/$$scale $(PNR) scripts/ir_drop.tcl 2>&1 \
+	            | tee $(CHECK_DIR)/ir_scaled/$$scale/$$net.log | grep '^IR'; \
+	    done; \
+	    python3 scripts/ir_map.py $(CHECK_DIR)/ir_scaled/$$scale/*.voltage.csv --limit-pct 2.0 \
+	        --out $(CHECK_DIR)/ir_scaled/$$scale; \
+	done
+
 # IR drop pictures from sign-off's voltages
 ir-maps: scripts/ir_map.py
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/ir_map.py build/signoff/chukar/ir/*.voltage.csv --out $(CHECK_DIR)/ir
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := slow typ fast
+PORT_CORNERS    := slow fast
+
+HANDOFF_SPEF    := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/chukar_%.spef)
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/chukar.gds $(HANDOFF_DIR)/chukar.lef $(HANDOFF_DIR)/chukar.v \
+                   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/chukar_%.lib) $(HANDOFF_SPEF) \
+                   $(MODES:%=$(HANDOFF_DIR)/chukar_%.sdc)
+
+.PHONY: handoff check-port-timing
+
+# Every view, then the timing models' ports against the flat layout
+handoff: $(HANDOFF_VIEWS) check-port-timing
+
+# The GDS that sign-off reads: fill, seal ring and bond pads
+$(HANDOFF_DIR)/chukar.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
+$(HANDOFF_DIR)/chukar.lef: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)/logs
+	HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl > $(@D)/logs/lef.log 2>&1
+
+# Logical netlist, and the physical one with every cell and supply
+$(HANDOFF_DIR)/chukar.v $(HANDOFF_DIR)/chukar_physical.v &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)/logs
+	HANDOFF_VIEW=netlist $(PNR) flow/handoff.tcl > $(@D)/logs/netlist.log 2>&1
+
+# One extraction gives the SPEF of every corner
+$(HANDOFF_SPEF) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/settings/route.tcl
+	@mkdir -p $(@D)/logs
+	HANDOFF_VIEW=spef $(PNR) flow/handoff.tcl > $(@D)/logs/spef.log 2>&1
+
+# Each corner's timing model in a session of its own
+$(HANDOFF_DIR)/chukar_%.lib: $(HANDOFF_DIR)/chukar_%.spef $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(SETUP)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(@D)/logs/liberty_$*.log 2>&1
+
+$(HANDOFF_DIR)/chukar_%.sdc: $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(SETUP)
+	@mkdir -p $(@D)/logs
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(@D)/logs/sdc_$*.log 2>&1
+
+# Worst paths at the board ports of the flat layout, with the same SPEF
+$(HANDOFF_DIR)/ports/paths_%.txt: $(HANDOFF_DIR)/chukar_%.spef $(FLOW_DIR)/6_final.odb scripts/port_paths.tcl $(SETUP)
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SPEF=$< PORT_REPORT=$@ $(PNR) scripts/port_paths.tcl > $(@D)/paths_$*.log 2>&1
+
+# PORT_TIMING_FAULT may name a sed script that edits a copy of each
+# model first, so that the check is seen to fail
+port_model = $(if $(PORT_TIMING_FAULT),$(HANDOFF_DIR)/ports/chukar_$(1).lib,$(HANDOFF_DIR)/chukar_$(1).lib)
+check-port-timing: $(PORT_CORNERS:%=$(HANDOFF_DIR)/chukar_%.lib) $(PORT_CORNERS:%=$(HANDOFF_DIR)/ports/paths_%.txt) \
+		scripts/port_timing.py
+ifdef PORT_TIMING_FAULT
+	for corner in $(PORT_CORNERS); do \
+	    sed -f $(PORT_TIMING_FAULT) $(HANDOFF_DIR)/chukar_$$corner.lib > $(HANDOFF_DIR)/ports/chukar_$$corner.lib; \
+	    ! cmp -s $(HANDOFF_DIR)/chukar_$$corner.lib $(HANDOFF_DIR)/ports/chukar_$$corner.lib; \
+	done
+endif
+	python3 scripts/port_timing.py \
+	    $(foreach corner,$(PORT_CORNERS),--corner $(call port_model,$(corner)) $(HANDOFF_DIR)/ports/paths_$(corner).txt) \
+	    | tee $(HANDOFF_DIR)/ports/port_timing.txt
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -185,7 +304,7 @@ ir-maps: scripts/ir_map.py
 
 include tools/equivalence/equivalence.mk
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-top
 
 # The core is cut from the placed chip and compared with the RTL with
 # test_mode held low. EQUIVALENCE_FAULT may name a sed script that
@@ -201,6 +320,12 @@ endif
 	python3 scripts/core_netlist.py --synthesis $(SYNTH_DIR)/chukar.v --layout $(EQUIVALENCE_DIR)/3_place.v \
 	    $(EQUIVALENCE_LEAVE_OUT:%=--leave-out %) -o $(EQUIVALENCE_DIR)/core.v
 	$(PROVE_EQUIVALENCE) $(filter-out rtl/chukar.sv,$(RTL))
+
+# The synthesized chip against the whole RTL, pads compared at their
+# pins. EQUIVALENCE_FAULT may name a sed script for the netlist's copy.
+equivalence-top: $(SYNTH_DIR)/chukar.v tools/equivalence/top.sh tools/equivalence/top.yaml \
+		tools/equivalence/pad_boxes.v
+	EQUIVALENCE_FAULT=$(EQUIVALENCE_FAULT) $(PROVE_TOP_EQUIVALENCE) $(RTL)
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set input_db build/flow/5_route.odb
+set input_db build/flow/5_2_eco.odb
 source flow/setup.tcl
 source flow/settings/finish.tcl
 

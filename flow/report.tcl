@@ -30,7 +30,8 @@ switch -- $parasitics {
             }
         }
         source flow/settings/route.tcl
-        extract_parasitics -for_timing -ext_model_file $extraction_rules
+        source flow/parasitics.tcl
+        extract_corners $build_dir/reports/parasitics_$mode.spef
     }
     default {
         error "unknown parasitics $parasitics"

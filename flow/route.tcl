@@ -36,15 +36,16 @@ proc overflow {report} {
     list $edges $tracks
 }
 
-# Timing on the global routes; repaired only where it fails
+# Setup on the global routes, repaired only where it fails. Hold is
+# left to the repair on the extracted routes, because the estimates here
+# bought far more delay than the misses needed.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max] < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

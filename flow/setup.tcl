@@ -39,3 +39,10 @@ read_sdc constraints/$mode.sdc
 # Wires
 source $rc_script
 set_dont_use $dont_use_cells
+
+# Options of the place-and-route tool beyond OpenROAD's
+set ::hold_repair_options {}
+set ::eco_hold_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}

@@ -34,12 +34,13 @@ signoff_step() {
   signoff run signoff/chukar.toml "$@" --out "$out"
 }
 
-step model        python3 -m pytest -q -p no:cacheprovider tests/model
-step function     signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
-step place        make ci-place
-step floorplan    make check-floorplan
-step equivalence  make equivalence
-step early        signoff_step build/signoff/ci-early --early build/flow/3_place.def
+step model             python3 -m pytest -q -p no:cacheprovider tests/model
+step function          signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step place             make ci-place
+step floorplan         make check-floorplan
+step equivalence       make equivalence
+step chip-equivalence  make equivalence-top
+step early             signoff_step build/signoff/ci-early --early build/flow/3_place.def
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

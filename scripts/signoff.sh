@@ -45,7 +45,11 @@ step reset-x     make check-reset-x
 step scan-flush  make check-scan-flush
 step bist        make check-bist
 step ir-maps     make ir-maps
+step ir-scaled   make ir-scaled
 step utilization make utilization
+step clock-trees make clock-trees CLOCK_SPEF_SLOW="$out/parasitics/slow_1p08V_125C.spef" \
+                 CLOCK_SPEF_FAST="$out/parasitics/fast_1p32V_m40C.spef"
+step adc-window  make adc-window
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -15,12 +15,19 @@ set layer_adjustments {
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 10
 
-# Repair on the global routes, only where slack is negative
+# Setup repair on the global routes, only where slack is negative
 set route_setup_margin 0.0
-set route_hold_margin  0.03
 
 # Plain fillers; the decap cells break Metal1 spacing beside some cells
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extraction rules of the flow's platform, correlated with sign-off's
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Capacitance of each extraction corner against the typical one, as in
+# sign-off's parasitics
+set capacitance_scale {
+    slow 1.12
+    typ  1.0
+    fast 0.88
+}
