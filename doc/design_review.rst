@@ -8,9 +8,10 @@ Chukar-DPP design review
 
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. They
 worked concrete cases through the plan, recomputed its budgets and reported only faults that they could show with a
-failing case. The plan was then changed as the table states. Rows R1 to R11 come from the first review and rows R12
-to R14 from a second review of the changed plan. Each row is covered by the bench run (named by its +test argument),
-assertion or sign-off check in its last column. The findings are listed below.
+failing case. The plan was then changed as the table states. Rows R1 to R11 come from the first review, rows R12 to
+R14 from a second review of the changed plan, and rows R15 to R21 from a third review of the split ADC port, the
+capture band's clock branch and the early SRAM clocks. Every row except R20 is covered by the bench run (named by its
++test argument), assertion or sign-off check in its last column. The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -82,4 +83,57 @@ assertion or sign-off check in its last column. The findings are listed below.
 |     | that frame from its middle.              |          | The rest of a cut frame is ignored, and  |                                |
 |     |                                          |          | the cut flag clears at the first edge of |                                |
 |     |                                          |          | the next frame.                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R15 | Counted without a driver on adc_dco and  | high     | Section 8.2 states that sign-off drives  | sign-off slack check, hold in  |
+|     | without the 5% derates, the slow-corner  |          | adc_dco and the data pins alike with     | func and bist at the slow      |
+|     | hold at the ADC pins reads 0.00 ns       |          | sg13g2_buf_4 and applies the derates,    | corner; make adc-window (Run   |
+|     | (rising-edge captures) and -0.12 ns      |          | and gives the terms of the timed layout. | signoff-closure)               |
+|     | (falling-edge captures), and a slower    |          | The falling-edge captures get about 1.1  |                                |
+|     | DCO edge at the pin delays the falling-  |          | ns of delay at each pin. The board must  |                                |
+|     | edge clock further.                      |          | keep the DCO edge within 0.4 ns at the   |                                |
+|     |                                          |          | pin.                                     |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R16 | With the bank gate enabled from stage    | high     | Section 5 now lists each root gate's     | RTL assertion on the bank gate |
+|     | D's bank bits alone, the last event of a |          | whole enable as the RTL has it: a bank   | enable; bench runs readout     |
+|     | run, a readout after acquisition stops   |          | gate also opens for a lane that holds an | (+test=readout), clear         |
+|     | and a clear while stopped get no bank    |          | event, a queue or pipeline not empty, a  | (+test=clear) and workload     |
+|     | clock and never finish.                  |          | waiting readout and a clear; the         |                                |
+|     |                                          |          | histogram and channel core gates open    |                                |
+|     |                                          |          | for host reads, busy histograms and      |                                |
+|     |                                          |          | clears.                                  |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R17 | The SRAM clock lead of 0.45 ns does not  | medium   | Section 8.7 gives the lead as it comes   | sign-off slack check, hold at  |
+|     | match the insertion table, and at 0.45   |          | out (0.8 to 1.3 ns for the core_clk      | every corner; SRAM-input delay |
+|     | ns the slow-corner hold of an SRAM       |          | macros, 0.2 to 1.3 ns for the delay      | cells counted in Run signoff-  |
+|     | address pin (0.93 ns) fails by 0.17 ns.  |          | lines) and states that the hold repair   | closure                        |
+|     |                                          |          | on the routed layout adds the rest where |                                |
+|     |                                          |          | a pin's hold time exceeds its lead.      |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R18 | The requirements plan four lanes. The    | medium   | Two lanes are kept, within the accepted  | bench run workload             |
+|     | specification freezes two without a      |          | two to four, for the throughput margin   | (+test=workload) at two lanes; |
+|     | reason, and calls the estimate 16% low   |          | and the smaller chip, and section 1 says | sign-off size check            |
+|     | where the count is 16% above it.         |          | so. The size figure is worded correctly. |                                |
+|     |                                          |          | Four lanes would start at about 54% on   |                                |
+|     |                                          |          | the fixed outline.                       |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R19 | spi_miso's 10 pF exceeds its pad's       | medium   | The pad pins that face the board are     | sign-off electrical check      |
+|     | Liberty limit (2.63 pF at the slow       |          | held to their delay tables' range under  | (spi_miso within range;        |
+|     | corner), and the scan outputs' load and  |          | [[timing.macro_pin]]. Section 9 states   | jtag_tdo and the scan outputs  |
+|     | strobe in shift are not stated.          |          | the tester's 10 pF and strobe.           | open in signoff/pending)       |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R20 | rst_n falling just after a write edge    | low      | Section 4 states that the word written   | none; the case is not          |
+|     | clears the macro's address and enable    |          | in the cycle in which rst_n falls is     | simulated                      |
+|     | registers inside its hold window and can |          | undefined, and that the host clears the  |                                |
+|     | corrupt that word, against the rule that |          | spectrum after every reset. The RTL is   |                                |
+|     | the macros keep their contents.          |          | not changed after freeze.                |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R21 | Several figures disagree: the over-range | low      | Corrected in sections 1.1, 5, 8.2 and    | specification text; sign-off   |
+|     | pad is said to be captured on both       |          | 8.7: over-range on the rising edge only, | clocks check (88 listed        |
+|     | edges, the band's lead is given as about |          | a lead of 2.1 to 2.9 ns, the enable      | registers)                     |
+|     | 2 ns, the enable slack points to a table |          | slack in section 8.7, pad delays with    |                                |
+|     | without it, two pad delays are given     |          | their transitions, the -55 C SRAM view   |                                |
+|     | without their input transitions, the     |          | named, and the shift wording.            |                                |
+|     | fast SRAM view's temperature is not      |          |                                          |                                |
+|     | named, and shift mode is said to time    |          |                                          |                                |
+|     | capture paths.                           |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -45,15 +45,29 @@ Memory BIST           mbist_engine   memory's clock 5         March C- over all 
 ===================== ============== ============== ========= ========================================================
 
 N_LANES is the size parameter of the design. Two or four lanes are accepted, so that every lane serves the same
-number of channels, and N_LANES is set to 2 in the package chukar_pkg. The first synthesis gave 40,218 cells with four
-lanes and 37,006 with two, which is the nearer count to the planned 32,000 (Run synthesis-lanes).
+number of channels, and N_LANES is set to 2 in the package chukar_pkg. The chip is planned at about 37,000 cells, the
+count that synthesis gives at N_LANES = 2 (37,006 in Run synthesis-lanes, 36,996 for the core at RTL freeze). The first
+estimate of 32,000 was low, and the count stands 16% above it. Two lanes are chosen from the accepted two to four,
+because they meet the throughput with a wide margin (section 8.6) and give the smaller chip. The main contributors are
+given below (Run synthesis-lanes).
+
+=============================================== ===========
+Part                                            Cells
+=============================================== ===========
+Four channels (capture, shaper, FIFO, counters) 19,200
+Register file, read multiplexer and counters    6,600
+Peak fitter                                     3,300
+Lanes, sum spectrum, histograms, SPI, TAP, BIST 7,900
+=============================================== ===========
+
+Four lanes would add 3,200 cells, and would start at about 54% on the fixed outline (section 7.1).
 
 1.1 ADC capture
 ---------------
 
-Each channel's seven data pads and its over-range pad are registered on both edges of adc_dco, and the falling-edge
-bits are joined with the rising-edge bits into one 14-bit sample and flag per DCO period (interface datasheet,
-section 2). The capture registers are placed in a band about 60 um deep beside their pads.
+Each channel's seven data pads are registered on both edges of adc_dco and its over-range pad on the rising edge, and
+the falling-edge bits are joined with the rising-edge bits into one 14-bit sample and flag per DCO period (interface
+datasheet, section 2). The capture registers are placed in a band about 60 um deep beside their pads.
 
 1.2 Shaper and delay lines
 --------------------------
@@ -245,7 +259,10 @@ jtag_trst_n        TAP                           The TAP enters Test-Logic-Reset
 A channel's reset is asserted in both of its domains at once, and the read side of its FIFO is held in reset until
 both sides have been reset. No half-reset Gray pointer is then ever read. STATUS.channel_in_reset shows the state. A
 channel whose adc_dco is stopped stays in reset until two edges after the clock starts. If rst_n falls during BIST,
-the engines restart their test when it is released, because MBIST_CTRL still holds 1.
+the engines restart their test when it is released, because MBIST_CTRL still holds 1. The macros keep their contents through a reset, except
+for a word that is being written in the cycle in which rst_n falls: the reset clears the registers at the macro's
+address and enable pins without regard to its hold time, so that word is undefined. The host clears the spectrum
+after every reset (integration notes, section 3).
 
 The reset synchronizers have no test-mode bypass. A reset path from the rst_n pin would leave every register behind an
 untimed clear, and synthesis could then turn no register enable into a clock gate. Their flip-flops are kept out of
@@ -267,8 +284,9 @@ rest of the framing logic.
 Gating is hierarchical. A library clock gate (sg13g2_slgcp_1, behind the clock_gate wrapper) sits at each channel's
 adc_dco root, at each channel's core_clk root and at each bank root, and synthesis turns register enables below them
 into further gates. Each root gate is placed near its clock source, and its enable comes from a register on the
-ungated root clock placed beside it, because the gate's enable setup otherwise loses the insertion delay of the whole
-tree behind it.
+ungated root clock placed beside it. The tree builder still clocks that register at the full insertion delay of its
+domain, so each enable's setup loses the insertion between the gate and its flip-flops (1.4 to 3.1 ns at the slow
+corner). The worst enable keeps 4.3 ns of setup slack against the 8.695 ns period (section 8.7).
 
 Synthesis builds the core (chukar_core) as its own top and then the pad ring around it, with the core as a black box.
 Behind the pad cells rst_n reads as plain logic and not as a reset, and synthesis would then take no register enable
@@ -278,10 +296,13 @@ The enables are as follows:
 
 * A channel's adc_dco gate is open while the channel acquires. acq_gate is synchronized on the ungated root, where
   it can open a closed gate.
-* A channel's core gate is open while the channel acquires, while its FIFO is not empty, and while the lanes,
-  histogram or fitter still work on its events.
-* A bank gate's enable is loaded in stage D from the lanes' bank bits, one cycle ahead of use. A gate closed between
-  events then costs no cycle.
+* A channel's core gate is open while the channel acquires, while its FIFO is not empty, while its histogram is busy,
+  and while its counters are cleared.
+* A bank gate's enable is loaded one cycle ahead of use: from the lanes' bank bits in stage D, a lane that holds an
+  event for the bank, the bank's queue or pipeline not empty, a readout waiting for the bank, and a clear from its
+  acceptance to its end. A gate closed between events then costs no cycle, and the last event of a run, a readout
+  and a clear each keep their bank clocked until they are done.
+* The histograms' gate is open while a lane, the fitter or the host uses them, while one is busy, and during a clear.
 * The synchronized BIST enable is ORed into every root gate's enable.
 
 Every macro enable stays low while its unit is idle, and a root gate closes only after its unit has dropped every
@@ -303,7 +324,9 @@ West   9     IOVDD, jtag_trst_n, jtag_tms, VDD, jtag_tck, VSS, jtag_tdi, jtag_td
 East   5     IOVDD, VDD, test_mode, VSS, IOVSS
 ====== ===== ================================================================================================
 
-ADC group c holds adc_data[7c] to adc_data[7c + 6] and adc_or[c]. Their order within the group follows the old
+The ADC data pins keep their bit numbers in two ports split by direction: adc_data_in[19:0] only receive, and
+adc_data_io[27:20] also drive scan_out in test mode. ADC group c holds data bits 7c to 7c + 6 and adc_or[c], so group
+2 holds adc_data_in[19:14] and adc_data_io[20]. Their order within the group follows the old
 part's pinout and must be taken from the board before the pad ring is frozen. Until then the pads are placed in
 ascending bit order with adc_or[c] last. Of the five core supply pairs, one lies on the south edge, two on the north
 edge and one on each short edge. The north pads are spread evenly, which puts core_clk on the die's centre line over
@@ -314,9 +337,9 @@ The pad cells are given below.
 ======================= ===== ===========================================================================================
 Cell                    Count Pads
 ======================= ===== ===========================================================================================
-sg13g2_IOPadIn          36    core_clk, rst_n, acq_gate, test_mode, adc_dco, adc_data[19:0], adc_or[3:0], spi_sck,
+sg13g2_IOPadIn          36    core_clk, rst_n, acq_gate, test_mode, adc_dco, adc_data_in[19:0], adc_or[3:0], spi_sck,
                               spi_cs_n, spi_mosi, jtag_tck, jtag_tms, jtag_tdi, jtag_trst_n
-sg13g2_IOPadInOut4mA    8     adc_data[27:20], output enabled only in test mode for scan_out
+sg13g2_IOPadInOut4mA    8     adc_data_io[27:20], output enabled only in test mode for scan_out
 sg13g2_IOPadOut30mA     1     spi_miso
 sg13g2_IOPadTriOut16mA  1     jtag_tdo
 sg13g2_IOPadVdd         5     VDD
@@ -442,22 +465,43 @@ paths come out of it after clock tree synthesis, which is why the register must 
 ----------------------
 
 The ADC launches a bit at each DCO edge and guarantees it from 4.5 ns after that edge to 1.0 ns after the next edge,
-which leaves a window of 6.5 ns at the pins in each 10 ns half period. The kit's input pad passes a falling edge
-later than a rising one (0.86 against 0.13 ns at the slow corner, 0.54 against 0.05 ns at the fast corner). The
-budget for the capture flip-flops is given below in ns, where T is the insertion delay of the adc_dco tree from its
-pad to the flip-flop and the flip-flop's hold time is taken as zero.
+which leaves a window of 6.5 ns at the pins in each 10 ns half period. The pins are timed against the adc_dco pin.
+Each channel's capture band takes its clock from a short branch of its own (section 8.7): from the adc_dco pad through
+the test clock multiplexer and the channel's root gate to one trunk buffer beside the gate and two leaf buffers in the
+band, and the falling-edge registers also pass the inverter in front of them. The band's clock thus reaches it about
+2 ns (slow corner) ahead of the channel's tree, and the registers behind the band absorb that difference.
 
-======================= ============================================= ===========================================
-Check                   Falling-edge capture (bits 2j)                Rising-edge capture (bits 2j + 1, over-range)
-======================= ============================================= ===========================================
-Setup, slow corner      10 - 4.5 - 0.86 - 0.6 - 0.35 + 0.86 + T       10 - 4.5 - 0.86 - 0.6 - 0.35 + 0.13 + T
-                        = 4.55 + T                                    = 3.82 + T
-Hold, fast corner       1.0 + 0.05 - 0.05 - 0.54 - T = 0.46 - T       1.0 + 0.05 - 0.05 - 0.05 - T = 0.95 - T
-======================= ============================================= ===========================================
+The kit's input pad passes a falling edge later than a rising one, and the more so the slower the edge at the pin
+(at the slow corner 0.68 ns at an input transition of 0.12 ns, 0.79 ns at 0.31 ns and 1.18 ns at 1.2 ns, against
+0.13 ns for a rising edge). The DCO's falling edge therefore reaches the falling-edge captures about 1.2 ns
+later than its rising edge reaches the rising-edge captures at the slow corner, while the data bit that must be held
+is a rising edge through the same kind of pad. Sign-off drives every pin, adc_dco included, with the board's
+sg13g2_buf_4, whose edge at the pin takes 0.31 ns at the slow corner, and applies the 5% derates. The terms of the
+worst pin of each kind are given below in ns from Run signoff-closure, with the derates applied and the driver's delay
+included in the pad's on both the data and the clock side.
 
-With T near 0.4 ns at the fast corner (estimate) the falling-edge bits keep almost no hold margin. About 0.6 ns of
-delay is added to their data paths, which the setup slack of about 5 ns pays for. The channels far from the adc_dco
-pad have a longer tree and get more delay, sized after clock tree synthesis.
+================================== ============ ============ ============ ============
+Term                               Rising-edge capture       Falling-edge capture
+                                   (bits 2j + 1, over-range) (bits 2j)
+---------------------------------- ------------------------- -------------------------
+Corner                             slow         fast         slow         fast
+================================== ============ ============ ============ ============
+Earliest data at the pin           1.0          1.0          1.0          1.0
+Driver and pad, rising data        0.37         0.15         0.35         0.14
+Clock at the register              1.35         0.55         2.57         1.06
+Hold time, uncertainty             -0.27 + 0.05 -0.11 + 0.05 -0.26 + 0.05 -0.10 + 0.05
+Hold slack without delay cells     0.24         0.65         -1.02        0.13
+Delay cells added for hold         none         none         two, 1.12    two, 0.48
+Hold slack                         0.24         0.65         0.10         0.61
+Setup slack, data at 4.5 ns        4.53         4.77         4.33         4.67
+================================== ============ ============ ============ ============
+
+The slow corner binds hold. The falling-edge captures need about 1.1 ns of data delay there, which the repair on the
+routed layout gives them in two delay cells on each pin, and the fast corner then keeps about 0.5 ns more than it
+needs. The slow-corner hold margin rests on the DCO edge: a DCO edge slower than the model's 0.31 ns at the pin costs
+the falling-edge captures about 0.4 ns of it per ns of transition, so the board must keep the DCO edge within 0.4 ns
+(10% to 90%) at the pin. The rising-edge captures need none. Every pin keeps more than 4.3 ns of setup slack, against 1.2 ns on the
+previous layout, whose capture registers sat at the end of the channel's tree and whose pins carried 7 to 18 cells.
 
 8.3 SPI
 -------
@@ -535,6 +579,54 @@ channels, and its shaping keeps 2k + m below 50 samples, so no pulse piles up. T
 per second. It never brings two events to one bank within two cycles. Forwarding, bank queues and lane arbitration
 are covered by directed runs.
 
+8.7 Clock trees
+---------------
+
+The tree builder balances each clock's flip-flops with clusters of at most eight sinks, the Liberty fanout limit of
+the kit, and the flow then changes three parts of the trees by script:
+
+* Each channel's 15 ADC capture registers (60 in all) take their clock from a trunk buffer beside the channel's root gate and two
+  leaf buffers in the capture band (section 8.2). The band is listed for sign-off as registers clocked apart for pin
+  timing. It leads the rest of its channel by 2.1 to 2.9 ns at the slow corner, and the hold repair on the routed
+  layout adds the delay that the paths from the band into the channel's tree need.
+* Every SRAM clock pin takes its clock from higher up its tree, at least 0.45 ns (slow corner) ahead of the mean of
+  the flip-flops of its clock, one tree level at a time. The levels are coarse, so the lead comes out at 0.8 to 1.3 ns
+  for the core_clk macros and 0.2 to 1.3 ns for the delay lines (slow corner). The macros' hold times lie 0.3 to
+  0.5 ns (fast corner) and 0.7 to 1.3 ns (slow corner) above the flip-flops', so on the previous layout, with the
+  macros at the ends of the trees, their inputs took about 680 delay cells. Where the lead is short of a pin's hold
+  time, the hold repair on the routed layout adds the rest (about 70 cells). The read paths, which bind setup, gain
+  the lead, and the write paths keep more than 6 ns of setup slack.
+* In shift mode core_clk drives the adc_dco and spi_sck trees through the test clock multiplexers. Delay cells in
+  front of each multiplexer's test input, matched coarse to fine, make those trees end where core_clk's does, so
+  that the paths between the trees, which shift mode times as one clock, need no hold delay for a skew between
+  them.
+
+The insertion delays at the slow and fast corners are given below, from the adc_dco, core_clk, spi_sck and jtag_tck
+pads to the flip-flops, from Run signoff-closure.
+
+========= ============ =========== =========== =========== ============
+Clock     Sinks        Slow (ns)   Slow skew   Fast (ns)   Fast skew
+========= ============ =========== =========== =========== ============
+core_clk  4,465 flops  4.36 - 4.75 0.39        1.79 - 1.94 0.15
+core_clk  6 SRAMs      3.41 - 3.55 0.14        1.45 - 1.51 0.06
+adc_dco   60 capture   1.24 - 2.57 (band)      0.55 - 1.06 (band)
+adc_dco   2,852 flops  3.40 - 4.09 0.69        1.46 - 1.70 0.24
+adc_dco   16 SRAMs     2.80 - 3.36 0.56        1.24 - 1.44 0.20
+spi_sck   146 flops    1.78 - 1.81 0.03        0.78 - 0.79 0.01
+jtag_tck  67 flops     1.31 - 1.78 0.47        0.54 - 0.73 0.19
+========= ============ =========== =========== =========== ============
+
+The sign-off command's clock skew figure is the widest spread of one clock's registers in any mode and corner. On
+the layout before these changes it was 0.84 ns, core_clk in shift mode at the slow corner: the spi_sck tree ended
+0.65 ns and the adc_dco tree 0.47 ns ahead of core_clk's own, because the test clock delay came in steps of 0.5 ns.
+The paths between the trees, timed as one clock only in shift, then took up to about 425 hold cells. With the finer
+match the spi_sck tree ends within 0.03 ns of core_clk's. The figure now reads the capture band against the rest of
+adc_dco, which is the offset listed for sign-off and not skew within a tree. The worst root-gate enable (section 5)
+keeps 4.3 ns of setup slack at the slow corner.
+
+The fast corner reads the kit's fast SRAM views, which are characterized at -55 C against -40 C for the cells and
+pads.
+
 9 Test
 ======
 
@@ -549,10 +641,13 @@ those of the reset synchronizers (section 4) and of the TAP (section 1.7). The s
 the core is sized, so that the starting utilization counts them (section 7.1), and the chains are stitched by location
 after a first global placement.
 
-scan_out leaves on the bidirectional pads adc_data[27:20], whose input side would return the chip's own scan outputs
-to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
-constant in test mode.
+scan_out leaves on the bidirectional pads adc_data_io[27:20], whose input side would return the chip's own scan
+outputs to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
+constant in test mode. In shift mode the chain clock is core_clk at 40 ns. The tester changes its inputs 10 to 15 ns
+after the falling edge, strobes the outputs 10 ns ahead of the rising edge and loads each output with 10 pF.
 
 The equivalence check proves the placed core (chukar_core) against its RTL with test_mode held at 0, as the board
-ties it. The pad ring is checked for its cells and wiring only. Test mode is not proved, and scan is covered by a
-shift simulation through all eight chains on the final netlist.
+ties it. A second check proves the synthesized chip, pad ring included, against the whole RTL, with every pad cell
+compared at its pins. The pad cells' own function and the three-state behaviour of adc_data_io and jtag_tdo are not
+proved. Test mode of the placed chip is not proved, and scan is covered by a shift simulation through all eight chains
+on the final netlist.

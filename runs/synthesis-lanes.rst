@@ -7,12 +7,8 @@ Run synthesis-lanes: first synthesis
 =====================================
 
 The first synthesis of the whole chip, at the slow corner with the flow's functional constraints, gave 45,554 cells
-and 7,790 registers at N_LANES = 4, with only the ten clock gates that the RTL instantiates. Synthesis reported for
-the core that no register enable could be taken for a clock gate:
-
-.. code-block:: text
-
-   Note: [SEQ-011] module chukar: no clock gates: no enable can be taken
+and 7,790 registers at N_LANES = 4, with only the ten clock gates that the RTL instantiates. Synthesis took no
+register enable of the chip for a clock gate (its message is kept with the tools' log excerpts).
 
 Every register's clear came either straight from the rst_n pad through the test-mode bypass of the reset
 synchronizer, or from a reset synchronizer whose own clear did. Synthesis takes an enable for a gate only where the
