@@ -256,7 +256,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ------------------------------------------------------------------
 
 # scan_in[i] is the core side of adc_data_in[i]; scan_out[i] leaves on
-# the pad of adc_data_io[20 + i], tied low in the RTL
+# the pad of adc_data_io[i], tied low in the RTL
 set lockup_master [$scan_db findMaster sg13g2_dllrq_1]
 set tie_master [$scan_db findMaster sg13g2_tiehi]
 set chain_file [open $::build_dir/scan_chains.txt w]
@@ -264,7 +264,7 @@ puts $chain_file "# chain order instance clock edge"
 set lockup_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_port "adc_data_in\[$chain\]"
-    set out_port "adc_data_io\[[expr {20 + $chain}]\]"
+    set out_port "adc_data_io\[$chain\]"
     set scan_net [[[scan_pad $in_port] findITerm p2c] getNet]
     lassign [scan_centre [scan_pad $in_port]] last_x last_y
     set order [dict get $chain_orders $chain]

@@ -3,23 +3,23 @@
 // ------------------------------------------------------------------
 
 module chukar (
-  input  wire         core_clk,
-  input  wire         rst_n,
-  input  wire         acq_gate,
-  input  wire         test_mode,
-  input  wire         adc_dco,
-  input  wire [19:0]  adc_data_in,
-  inout  wire [27:20] adc_data_io,
-  input  wire [3:0]   adc_or,
-  input  wire         spi_sck,
-  input  wire         spi_cs_n,
-  input  wire         spi_mosi,
-  output wire         spi_miso,
-  input  wire         jtag_tck,
-  input  wire         jtag_tms,
-  input  wire         jtag_tdi,
-  output wire         jtag_tdo,
-  input  wire         jtag_trst_n
+  input  wire        core_clk,
+  input  wire        rst_n,
+  input  wire        acq_gate,
+  input  wire        test_mode,
+  input  wire        adc_dco,
+  input  wire [19:0] adc_data_in,
+  inout  wire [7:0]  adc_data_io,
+  input  wire [3:0]  adc_or,
+  input  wire        spi_sck,
+  input  wire        spi_cs_n,
+  input  wire        spi_mosi,
+  output wire        spi_miso,
+  input  wire        jtag_tck,
+  input  wire        jtag_tms,
+  input  wire        jtag_tdi,
+  output wire        jtag_tdo,
+  input  wire        jtag_trst_n
 );
 
   // Core side of the pads
@@ -71,15 +71,16 @@ module chukar (
   sg13g2_IOPadIn         u_pad_adc_data_17   (.pad(adc_data_in[17]), .p2c(adc_data_core[17]));
   sg13g2_IOPadIn         u_pad_adc_data_18   (.pad(adc_data_in[18]), .p2c(adc_data_core[18]));
   sg13g2_IOPadIn         u_pad_adc_data_19   (.pad(adc_data_in[19]), .p2c(adc_data_core[19]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_20   (.pad(adc_data_io[20]), .c2p(scan_out[0]), .c2p_en(scan_out_enable), .p2c(adc_data_core[20]));
+  // adc_data_io[i] carries ADC data bit 20 + i, and scan_out[i] in test mode
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_20   (.pad(adc_data_io[0]), .c2p(scan_out[0]), .c2p_en(scan_out_enable), .p2c(adc_data_core[20]));
   sg13g2_IOPadIn         u_pad_adc_or_2      (.pad(adc_or[2]), .p2c(adc_or_in[2]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_21   (.pad(adc_data_io[21]), .c2p(scan_out[1]), .c2p_en(scan_out_enable), .p2c(adc_data_core[21]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_22   (.pad(adc_data_io[22]), .c2p(scan_out[2]), .c2p_en(scan_out_enable), .p2c(adc_data_core[22]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_23   (.pad(adc_data_io[23]), .c2p(scan_out[3]), .c2p_en(scan_out_enable), .p2c(adc_data_core[23]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_24   (.pad(adc_data_io[24]), .c2p(scan_out[4]), .c2p_en(scan_out_enable), .p2c(adc_data_core[24]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_25   (.pad(adc_data_io[25]), .c2p(scan_out[5]), .c2p_en(scan_out_enable), .p2c(adc_data_core[25]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_26   (.pad(adc_data_io[26]), .c2p(scan_out[6]), .c2p_en(scan_out_enable), .p2c(adc_data_core[26]));
-  sg13g2_IOPadInOut4mA   u_pad_adc_data_27   (.pad(adc_data_io[27]), .c2p(scan_out[7]), .c2p_en(scan_out_enable), .p2c(adc_data_core[27]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_21   (.pad(adc_data_io[1]), .c2p(scan_out[1]), .c2p_en(scan_out_enable), .p2c(adc_data_core[21]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_22   (.pad(adc_data_io[2]), .c2p(scan_out[2]), .c2p_en(scan_out_enable), .p2c(adc_data_core[22]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_23   (.pad(adc_data_io[3]), .c2p(scan_out[3]), .c2p_en(scan_out_enable), .p2c(adc_data_core[23]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_24   (.pad(adc_data_io[4]), .c2p(scan_out[4]), .c2p_en(scan_out_enable), .p2c(adc_data_core[24]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_25   (.pad(adc_data_io[5]), .c2p(scan_out[5]), .c2p_en(scan_out_enable), .p2c(adc_data_core[25]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_26   (.pad(adc_data_io[6]), .c2p(scan_out[6]), .c2p_en(scan_out_enable), .p2c(adc_data_core[26]));
+  sg13g2_IOPadInOut4mA   u_pad_adc_data_27   (.pad(adc_data_io[7]), .c2p(scan_out[7]), .c2p_en(scan_out_enable), .p2c(adc_data_core[27]));
   sg13g2_IOPadIn         u_pad_adc_or_3      (.pad(adc_or[3]), .p2c(adc_or_in[3]));
 
   // North edge, west to east

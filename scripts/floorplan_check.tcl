@@ -177,7 +177,7 @@ foreach item $north_row {
 
 # ADC data bit to pin: bits 20 to 27 share their pads with scan_out
 proc adc_port {bit} {
-    expr {$bit < 20 ? "adc_data_in\[$bit\]" : "adc_data_io\[$bit\]"}
+    expr {$bit < 20 ? "adc_data_in\[$bit\]" : "adc_data_io\[[expr {$bit - 20}]\]"}
 }
 
 # Pad cell of a chip port

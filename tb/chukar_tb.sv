@@ -12,7 +12,7 @@ module chukar_tb;
 
   wire         adc_dco;
   wire [19:0]  adc_data_in;
-  wire [27:20] adc_data_io;
+  wire [7:0]   adc_data_io;
   wire [27:0]  adc_drive;
   wire [3:0]   adc_or;
   wire         spi_miso;

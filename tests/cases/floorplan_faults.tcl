@@ -89,7 +89,7 @@ foreach line $lines {
     lappend output $line
 }
 lappend output "7 end of chains"
-set out_pin [[pad_of {adc_data_io[20]}] findITerm c2p]
+set out_pin [[pad_of {adc_data_io[0]}] findITerm c2p]
 $out_pin disconnect
 $out_pin connect [[[inst $first_stage] findITerm Q] getNet]
 
