@@ -18,50 +18,79 @@ it. The function and the implementation are in the Chukar-DPP specification. Num
 
 The chip has 46 signal pads and 18 supply pads. The signal pins are listed below.
 
-============== ====== ============= ===========================================================================
-Pin            Dir    Clock         Function
-============== ====== ============= ===========================================================================
-core_clk       in     --            core clock, 115 MHz; 25 MHz in shift mode
-rst_n          in     async         chip reset, low active, asserted asynchronously, released per domain
-acq_gate       in     async         acquisition gate, high to acquire
-test_mode      in     static        0 in use, 1 selects scan
-adc_dco        in     --            ADC data clock, 50 MHz, data on both edges
-adc_data[27:0] in/out adc_dco       ADC data, channel c on bits 7c to 7c+6; bits 27 to 20 drive scan_out in test mode
-adc_or[3:0]    in     adc_dco       ADC over-range, one per channel
-spi_sck        in     --            SPI clock, up to 25 MHz
-spi_cs_n       in     spi_sck       SPI chip select, low active
-spi_mosi       in     spi_sck       SPI data in
-spi_miso       out    spi_sck       SPI data out, always driven
-jtag_tck       in     --            test clock, up to 20 MHz
-jtag_tms       in     jtag_tck      test mode select
-jtag_tdi       in     jtag_tck      test data in
-jtag_tdo       out    jtag_tck      test data out, high impedance outside Shift-DR and Shift-IR
-jtag_trst_n    in     async         TAP reset, low active
-============== ====== ============= ===========================================================================
+================== ====== ============= =======================================================================
+Pin                Dir    Clock         Function
+================== ====== ============= =======================================================================
+core_clk           in     --            core clock, 115 MHz, and 25 MHz in shift mode
+rst_n              in     async         chip reset, low active, asserted asynchronously, released per domain
+acq_gate           in     async         acquisition gate, high to acquire
+test_mode          in     static        0 in use, 1 selects scan
+adc_dco            in     --            ADC data clock, 50 MHz, data on both edges
+adc_data_in[19:0]  in     adc_dco       ADC data bits 19 to 0
+adc_data_io[7:0]   in/out adc_dco       ADC data bits 27 to 20 (bit 20 + i on pin i), driven by the chip only while
+                                        test_mode = 1
+adc_or[3:0]        in     adc_dco       ADC over-range, one per channel
+spi_sck            in     --            SPI clock, up to 25 MHz
+spi_cs_n           in     spi_sck       SPI chip select, low active
+spi_mosi           in     spi_sck       SPI data in
+spi_miso           out    spi_sck       SPI data out, always driven
+jtag_tck           in     --            test clock, up to 20 MHz
+jtag_tms           in     jtag_tck      test mode select
+jtag_tdi           in     jtag_tck      test data in
+jtag_tdo           out    jtag_tck      test data out, high impedance outside Shift-DR and Shift-IR
+jtag_trst_n        in     async         TAP reset, low active
+================== ====== ============= =======================================================================
+
+The ADC data bits keep one numbering across the two data ports. ADC channel c owns data bits 7c to 7c + 6, so
+channel 2 owns adc_data_in[19:14] and adc_data_io[0], and channel 3 owns adc_data_io[7:1].
 
 1.2 Test-mode pin sharing
 -------------------------
 
-With test_mode = 1 the ADC pads carry the scan signals below. With test_mode = 0 the bidirectional pads are inputs
+With test_mode = 1 the ADC pads carry the scan signals below. With test_mode = 0 the pads of adc_data_io are inputs
 and scan_en is held at 0.
 
 =============== ===================== ======================================================
 Scan signal     Pad                   Note
 =============== ===================== ======================================================
 scan_en         adc_or[0]             scan_en = test_mode and adc_or[0]
-scan_in[7:0]    adc_data[7:0]         chain i starts at scan_in[i]
-scan_out[7:0]   adc_data[27:20]       driven only while test_mode = 1
+scan_in[7:0]    adc_data_in[7:0]      chain i starts at scan_in[i]
+scan_out[7:0]   adc_data_io[7:0]      scan_out[i] on adc_data_io[i], driven only while
+                                      test_mode = 1
 =============== ===================== ======================================================
+
+1.3 Pin timing
+--------------
+
+The timing at the pins in use (modes func and bist) is given below. An input range is the time after the reference
+edge within which the driver may change the pin, and the pin is stable for the rest of the period. An output range is
+what the receiver needs, with the maximum as its setup time before the reference edge and the minimum as its hold
+time after it. Every input is timed with the edge rate of the kit's cell sg13g2_buf_4 driving the pin, and every
+output with the load given.
+
+================================ ============================ ======== ======== =======
+Pins                             Reference edge               Min (ns) Max (ns) Load
+================================ ============================ ======== ======== =======
+adc_data_in, adc_data_io, adc_or each edge of adc_dco         1.0      4.5      --
+spi_mosi, spi_cs_n               falling edge of spi_sck      0.0      16.0     --
+spi_miso                         next rising edge of spi_sck  0.0      14.0     10 pF
+jtag_tms, jtag_tdi               falling edge of jtag_tck     0.0      10.0     --
+jtag_tdo                         next rising edge of jtag_tck 0.0      10.0     10 pF
+================================ ============================ ======== ======== =======
+
+spi_miso changes on a rising edge of spi_sck and is sampled by the host on the next one. jtag_tdo changes on the
+falling edge of jtag_tck and is sampled on the next rising edge, and it carries its 10 pF in every mode. The tester's
+timing in scan shift is given in the Chukar-DPP integration notes, section 6.3.
 
 2 ADC capture
 =============
 
 Each data pad carries two bits of its channel's 14-bit sample in every DCO period. The bit captured on the falling
 edge of adc_dco is sample bit 2j and the bit captured on the next rising edge is sample bit 2j+1, where j is the pad's
-index within the channel (adc_data[7c+j]). The sample is complete at that rising edge. The over-range pad is captured
-on the rising edge. Samples are unsigned, 0 to 16,383. A sample taken with its over-range bit set is processed like
-any other and counted in the channel's over-range counter. Only samples that the channel takes while it acquires are
-counted.
+index within the channel (ADC data bit 7c+j, on adc_data_in for bits 0 to 19 and on adc_data_io for bits 20 to 27).
+The sample is complete at that rising edge. The over-range pad is captured on the rising edge. Samples are unsigned,
+0 to 16,383. A sample taken with its over-range bit set is processed like any other and counted in the channel's
+over-range counter. Only samples that the channel takes while it acquires are counted.
 
 3 Pulse processing
 ==================
@@ -109,9 +138,10 @@ n-2k-m+1 to n. Q is 0 at a restart.
 
 The channel restarts, with n = 0 at its next sample, when acquisition starts (the channel becomes enabled while
 acq_gate is high, or acq_gate rises while it is enabled), when its soft reset ends, when rst_n is released, and when
-SHAPE is written with an accepted value (a refused write changes nothing and does not restart). After a restart the delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k
-samples, line 2 for k+m samples), and no trigger and no baseline update occurs before sample 2k+m, when s has
-settled. While a channel does not acquire, it takes no samples and produces no events.
+SHAPE is written with an accepted value (a refused write changes nothing and does not restart). After a restart the
+delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k samples, line 2 for k+m samples), and
+no trigger and no baseline update occurs before sample 2k+m, when s has settled. While a channel does not acquire,
+it takes no samples and produces no events.
 
 4 Remap and accumulation
 ========================
@@ -138,9 +168,10 @@ dropped, and enters neither the spectrum nor the histogram.
 4.2 Sum spectrum
 ----------------
 
-The sum spectrum holds 2,048 bins of 32 bits that count the events of all channels. A bin saturates at
-0xFFFFFFFF. An event that finds its bin at 0xFFFFFFFF sets STATUS.saturated and still counts in EVENTS_COUNTED. An event is counted in the sum spectrum at most 10 core cycles after it leaves
-its FIFO when it meets no contention. Events of one channel are counted in order. Order across channels is free.
+The sum spectrum holds 2,048 bins of 32 bits that count the events of all channels. A bin saturates at 0xFFFFFFFF.
+An event that finds its bin at 0xFFFFFFFF sets STATUS.saturated and still counts in EVENTS_COUNTED. An event is
+counted in the sum spectrum at most 10 core cycles after it leaves its FIFO when it meets no contention. Events of
+one channel are counted in order. Order across channels is free.
 
 4.3 Calibration histograms
 --------------------------
@@ -274,7 +305,9 @@ STATUS.acquiring is acq_gate as synchronized into the core domain.
 
 The TAP uses the IEEE 1149.1 state machine with a 4-bit instruction register and the instructions below. The chip
 has no boundary-scan register. The TAP is reset by jtag_trst_n and by five TCK cycles with jtag_tms high, and not by
-rst_n. After a reset the instruction is IDCODE.
+rst_n. After a reset the instruction is IDCODE. jtag_tms and jtag_tdi are sampled on the rising edge of jtag_tck,
+every register shifts least significant bit first, and Capture-IR loads 0001. The instruction takes effect, and a
+write to MBIST_CTRL reaches the BIST run level, at the rising edge that leaves Update-IR or Update-DR.
 
 =========== ====== ========== ============================================================================
 Instruction Code   DR length  Function
@@ -290,7 +323,9 @@ BYPASS      1111   1          bypass, also selected by every unlisted code
 
 Engines 0 to 3 test the two delay lines of channels 0 to 3 at adc_dco, and engine 4 tests the six core_clk macros.
 Each engine runs a March C- test over every word of its macros through their BIST ports and then sets done, and fail
-if any read mismatched. adc_dco and core_clk must run. Done and fail hold until MBIST_CTRL is written with 0.
+if any read mismatched. adc_dco and core_clk must run, and rst_n must be high. Done and fail hold until MBIST_CTRL
+is written with 0, and they reach MBIST_STAT through a synchronizer on jtag_tck. The TAP sequence and the test
+times are given in the Chukar-DPP integration notes, section 6.2.
 
 9 Ordering and conflicts
 ========================

@@ -325,8 +325,8 @@ East   5     IOVDD, VDD, test_mode, VSS, IOVSS
 ====== ===== ================================================================================================
 
 The ADC data pins keep their bit numbers in two ports split by direction: adc_data_in[19:0] only receive, and
-adc_data_io[27:20] also drive scan_out in test mode. ADC group c holds data bits 7c to 7c + 6 and adc_or[c], so group
-2 holds adc_data_in[19:14] and adc_data_io[20]. Their order within the group follows the old
+adc_data_io[7:0] also drive scan_out in test mode. ADC group c holds data bits 7c to 7c + 6 and adc_or[c], so group
+2 holds adc_data_in[19:14] and adc_data_io[0]. Their order within the group follows the old
 part's pinout and must be taken from the board before the pad ring is frozen. Until then the pads are placed in
 ascending bit order with adc_or[c] last. Of the five core supply pairs, one lies on the south edge, two on the north
 edge and one on each short edge. The north pads are spread evenly, which puts core_clk on the die's centre line over
@@ -339,7 +339,7 @@ Cell                    Count Pads
 ======================= ===== ===========================================================================================
 sg13g2_IOPadIn          36    core_clk, rst_n, acq_gate, test_mode, adc_dco, adc_data_in[19:0], adc_or[3:0], spi_sck,
                               spi_cs_n, spi_mosi, jtag_tck, jtag_tms, jtag_tdi, jtag_trst_n
-sg13g2_IOPadInOut4mA    8     adc_data_io[27:20], output enabled only in test mode for scan_out
+sg13g2_IOPadInOut4mA    8     adc_data_io[7:0], output enabled only in test mode for scan_out
 sg13g2_IOPadOut30mA     1     spi_miso
 sg13g2_IOPadTriOut16mA  1     jtag_tdo
 sg13g2_IOPadVdd         5     VDD
@@ -641,7 +641,7 @@ those of the reset synchronizers (section 4) and of the TAP (section 1.7). The s
 the core is sized, so that the starting utilization counts them (section 7.1), and the chains are stitched by location
 after a first global placement.
 
-scan_out leaves on the bidirectional pads adc_data_io[27:20], whose input side would return the chip's own scan
+scan_out leaves on the bidirectional pads adc_data_io[7:0], whose input side would return the chip's own scan
 outputs to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
 constant in test mode. In shift mode the chain clock is core_clk at 40 ns. The tester changes its inputs 10 to 15 ns
 after the falling edge, strobes the outputs 10 ns ahead of the rising edge and loads each output with 10 pF.
