@@ -199,6 +199,29 @@ set level_sensitive [dict create]
 foreach pin [all_registers -level_sensitive -clock_pins] {
     dict set level_sensitive [get_full_name $pin] 1
 }
+# Capture band: flops whose clock comes through the band's own branch
+# of trunk and leaf buffers (flow/cts.tcl), reported apart
+proc on_capture_branch {pin} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_name $pin]] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match capture_* [$inst getName]]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+set band [dict create]
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -217,12 +240,29 @@ foreach pin [all_registers -clock_pins] {
             dict set srams $clock $name [latency $pin $clock rise]
         } else {
             dict set flops $clock $name [latency $pin $clock rise]
+            if {[on_capture_branch $pin]} {
+                dict set band $clock $name [dict get $flops $clock $name]
+            }
         }
     }
 }
 foreach name $clock_names {
     if {![dict size [dict get $flops $name]]} {
         error "clock $name reaches no flop"
+    }
+}
+
+# Flops of each clock off the capture band's branch, and on it
+set tree [dict create]
+foreach name $clock_names {
+    dict set tree $name {}
+    if {![dict exists $band $name]} {
+        dict set band $name {}
+    }
+    dict for {pin time} [dict get $flops $name] {
+        if {![dict exists $band $name $pin]} {
+            dict set tree $name $pin $time
+        }
     }
 }
 
@@ -329,7 +369,10 @@ lappend lines "Times in ns from the clock's source port, midway between early an
 lappend lines ""
 lappend lines [format "%-9s %-8s %-8s %6s %8s %8s %8s %8s  %s" clock port sinks count least greatest mean skew "least pin, greatest pin"]
 foreach name $clock_names {
-    foreach kind {flops latches srams} {
+    foreach kind {flops tree band latches srams} {
+        if {$kind eq "tree" && ![dict size [dict get $band $name]]} {
+            continue
+        }
         set arrivals [dict get [set $kind] $name]
         if {![dict size $arrivals]} {
             continue
