@@ -103,11 +103,12 @@ capture band's clock branch and the early SRAM clocks. Every row except R20 is c
 |     |                                          |          | clears.                                  |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R17 | The SRAM clock lead of 0.45 ns does not  | medium   | Section 8.7 gives the lead as it comes   | sign-off slack check, hold at  |
-|     | match the insertion table, and at 0.45   |          | out (0.8 to 1.3 ns for the core_clk      | every corner; SRAM-input delay |
-|     | ns the slow-corner hold of an SRAM       |          | macros, 0.2 to 1.3 ns for the delay      | cells counted in Run signoff-  |
-|     | address pin (0.93 ns) fails by 0.17 ns.  |          | lines) and states that the hold repair   | closure                        |
-|     |                                          |          | on the routed layout adds the rest where |                                |
-|     |                                          |          | a pin's hold time exceeds its lead.      |                                |
+|     | match the insertion table, and at 0.45   |          | out against the flip-flops' mean (0.9 to | every corner; SRAM-input delay |
+|     | ns the slow-corner hold of an SRAM       |          | 1.1 ns for the core_clk macros, 0.3 to   | cells counted in Run signoff-  |
+|     | address pin (0.93 ns) fails by 0.17 ns.  |          | 0.8 ns for the delay lines) and states   | closure                        |
+|     |                                          |          | that the hold repair on the routed       |                                |
+|     |                                          |          | layout adds the rest where a pin's hold  |                                |
+|     |                                          |          | time exceeds its lead.                   |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R18 | The requirements plan four lanes. The    | medium   | Two lanes are kept, within the accepted  | bench run workload             |
 |     | specification freezes two without a      |          | two to four, for the throughput margin   | (+test=workload) at two lanes; |
@@ -129,11 +130,11 @@ capture band's clock branch and the early SRAM clocks. Every row except R20 is c
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R21 | Several figures disagree: the over-range | low      | Corrected in sections 1.1, 5, 8.2 and    | specification text; sign-off   |
 |     | pad is said to be captured on both       |          | 8.7: over-range on the rising edge only, | clocks check (88 listed        |
-|     | edges, the band's lead is given as about |          | a lead of 2.1 to 2.9 ns, the enable      | registers)                     |
-|     | 2 ns, the enable slack points to a table |          | slack in section 8.7, pad delays with    |                                |
-|     | without it, two pad delays are given     |          | their transitions, the -55 C SRAM view   |                                |
-|     | without their input transitions, the     |          | named, and the shift wording.            |                                |
-|     | fast SRAM view's temperature is not      |          |                                          |                                |
+|     | edges, the band's lead is given as about |          | the band's insertion per edge in the     | registers)                     |
+|     | 2 ns, the enable slack points to a table |          | table of section 8.7, the enable slack   |                                |
+|     | without it, two pad delays are given     |          | there, pad delays with their             |                                |
+|     | without their input transitions, the     |          | transitions, the -55 C SRAM view named,  |                                |
+|     | fast SRAM view's temperature is not      |          | and the shift wording.                   |                                |
 |     | named, and shift mode is said to time    |          |                                          |                                |
 |     | capture paths.                           |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -259,10 +259,10 @@ jtag_trst_n        TAP                           The TAP enters Test-Logic-Reset
 A channel's reset is asserted in both of its domains at once, and the read side of its FIFO is held in reset until
 both sides have been reset. No half-reset Gray pointer is then ever read. STATUS.channel_in_reset shows the state. A
 channel whose adc_dco is stopped stays in reset until two edges after the clock starts. If rst_n falls during BIST,
-the engines restart their test when it is released, because MBIST_CTRL still holds 1. The macros keep their contents through a reset, except
-for a word that is being written in the cycle in which rst_n falls: the reset clears the registers at the macro's
-address and enable pins without regard to its hold time, so that word is undefined. The host clears the spectrum
-after every reset (integration notes, section 3).
+the engines restart their test when it is released, because MBIST_CTRL still holds 1. The macros keep their contents
+through a reset, except for a word that is being written in the cycle in which rst_n falls: the reset clears the
+registers at the macro's address and enable pins without regard to its hold time, so that word is undefined. The host
+clears the spectrum after every reset (integration notes, section 3).
 
 The reset synchronizers have no test-mode bypass. A reset path from the rst_n pin would leave every register behind an
 untimed clear, and synthesis could then turn no register enable into a clock gate. Their flip-flops are kept out of
@@ -272,11 +272,11 @@ released in test.
 The SPI framing logic is reset asynchronously while spi_cs_n is high or rst_n is low, and released by the fall of
 spi_cs_n, because SCK does not run between frames, and a synchronizer on it would swallow the first bits of a frame.
 Two spi_sck flip-flops keep a frame that rst_n cuts from being decoded from its middle. frame_started is set by the
-first rising edge of a frame and cleared while spi_cs_n is high. frame_cut is set while rst_n is low and cleared by the
-first rising edge of the next frame, the edge at which frame_started is still 0. While both are set, the rest of the
-frame is ignored. A frame whose first edge follows the release of rst_n is decoded as usual (interface datasheet,
-section 6.2), also when rst_n rose while spi_cs_n was already high. Both flags are flip-flops rather than a latch, so that they are timed against SCK like the
-rest of the framing logic.
+first rising edge of a frame and cleared while spi_cs_n is high. frame_cut is set while rst_n is low and cleared by
+the first rising edge of the next frame, the edge at which frame_started is still 0. While both are set, the rest of
+the frame is ignored. A frame whose first edge follows the release of rst_n is decoded as usual (interface datasheet,
+section 6.2), also when rst_n rose while spi_cs_n was already high. Both flags are flip-flops rather than a latch, so
+that they are timed against SCK like the rest of the framing logic.
 
 5 Clock gating
 ==============
@@ -477,8 +477,8 @@ The kit's input pad passes a falling edge later than a rising one, and the more 
 later than its rising edge reaches the rising-edge captures at the slow corner, while the data bit that must be held
 is a rising edge through the same kind of pad. Sign-off drives every pin, adc_dco included, with the board's
 sg13g2_buf_4, whose edge at the pin takes 0.31 ns at the slow corner, and applies the 5% derates. The terms of the
-worst pin of each kind are given below in ns from Run signoff-closure, with the derates applied and the driver's delay
-included in the pad's on both the data and the clock side.
+pins adc_or[3] and adc_data_in[9] are given below in ns from Run signoff-closure, as examples of each kind, with the
+derates applied and the driver's delay included in the pad's on both the data and the clock side.
 
 ================================== ============ ============ ============ ============
 Term                               Rising-edge capture       Falling-edge capture
@@ -488,20 +488,23 @@ Corner                             slow         fast         slow         fast
 ================================== ============ ============ ============ ============
 Earliest data at the pin           1.0          1.0          1.0          1.0
 Driver and pad, rising data        0.37         0.15         0.35         0.14
-Clock at the register              1.35         0.55         2.57         1.06
-Hold time, uncertainty             -0.27 + 0.05 -0.11 + 0.05 -0.26 + 0.05 -0.10 + 0.05
-Hold slack without delay cells     0.24         0.65         -1.02        0.13
+Clock at the register              1.35         0.56         2.58         1.08
+Hold time, uncertainty             -0.27 + 0.05 -0.11 + 0.05 -0.25 + 0.05 -0.10 + 0.05
+Hold slack without delay cells     0.24         0.64         -1.03        0.12
 Delay cells added for hold         none         none         two, 1.12    two, 0.48
-Hold slack                         0.24         0.65         0.10         0.61
-Setup slack, data at 4.5 ns        4.53         4.77         4.33         4.67
+Hold slack                         0.24         0.64         0.09         0.60
+Setup slack, data at 4.5 ns        4.53         4.78         4.34         4.68
 ================================== ============ ============ ============ ============
 
 The slow corner binds hold. The falling-edge captures need about 1.1 ns of data delay there, which the repair on the
 routed layout gives them in two delay cells on each pin, and the fast corner then keeps about 0.5 ns more than it
 needs. The slow-corner hold margin rests on the DCO edge: a DCO edge slower than the model's 0.31 ns at the pin costs
 the falling-edge captures about 0.4 ns of it per ns of transition, so the board must keep the DCO edge within 0.4 ns
-(10% to 90%) at the pin. The rising-edge captures need none. Every pin keeps more than 4.3 ns of setup slack, against 1.2 ns on the
-previous layout, whose capture registers sat at the end of the channel's tree and whose pins carried 7 to 18 cells.
+(10% to 90%) at the pin. The rising-edge captures need none. Over all 32 pins the hold slack is 0.05 to 0.28 ns at
+the slow corner and 0.53 to 0.68 ns at the fast corner, and the setup slack 2.5 to 4.6 ns and 3.5 to 4.8 ns. Each pin
+carries 0 to 5 cells between its pad and its capture registers, delay cells and the buffers and inverter pairs of the
+repair included. On the previous layout, whose capture registers sat at the end of the channel's tree, the pins
+carried 7 to 18 cells and kept 0.8 to 2.4 ns of hold slack and 1.2 to 2.5 ns of setup slack at the slow corner.
 
 8.3 SPI
 -------
@@ -526,8 +529,8 @@ CS_N fall, recovery        (20 + 0.13 + 0.5) - (16 + 0.86 + 0.3 + 0.6) - 0.22 - 
 At the fast corner spi_miso changes no earlier than about 2 ns after the rising edge (estimate), which is the hold
 margin that the host sees.
 
-The address of a read is complete at the 24th rising edge, and bit 31 of the first word leaves at the 32nd. The
-fetch therefore has eight SCK periods (320 ns). The request crosses into the core in at most three core cycles (26 ns), a
+The address of a read is complete at the 24th rising edge, and bit 31 of the first word leaves at the 32nd. The fetch
+therefore has eight SCK periods (320 ns). The request crosses into the core in at most three core cycles (26 ns), a
 register or memory read with its wait for a read slot takes at most six (52 ns), and the acknowledge crosses back in
 two SCK edges (80 ns). The fetch thus takes about 160 ns of the 320 ns (estimate). The following words are fetched
 during the 32 SCK periods (1.28 us) in which each word is shifted out. A burst of the whole spectrum takes 2.62 ms.
@@ -585,35 +588,36 @@ are covered by directed runs.
 The tree builder balances each clock's flip-flops with clusters of at most eight sinks, the Liberty fanout limit of
 the kit, and the flow then changes three parts of the trees by script:
 
-* Each channel's 15 ADC capture registers (60 in all) take their clock from a trunk buffer beside the channel's root gate and two
-  leaf buffers in the capture band (section 8.2). The band is listed for sign-off as registers clocked apart for pin
-  timing. It leads the rest of its channel by 2.1 to 2.9 ns at the slow corner, and the hold repair on the routed
-  layout adds the delay that the paths from the band into the channel's tree need.
+* Each channel's 15 ADC capture registers (60 in all) take their clock from a trunk buffer beside the channel's root
+  gate and two leaf buffers in the capture band (section 8.2). The band is listed for sign-off as registers clocked
+  apart for pin timing. Its rising-edge registers are clocked about 2.2 ns (slow corner) ahead of the rest of the
+  channel, and the hold repair on the routed layout adds the delay that the paths from the band into the channel's
+  tree need.
 * Every SRAM clock pin takes its clock from higher up its tree, at least 0.45 ns (slow corner) ahead of the mean of
-  the flip-flops of its clock, one tree level at a time. The levels are coarse, so the lead comes out at 0.8 to 1.3 ns
-  for the core_clk macros and 0.2 to 1.3 ns for the delay lines (slow corner). The macros' hold times lie 0.3 to
-  0.5 ns (fast corner) and 0.7 to 1.3 ns (slow corner) above the flip-flops', so on the previous layout, with the
-  macros at the ends of the trees, their inputs took about 680 delay cells. Where the lead is short of a pin's hold
-  time, the hold repair on the routed layout adds the rest (about 70 cells). The read paths, which bind setup, gain
-  the lead, and the write paths keep more than 6 ns of setup slack.
+  the flip-flops of its clock, one tree level at a time. The levels are coarse, so against that mean the lead comes
+  out at 0.9 to 1.1 ns for the core_clk macros and 0.3 to 0.8 ns for the delay lines (slow corner). The macros' hold
+  times lie 0.3 to 0.5 ns (fast corner) and 0.7 to 1.3 ns (slow corner) above the flip-flops', so on the previous
+  layout, with the macros at the ends of the trees, their inputs took about 680 delay cells. Where the lead is short
+  of a pin's hold time, the hold repair on the routed layout adds the rest (about 70 cells). The read paths, which
+  bind setup, gain the lead, and the write paths keep more than 6 ns of setup slack.
 * In shift mode core_clk drives the adc_dco and spi_sck trees through the test clock multiplexers. Delay cells in
-  front of each multiplexer's test input, matched coarse to fine, make those trees end where core_clk's does, so
-  that the paths between the trees, which shift mode times as one clock, need no hold delay for a skew between
-  them.
+  front of each multiplexer's test input, matched coarse to fine, make those trees end where core_clk's does, so that
+  the paths between the trees, which shift mode times as one clock, need no hold delay for a skew between them.
 
-The insertion delays at the slow and fast corners are given below, from the adc_dco, core_clk, spi_sck and jtag_tck
-pads to the flip-flops, from Run signoff-closure.
+The insertion delays at the slow and fast corners are given below, from each clock's pin to the clock pins of its
+flip-flops and SRAMs, with sign-off's parasitics of Run signoff-closure (make clock-trees). The band's falling-edge
+registers see the DCO's falling edge, which the pad passes about 1.2 ns later than the rising edge at the slow corner.
 
 ========= ============ =========== =========== =========== ============
 Clock     Sinks        Slow (ns)   Slow skew   Fast (ns)   Fast skew
 ========= ============ =========== =========== =========== ============
-core_clk  4,465 flops  4.36 - 4.75 0.39        1.79 - 1.94 0.15
-core_clk  6 SRAMs      3.41 - 3.55 0.14        1.45 - 1.51 0.06
-adc_dco   60 capture   1.24 - 2.57 (band)      0.55 - 1.06 (band)
-adc_dco   2,852 flops  3.40 - 4.09 0.69        1.46 - 1.70 0.24
-adc_dco   16 SRAMs     2.80 - 3.36 0.56        1.24 - 1.44 0.20
-spi_sck   146 flops    1.78 - 1.81 0.03        0.78 - 0.79 0.01
-jtag_tck  67 flops     1.31 - 1.78 0.47        0.54 - 0.73 0.19
+core_clk  4,465 flops  4.37 - 4.78 0.41        1.77 - 1.93 0.16
+core_clk  6 SRAMs      3.44 - 3.57 0.13        1.38 - 1.45 0.07
+adc_dco   60 in band   1.24 - 2.61 1.37        0.52 - 1.09 0.57
+adc_dco   2,852 flops  3.44 - 4.09 0.65        1.43 - 1.67 0.24
+adc_dco   16 SRAMs     2.81 - 3.37 0.56        1.18 - 1.38 0.20
+spi_sck   146 flops    1.81 - 1.83 0.02        0.75 - 0.76 0.01
+jtag_tck  67 flops     1.31 - 1.78 0.47        0.54 - 0.74 0.20
 ========= ============ =========== =========== =========== ============
 
 The sign-off command's clock skew figure is the widest spread of one clock's registers in any mode and corner. On
@@ -641,8 +645,8 @@ those of the reset synchronizers (section 4) and of the TAP (section 1.7). The s
 the core is sized, so that the starting utilization counts them (section 7.1), and the chains are stitched by location
 after a first global placement.
 
-scan_out leaves on the bidirectional pads adc_data_io[7:0], whose input side would return the chip's own scan
-outputs to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
+scan_out leaves on the bidirectional pads adc_data_io[7:0], whose input side would return the chip's own scan outputs
+to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
 constant in test mode. In shift mode the chain clock is core_clk at 40 ns. The tester changes its inputs 10 to 15 ns
 after the falling edge, strobes the outputs 10 ns ahead of the rising edge and loads each output with 10 pF.
 
