@@ -12,11 +12,9 @@ starts the memory BIST, and in test mode the ADC pads carry eight scan chains. T
 rules are given in the Chukar-DPP interface datasheet, and the function, floorplan and budgets in the Chukar-DPP
 specification.
 
-The chip is not signed off, and the open items are listed in section 8. Every figure that comes from a layout names
-its run. Run signoff-second is the last full layout. It still had the ADC data bus as one bidirectional port
-(adc_data[27:0], with the same bit numbers), the ADC capture registers and the SRAM clock pins in the common clock
-trees, and 5 pF on jtag_tdo. The design has changed in these three points since then, and the figures of that run are
-given as the best ones available.
+These notes describe the final chip, release 1.0. It is not signed off, and the open items are listed in section 8.
+Every figure that comes from a layout names its run. Run signoff-closure made the final layout, and every such figure
+below is taken from it.
 
 1 Board pinout
 ==============
@@ -115,8 +113,10 @@ sg13g2_IOPadInOut4mA   adc_data_io[7:0]   8.8            14.3
 ====================== ================== ============== ===============
 
 The same Liberty views give these cells a maximum capacitance below the board load (0.60 pF for the 4 mA cell, 2.22 pF
-for the 16 mA cell and 2.63 pF for the 30 mA cell at the slow corner), while their delay tables reach 10 pF and more.
-Timing at 10 pF is therefore read from the tables, and sign-off accepts the board load at these pad pins.
+for the 16 mA cell and 2.63 pF for the 30 mA cell at the slow corner), while their delay tables reach 10 pF. Timing at
+10 pF is therefore read from the tables. The sign-off command holds the load at these pad pins to the range of the
+delay tables, but it adds the pad pin's own capacitance to the board load (0.25 pF on jtag_tdo and 0.21 pF on
+adc_data_io), so jtag_tdo in every mode and adc_data_io[7:0] in scan shift come to just over 10 pF there (section 8).
 
 2 Supplies
 ==========
@@ -140,47 +140,43 @@ on-chip grid is designed for all five pairs.
 2.1 Power
 ---------
 
-The power of the testbench's three workloads is given below in mW. It was computed on the final netlist of Run
-signoff-second with sign-off's parasitics at the typical corner (1.20 V, 25 C). Full load is four channels at 1 Mcps
-each with tracking and accumulation running. Idle has acquisition stopped with the clocks running and the ADC
-toggling its baseline, and one channel has channel 0 acquiring at 1 Mcps with the other three off.
+The power of the testbench's three workloads was computed on the final netlist of Run signoff-closure with sign-off's
+parasitics at the typical corner (1.20 V, 25 C), and its split into standard cells, clock network, SRAMs and pads is
+given in the specification, section 8.8. Full load is four channels at 1 Mcps each with tracking and accumulation
+running, and it takes 37.72 mW, of which 13.22 mW is the SRAMs' estimate and 2.39 mW the pads'. Idle has acquisition
+stopped with the clocks running and the ADC toggling its baseline, and it takes 4.75 mW. One channel has channel 0
+acquiring at 1 Mcps with the other three off, and it takes 13.70 mW. Counted over standard cells and clock network
+alone, idle is 10.7% and one channel 37.2% of full load.
 
-=========== ============== ============= ============== ===== ======
-Workload    Standard cells Clock network SRAMs          Pads  Total
-                                         (estimate)
-=========== ============== ============= ============== ===== ======
-Full load   8.34           13.69         13.22          2.51  37.75
-Idle        0.88           1.89          0.00           2.37  5.15
-One channel 2.67           5.15          3.32           2.19  13.33
-=========== ============== ============= ============== ===== ======
-
-The clock network holds the clock tree buffers and the clock gates with the nets that they drive. The SRAM figures
-are estimates, because the kit's SRAM views give one fixed energy per clock edge for each state of the enables,
-independent of slew, load and data. The pad figures use the board loads of the constraints and are not split between
-VDD and IOVDD. The sign-off command's own analysis of the same layout, with its own activity, gave 43.86 mW at full
-load, 13.22 mW of it in the macros and 2.55 mW in the pads. Drawn from VDD alone, 43.86 mW would be 36.5 mA
+The SRAM figures are estimates, because the kit's SRAM views give one fixed energy per clock edge for each state of the
+enables, independent of slew, load and data. The pad figures use the board loads of the constraints and are not split
+between VDD and IOVDD. The sign-off command's own analysis of the same layout, with its own activity, gave 43.81 mW at
+full load, 13.22 mW of it in the macros and 2.42 mW in the pads. Drawn from VDD alone, 43.81 mW would be 36.5 mA
 (estimate). No power figure was computed at the slow or fast corner.
 
 2.2 Static IR drop
 ------------------
 
-The static IR drop of Run signoff-second is given below. The specification's limit is 2% per rail at 1.25 times
+The static IR drop of Run signoff-closure is given below. The specification's limit is 2% per rail at 1.25 times
 full-load power, which sign-off checks as 1.6% at full-load power with instance powers from its own activity. The
 project's analysis solves each rail with the instance powers of section 2.1, once as they are and once multiplied by
 1.25.
 
-==================== ======== ========== ============ ============ =========
-Case                 Analysis Power (mW) VDD drop (%) VSS rise (%) Limit (%)
-==================== ======== ========== ============ ============ =========
-Full load            sign-off 41.3       0.67         0.29         1.6
-Full load            project  37.75      0.70         0.28         1.6
-1.25 times full load project  47.19      0.88         0.35         2
-==================== ======== ========== ============ ============ =========
+==================== ========== ============= ============ ============= ============ =========
+Case                 Power (mW) VDD drop (mV) VDD drop (%) VSS rise (mV) VSS rise (%) Limit (%)
+==================== ========== ============= ============ ============= ============ =========
+Full load            37.72      8.36          0.70         3.28          0.27         1.6
+1.25 times full load 47.15      10.45         0.87         4.10          0.34         2
+==================== ========== ============= ============ ============= ============ =========
 
-The worst VDD drop (10.55 mV at 1.25 times full load) lies among the core_clk trunk buffers in the channel between the
-two bank SRAMs, at (1,893.6, 1,251.6) um. The worst VSS rise lies at channel 1's event counters beside its core_clk
-root gate, between the delay lines, at (1,745.2, 392.8) um. The project's analysis counts the pads' power on the core
-rails, which overstates their share. Dynamic drop and electromigration were not checked.
+The project's analysis gives these figures. The sign-off command's own check of the same layout, with 43.81 mW of
+instance power from its own activity and the pads' supplies as sources, passed its limit of 1.6% with 8.05 mV (0.67%)
+on VDD at (1,896.4, 1,229.0) um and 3.70 mV (0.31%) on VSS at (1,909.3, 408.6) um, at the same two places. The worst
+VDD drop lies at (1,892.6, 1,228.0) um, on the core_clk tree buffer clkbuf_leaf_10__056_ (sg13g2_buf_8), and the worst
+VSS rise at (1,910.5, 407.9) um, on the flip-flop u_core/gen_channel[1].u_channel.u_lost.count[22] (sg13g2_sdfrbpq_1),
+in both cases. The maps of both rails are kept as runs/ir_vdd_1p00.png, runs/ir_vss_1p00.png, runs/ir_vdd_1p25.png and
+runs/ir_vss_1p25.png. The project's analysis counts the pads' power on the core rails, which overstates their share.
+Dynamic drop and electromigration were not checked.
 
 3 Power-up, reset and acquisition
 =================================
@@ -243,26 +239,15 @@ The clocks must meet the rules below.
 4.1 Insertion delays
 --------------------
 
-The insertion delay of each clock, from its pin to the clock pins of the registers and SRAMs that it drives, is given
-below in ns for mode func. The figures were measured by the clock tree report (make clock-trees) on the final
-database of Run signoff-second with sign-off's parasitics, each as the mean of early and late arrival.
-
-========= ======================== ===== ============== ==============
-Clock     Clock pins               Count Slow corner    Fast corner
-========= ======================== ===== ============== ==============
-core_clk  flip-flops               4,465 4.17 to 4.41   1.68 to 1.78
-core_clk  SRAM clock pins          6     4.18 to 4.33   1.70 to 1.76
-adc_dco   flip-flops               2,912 3.26 to 3.71   1.35 to 1.60
-adc_dco   SRAM clock pins          16    3.38 to 3.40   1.39 to 1.45
-spi_sck   flip-flops               146   2.50 to 2.59   1.05 to 1.08
-jtag_tck  flip-flops               67    1.32 to 1.77   0.54 to 0.73
-========= ======================== ===== ============== ==============
-
-In the final layout each channel's ADC capture registers take their clock from a short branch off the channel's root
-gate, ahead of the rest of the channel's adc_dco tree, and the SRAM clock pins are clocked about 0.45 ns (slow
-corner) ahead of the registers of their clock. Both change the figures above. In scan shift core_clk reaches the
-adc_dco and spi_sck logic through test clock multiplexers, with delay cells that match those trees to core_clk's.
-The insertion delays of the shift mode were not measured.
+The insertion delay of each clock, from its pin to the clock pins of the registers and SRAMs that it drives, was
+measured in mode func by the clock tree report (make clock-trees) on the final layout of Run signoff-closure with
+sign-off's parasitics, and is given in the specification, section 8.7. Each channel's ADC capture registers take their
+clock from a short branch off the channel's root gate, so they are clocked 1.24 to 2.61 ns after the adc_dco pin at the
+slow corner, while the rest of the adc_dco flip-flops are clocked 3.44 to 4.09 ns after it. Every SRAM clock pin is
+clocked ahead of the registers of its clock, and the hold repair on the routed layout adds the delay that the paths
+from the band and into the SRAMs need. In scan shift core_clk reaches the adc_dco and spi_sck logic through test clock
+multiplexers, with delay cells that match those trees to core_clk's. The insertion delays of the shift mode were not
+measured.
 
 4.2 ADC window
 --------------
@@ -270,18 +255,57 @@ The insertion delays of the shift mode were not measured.
 The ADC guarantees each bit from 4.5 ns after the DCO edge that launches it to 1.0 ns after the next edge (interface
 datasheet, section 1.3), a window of 6.5 ns in each half period of 10 ns. The capture registers need part of it for
 their setup and hold times at the pins against the adc_dco pin, and the clock uncertainty (0.6 ns for setup and
-0.05 ns for hold) comes out of the rest. The worst data bits of the flat layout of Run signoff-second are given below
-in ns, with the capture edge, the hand-off parasitics of each corner (section 7.5) and the 5% derates.
+0.05 ns for hold) comes out of the rest. The terms of the window and their derivation are given in the specification,
+section 8.2.
 
-====== ========== ============== =========== ========= ============== ==========
-Corner Setup time Data bit, edge Setup slack Hold time Data bit, edge Hold slack
-====== ========== ============== =========== ========= ============== ==========
-slow   3.72       3, falling     1.18        0.02      15, rising     0.93
-fast   1.46       23, falling    3.44        -0.01     15, rising     0.96
-====== ========== ============== =========== ========= ============== ==========
+The slack of each ADC pin on the final layout of Run signoff-closure is given below in ns, as the worst over the pin's
+capture registers. It was computed by the ADC window report (make adc-window) with sign-off's parasitics of each corner,
+the 5% derates and the board's driver (sg13g2_buf_4) on every pin, adc_dco included. Hold slack takes the data to change
+no earlier than 1.0 ns after the edge, and setup slack takes it to be stable from 4.5 ns. Cells is the number of delay
+cells, buffers and inverters between the pin's pad and its capture registers, those of the hold repair on the routed
+layout included. ADC bit is the bit number of the ADC's data bus (interface datasheet, section 2).
 
-The over-range pins, captured on the rising edge only, have more slack. In that run each ADC data input carried 8 to
-12 delay cells for hold. The derivation of the window is given in the specification, section 8.2.
+=============== ======= ===== ========== ========== ========== ==========
+Pin             ADC bit Cells Hold slow  Hold fast  Setup slow Setup fast
+=============== ======= ===== ========== ========== ========== ==========
+adc_data_in[0]  0       3     0.08       0.58       4.38       4.70
+adc_data_in[1]  1       3     0.11       0.57       4.31       4.70
+adc_data_in[2]  2       3     0.06       0.57       4.26       4.65
+adc_data_in[3]  3       4     0.14       0.60       3.91       4.51
+adc_data_in[4]  4       3     0.11       0.58       2.64       3.57
+adc_data_in[5]  5       4     0.10       0.56       2.52       3.52
+adc_data_in[6]  6       2     0.09       0.53       3.99       4.18
+adc_data_in[7]  7       2     0.21       0.63       3.45       4.02
+adc_data_in[8]  8       2     0.06       0.59       3.83       4.47
+adc_data_in[9]  9       2     0.09       0.60       3.80       4.46
+adc_data_in[10] 10      2     0.10       0.60       3.79       4.45
+adc_data_in[11] 11      3     0.10       0.60       4.31       4.67
+adc_data_in[12] 12      3     0.13       0.61       4.29       4.66
+adc_data_in[13] 13      2     0.18       0.63       3.69       4.41
+adc_data_in[14] 14      3     0.05       0.57       3.80       4.46
+adc_data_in[15] 15      3     0.07       0.58       3.78       4.45
+adc_data_in[16] 16      5     0.06       0.58       4.29       4.67
+adc_data_in[17] 17      4     0.11       0.60       3.89       4.49
+adc_data_in[18] 18      4     0.13       0.61       3.80       4.46
+adc_data_in[19] 19      3     0.11       0.60       3.71       4.42
+adc_data_io[0]  20      5     0.18       0.63       3.82       4.46
+adc_data_io[1]  21      1     0.11       0.59       4.49       4.76
+adc_data_io[2]  22      1     0.09       0.59       4.53       4.77
+adc_data_io[3]  23      1     0.07       0.58       4.55       4.78
+adc_data_io[4]  24      1     0.08       0.59       4.54       4.77
+adc_data_io[5]  25      1     0.11       0.59       4.51       4.76
+adc_data_io[6]  26      1     0.13       0.60       4.49       4.75
+adc_data_io[7]  27      1     0.15       0.61       4.47       4.75
+adc_or[0]       --      1     0.13       0.60       4.55       4.78
+adc_or[1]       --      1     0.28       0.68       4.34       4.68
+adc_or[2]       --      2     0.09       0.60       4.49       4.74
+adc_or[3]       --      0     0.24       0.64       4.53       4.78
+=============== ======= ===== ========== ========== ========== ==========
+
+At the slow corner the hold slack is 0.05 to 0.28 ns and the setup slack 2.52 to 4.55 ns, and at the fast corner
+0.53 to 0.68 ns and 3.52 to 4.78 ns. The slow corner binds hold, and its margin rests on the DCO edge. A DCO edge
+slower than the model's 0.31 ns at the pin costs the falling-edge captures about 0.4 ns of hold slack per ns of
+transition, so the board must keep the DCO edge within 0.4 ns (10% to 90%) at the pin.
 
 5 SPI timing at the pins
 ========================
@@ -291,24 +315,25 @@ The chip launches spi_miso on the rising edge, and the host samples it on the ne
 pins are given in the interface datasheet, section 1.3, and the frames and the register map in its sections 6 and 7.
 spi_cs_n must fall at least half an SCK period before the first rising edge, within the same 16 ns as spi_mosi.
 
-The chip's own figures at the pins are given below in ns, from the flat layout of Run signoff-second with 10 pF on
-spi_miso. Setup and hold are what the chip needs against the rising edge of spi_sck at its pin. The slack is what is
-left of the budget at 25 MHz after the clock uncertainty (1.2 ns for setup and 0.05 ns for hold), at the worse corner.
+The chip's own figures at the pins are given below in ns, from the flat layout of Run signoff-closure with sign-off's
+parasitics of each corner and 10 pF on spi_miso, timed without the board's driver as in section 7.4. Setup and hold
+are what the chip needs against the rising edge of spi_sck at its pin. The slack is what is left of the budget at
+25 MHz after the clock uncertainty (1.2 ns for setup and 0.05 ns for hold), at the worse corner.
 
 ============================== ===== ===== =====
 Figure                         Slow  Fast  Slack
 ============================== ===== ===== =====
-spi_mosi setup                 -0.51 -0.27 3.07
-spi_mosi hold                  1.74  0.72  18.21
-spi_cs_n recovery              0.15  0.01  2.65
-spi_cs_n removal               0.87  0.39  19.09
-spi_miso valid after SCK rises 8.22  3.42  16.58
-spi_miso held after SCK rises  6.94  2.65  2.60
+spi_mosi setup                 0.18  -0.02 2.62
+spi_mosi hold                  0.98  0.44  18.97
+spi_cs_n recovery              0.59  0.19  2.21
+spi_cs_n removal               0.11  0.10  19.84
+spi_miso valid after SCK rises 6.88  2.96  17.92
+spi_miso held after SCK rises  5.79  2.25  2.20
 ============================== ===== ===== =====
 
 Recovery and removal apply to the fall of spi_cs_n, which releases the framing logic. A negative setup time means
 that a new value may still arrive up to that long after the edge, because the clock tree of the framing logic is
-longer than its data path. The derivation of the budgets is given in the specification, section 8.3.
+longer than its data path there. The derivation of the budgets is given in the specification, section 8.3.
 
 6 Test access
 =============
@@ -326,23 +351,23 @@ its pins in section 1.3 there. jtag_tms and jtag_tdi change on the falling edge 
 rising edge, and every register is shifted least significant bit first. From Run-Test/Idle an instruction scan takes
 10 TCK cycles and a data scan of n bits takes n + 5, each ending in Run-Test/Idle.
 
-The chip's figures at the JTAG pins are given below in ns, from the flat layout of Run signoff-second. Setup and hold
-are against the rising edge of jtag_tck, and jtag_tdo is timed from the falling edge.
+The chip's figures at the JTAG pins are given below in ns, from the flat layout of Run signoff-closure with sign-off's
+parasitics and 10 pF on jtag_tdo, timed as in section 5. Setup and hold are against the rising edge of jtag_tck, and
+jtag_tdo is timed from the falling edge.
 
 ================================ ======= =======
 Figure                           Slow    Fast
 ================================ ======= =======
-jtag_tms setup                   1.10    0.41
-jtag_tms hold                    0.76    0.32
-jtag_tdi setup                   0.40    0.12
-jtag_tdi hold                    0.76    0.32
-jtag_tdo valid after TCK falls   5.76    2.39
-jtag_tdo held after TCK falls    3.74    1.47
+jtag_tms setup                   1.02    0.38
+jtag_tms hold                    0.74    0.31
+jtag_tdi setup                   0.46    0.14
+jtag_tdi hold                    0.73    0.31
+jtag_tdo valid after TCK falls   6.63    2.82
+jtag_tdo held after TCK falls    3.71    1.47
 ================================ ======= =======
 
-jtag_tdo carried 5 pF in that run. The kit's pad table adds about 0.9 ns at 10 pF (slow corner), so jtag_tdo is valid
-about 6.7 ns after the falling edge (estimate). At 20 MHz the probe needs it 15 ns after the falling edge, which leaves
-about 7 ns of slack after the clock uncertainty of 1.2 ns. The inputs keep at least 12.7 ns of setup slack.
+At 20 MHz the probe needs jtag_tdo 15 ns after the falling edge, which leaves 7.1 ns of slack after the clock
+uncertainty of 1.2 ns. The inputs keep at least 12.7 ns of setup slack.
 
 6.2 Memory BIST
 ---------------
@@ -379,22 +404,26 @@ all five done bits are 1, and the status holds until step 9. Step 9 ends BIST, a
 must then be written before the next acquisition, because BIST leaves the spectrum and histogram macros with undefined
 contents.
 
-The accesses that each macro saw in the BIST run on the final netlist of Run signoff-second are given below.
+The accesses that each macro saw in the BIST run (make check-bist) on the final netlist of Run signoff-closure are
+given below. The run read done 0b11111 and fail 0b00000 at its eighth poll, with polls 5 us apart.
 
-================================== =============================== ======== ===== ====== ===== ====== =========
-Macros                             Master                          Clock    Words Writes Reads Cycles Time (us)
-================================== =============================== ======== ===== ====== ===== ====== =========
-Delay lines of channels 0 to 3 (8) RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   1,280  1,280 2,564  51.3
-Histograms 0 to 3 (4)              RM_IHPSG13_1P_512x16_c2_bm_bist core_clk 512   2,560  2,560 5,124  44.6
-Sum-spectrum banks 0 and 1 (2)     RM_IHPSG13_1P_512x64_c2_bm_bist core_clk 512   2,560  2,560 5,124  44.6
-================================== =============================== ======== ===== ====== ===== ====== =========
+================================== =============================== ======== ===== ====== ===== ======= ===============
+Macros                             Master                          Clock    Words Writes Reads Enabled Accesses (us)
+================================== =============================== ======== ===== ====== ===== ======= ===============
+Delay lines (8), port A            RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   1,280  --    2,793   3.827 to 49.967
+Delay lines (8), port B            RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   --     1,280 2,793   8.967 to 55.107
+Histograms 0 to 3 (4)              RM_IHPSG13_1P_512x16_c2_bm_bist core_clk 512   2,560  2,560 6,986   3.660 to 44.652
+Sum-spectrum banks 0 and 1 (2)     RM_IHPSG13_1P_512x64_c2_bm_bist core_clk 512   2,560  2,560 6,985   3.660 to 44.652
+================================== =============================== ======== ===== ====== ===== ======= ===============
 
-The delay lines write on port A and read on port B. The cycles run from the first access to the last, and every macro
-saw the counts of the others of its master. With the engine's start (two synchronizer stages and eight wait cycles)
-and its last compare, the delay-line engines finish about 52 us and engine 4 about 45 us after BIST starts, so step 5
-waits at least 60 us. The run read 0x01F at its
-eighth poll, with polls 5 us apart. The simulation ran core_clk at 8.0 ns instead of 8.695 ns, because the simulator
-rounds the testbench's half period to whole nanoseconds, so the core_clk times are converted from the cycle counts.
+Every macro saw every word and the counts of the others of its master. Enabled is the number of clock edges at which
+the macro's BIST enable was high, which covers the whole BIST session up to step 9, polls included. The accesses run
+from the first to the last BIST access, in simulated time from the start of the run. The simulation ran core_clk at
+8.0 ns instead of 8.695 ns, because the simulator rounds the testbench's half period to whole nanoseconds, so the
+core_clk times must be scaled by 8.695/8.0. Engine 4's accesses span 5,124 cycles (44.6 us at 115 MHz), and those of
+the delay-line engines 2,564 DCO cycles (51.3 us). With the engine's start (two synchronizer stages and eight wait
+cycles) and its last compare, the delay-line engines finish about 52 us and engine 4 about 45 us after BIST starts,
+so step 5 waits at least 60 us.
 
 6.3 Scan shift
 --------------
@@ -433,35 +462,36 @@ Inputs change                                30 to 35  10 to 15 ns after the fal
 
 The inputs do not change on the clock edges, because the ADC capture registers take their pads on both edges. The
 scan outputs take about 8.8 ns into 10 pF at the slow corner (section 1), so the strobe sits late in the cycle. In
-Run signoff-second the shift mode met setup with 1.165 ns and hold with 0.044 ns of slack in the flow's reports.
+sign-off's timing reports of Run signoff-closure the shift mode met setup with 3.93 ns of slack (slow corner) and hold
+with 0.040 ns (fast corner).
 
-The eight chains of Run signoff-second are listed below. A bit that the tester applies to scan_in[i] in cycle k is
+The eight chains of Run signoff-closure are listed below. A bit that the tester applies to scan_in[i] in cycle k is
 strobed on scan_out[i] in cycle k + L, where L is the chain's shift length. The falling-edge capture flip-flops at
 the head of chains 0 to 3 take the bit at the falling edge of the next cycle, and the lockup latch between the
-spi_sck and core_clk parts of chains 4 to 7 is transparent while the clock of the spi_sck part is low, so neither
+spi_sck and core_clk parts of chains 6 and 7 is transparent while the clock of the spi_sck part is low, so neither
 adds a cycle.
 
-===== ================ ================== ===== ============ ========= ============
-Chain scan_in          scan_out           Flops Lockup latch Head      Shift length
-===== ================ ================== ===== ============ ========= ============
-0     adc_data_in[0]   adc_data_io[0]     724   --           falling   724
-1     adc_data_in[1]   adc_data_io[1]     724   --           falling   724
-2     adc_data_in[2]   adc_data_io[2]     724   --           falling   724
-3     adc_data_in[3]   adc_data_io[3]     724   --           falling   724
-4     adc_data_in[4]   adc_data_io[4]     1,148 1            rising    1,148
-5     adc_data_in[5]   adc_data_io[5]     1,148 1            rising    1,148
-6     adc_data_in[6]   adc_data_io[6]     1,148 1            rising    1,148
-7     adc_data_in[7]   adc_data_io[7]     1,149 1            rising    1,149
-===== ================ ================== ===== ============ ========= ============
+===== ================ ================== ===== ============ ================= ============
+Chain scan_in          scan_out           Flops Lockup latch Head              Shift length
+===== ================ ================== ===== ============ ================= ============
+0     adc_data_in[0]   adc_data_io[0]     724   --           adc_dco, falling  724
+1     adc_data_in[1]   adc_data_io[1]     724   --           adc_dco, falling  724
+2     adc_data_in[2]   adc_data_io[2]     724   --           adc_dco, falling  724
+3     adc_data_in[3]   adc_data_io[3]     724   --           adc_dco, falling  724
+4     adc_data_in[4]   adc_data_io[4]     1,148 --           core_clk, rising  1,148
+5     adc_data_in[5]   adc_data_io[5]     1,148 --           core_clk, rising  1,148
+6     adc_data_in[6]   adc_data_io[6]     1,148 1            spi_sck, rising   1,148
+7     adc_data_in[7]   adc_data_io[7]     1,149 1            spi_sck, rising   1,149
+===== ================ ================== ===== ============ ================= ============
 
 The chains hold 7,489 flip-flops, and a full load of all chains takes 1,149 shift cycles (45.96 us). Chains 0 to 3
-each hold one channel's adc_dco flip-flops, and chains 4 to 7 share the core_clk and spi_sck flip-flops (specification,
-section 9).
+each hold one channel's adc_dco flip-flops, and chains 4 to 7 share the core_clk flip-flops. The 146 spi_sck
+flip-flops lead chains 6 (31 of them) and 7 (115), each ahead of its lockup latch (specification, section 9).
 
 The flush test (make check-scan-flush) shifts an independent random bit into every chain in every cycle, from the
 simulator's seed 1, for 1,349 cycles, the longest chain plus 200. It compares scan_out with the bit applied one shift
 length earlier, from cycle L on, and the earlier cycles, which show the chain's previous contents, are not compared.
-On the final netlist of Run signoff-second every chain passed, with 625 bits compared on each of chains 0 to 3, 201
+On the final netlist of Run signoff-closure every chain passed, with 625 bits compared on each of chains 0 to 3, 201
 on chains 4 to 6 and 200 on chain 7, and no mismatch. The simulation is functional, without delays. No capture cycle
 and no ATPG pattern has been simulated.
 
@@ -470,23 +500,27 @@ and no ATPG pattern has been simulated.
 
 The views of the final chip are written by make handoff into build/handoff. They are made from the final database
 (build/flow/6_final.odb) and the GDS of the flow, so the flow must have reached GDS first. Each view comes from its
-own run of the layout tool, and the whole set takes about half a minute. The views are listed below.
+own run of the layout tool. In Run signoff-closure make handoff took 69 s from an empty folder. The views are listed
+below with their sizes in that run.
 
-================ ============================ =================== ================================================
-View             File                         Written by          Contents
-================ ============================ =================== ================================================
-GDS              chukar.gds                   copy of 6_final.gds cells, pads and SRAMs from the kit's GDS, 64
-                                                                  bond pads, seal ring and fill, as read by
-                                                                  sign-off
-LEF abstract     chukar.lef                   write_abstract_lef  outline of 3,790 x 1,793 um, 46 signal and 4
-                                                                  supply pins, obstructions on Metal1 to TopMetal2
-Liberty          chukar_{slow,typ,fast}.lib   write_timing_model  port checks, clock-to-output arcs, clock tree
-                                                                  delays and pin loads in mode func
-Netlist          chukar.v                     write_verilog       logical netlist without physical-only cells
-Physical netlist chukar_physical.v            write_verilog       every instance, with supply connections
-SPEF             chukar_{slow,typ,fast}.spef  extract_parasitics  parasitics of every net that is not a port net
-SDC              chukar_{func,shift,bist}.sdc write_sdc           constraints of each mode after the clock trees
-================ ============================ =================== ================================================
+================ ============================ ========== =================== =========================================
+View             File                         Size (MB)  Written by          Contents
+================ ============================ ========== =================== =========================================
+GDS              chukar.gds                   127.1      copy of 6_final.gds cells, pads and SRAMs from the kit's GDS,
+                                                                             64 bond pads, seal ring and fill, as read
+                                                                             by sign-off
+LEF abstract     chukar.lef                   0.69       write_abstract_lef  outline of 3,790 x 1,793 um, 46 signal and
+                                                                             4 supply pins, obstructions on Metal1 to
+                                                                             TopMetal2
+Liberty          chukar_{slow,typ,fast}.lib   0.22 each  write_timing_model  port checks, clock-to-output arcs, clock
+                                                                             tree delays and pin loads in mode func
+Netlist          chukar.v                     8.6        write_verilog       logical netlist without physical-only cells
+Physical netlist chukar_physical.v            14.7       write_verilog       every instance, with supply connections
+SPEF             chukar_{slow,typ,fast}.spef  73.1 each  extract_parasitics  parasitics of every net that is not a port
+                                                                             net
+SDC              chukar_{func,shift,bist}.sdc 0.02 each  write_sdc           constraints of each mode after the clock
+                                                                             trees
+================ ============================ ========== =================== =========================================
 
 The rules are in the Makefile, and the scripts are flow/handoff.tcl (one view a run, chosen by HANDOFF_VIEW) and,
 for the check of section 7.4, scripts/port_paths.tcl and scripts/port_timing.py.
@@ -525,7 +559,7 @@ following about the models:
 
 * The clock-to-output arcs carry no on-chip variation. A top that reads the same SDC applies the 5% derates to them,
   and its figures then agree with the flat layout (section 7.4). Without the derates, clock-to-output at the
-  slow corner is 0.39 ns short at spi_miso.
+  slow corner is 0.32 ns short at spi_miso.
 * The early (minimum) clock-to-output times stand in the arcs that carry an sdf_cond.
 * adc_data_io[7:0] have input checks only, because test_mode is held low in mode func.
 * The model leaves out path exceptions with -through or -to, so it can be tighter than the layout inside the chip.
@@ -543,21 +577,22 @@ own library.
 7.3 Checks of the views
 -----------------------
 
-The views were made and checked on the final layout of Run signoff-second. The checks and their results are given
+The views were made and checked on the final layout of Run signoff-closure. The checks and their results are given
 below.
 
 ================ ====================================================== =============================================
 View             Checked against                                        Result
 ================ ====================================================== =============================================
-GDS              top cell contents                                      64 bond pads, seal ring and fill present
 LEF abstract     DEF of the final layout                                outline equal to DIEAREA, 50 pins
-Liberty          flat layout with the same SPEF (section 7.4)           within 2.2 ps at slow, typ and fast
-Netlist          netlist written by sign-off                            48,951 of its 49,022 instances with the same
-                                                                        masters, less 64 bond pads and 7 antenna
+Liberty          flat layout with the same SPEF (section 7.4)           within 2.2 ps at slow and fast
+Netlist          netlist written by sign-off                            46,449 of its 46,518 instances with the same
+                                                                        masters, less 64 bond pads and 5 antenna
                                                                         diodes
-SPEF             sign-off's parasitics of the same layout               same 49,254 nets, capacitance 2.8% higher
-SDC              committed SDC, timed at slow and fast in every mode    same worst setup and hold slack
+SPEF             sign-off's parasitics of the same layout (section 7.5) same 46,738 nets, capacitance 2.7% higher
 ================ ====================================================== =============================================
+
+The GDS is the file that sign-off read, and its contents and the SDC views were not checked again on this layout
+(section 7.6).
 
 7.4 Timing model against the flat layout
 ----------------------------------------
@@ -570,92 +605,96 @@ is its delay from the clock pin at the load of the SDC. The check fails when a p
 or when a number in either file cannot be read. It was seen to fail with the sed scripts
 tests/cases/port_timing_missing_port.sed and tests/cases/port_timing_bad_number.sed, given as PORT_TIMING_FAULT.
 
-The figures for the SPI and JTAG pins are given below in ns, from Run signoff-second, with 10 pF on spi_miso and
-5 pF on jtag_tdo. Derated is the model's arc under the SDC's derates (0.95 early, 1.05 late), as a top applies them,
-and the difference is derated less flat.
+The figures for the SPI and JTAG pins are given below in ns, from Run signoff-closure, with 10 pF on spi_miso and
+jtag_tdo. Derated is the model's arc under the SDC's derates (0.95 early, 1.05 late), as a top applies them, and the
+difference is derated less flat.
 
 ====== ========= ========= ===== ========== ======= ======= ======= ==========
 Corner Port      Clock     Edge  Check      Model   Derated Flat    Difference
 ====== ========= ========= ===== ========== ======= ======= ======= ==========
-slow   spi_mosi  spi_sck   rise  setup      -0.5051 -0.5051 -0.5050 -0.0001
-slow   spi_mosi  spi_sck   rise  hold        1.7428  1.7428  1.7428  0.0000
-slow   spi_cs_n  spi_sck   rise  recovery    0.1517  0.1517  0.1516  0.0001
-slow   spi_cs_n  spi_sck   rise  removal     0.8652  0.8652  0.8652  0.0000
-slow   spi_miso  spi_sck   rise  output max  7.8321  8.2237  8.2215  0.0022
-slow   spi_miso  spi_sck   rise  output min  7.3013  6.9362  6.9362  0.0000
-slow   jtag_tms  jtag_tck  rise  setup       1.0986  1.0986  1.0985  0.0001
-slow   jtag_tms  jtag_tck  rise  hold        0.7625  0.7625  0.7625  0.0000
-slow   jtag_tdi  jtag_tck  rise  setup       0.3992  0.3992  0.3992  0.0000
-slow   jtag_tdi  jtag_tck  rise  hold        0.7559  0.7559  0.7559  0.0000
-slow   jtag_tdo  jtag_tck  fall  output max  5.4901  5.7646  5.7633  0.0013
-slow   jtag_tdo  jtag_tck  fall  output min  3.9361  3.7393  3.7393  0.0000
-fast   spi_mosi  spi_sck   rise  setup      -0.2678 -0.2678 -0.2678  0.0000
-fast   spi_mosi  spi_sck   rise  hold        0.7223  0.7223  0.7224 -0.0001
-fast   spi_cs_n  spi_sck   rise  recovery    0.0088  0.0088  0.0088  0.0000
-fast   spi_cs_n  spi_sck   rise  removal     0.3901  0.3901  0.3902 -0.0001
-fast   spi_miso  spi_sck   rise  output max  3.2616  3.4247  3.4245  0.0002
-fast   spi_miso  spi_sck   rise  output min  2.7893  2.6499  2.6499  0.0000
-fast   jtag_tms  jtag_tck  rise  setup       0.4087  0.4087  0.4087  0.0000
-fast   jtag_tms  jtag_tck  rise  hold        0.3169  0.3169  0.3169  0.0000
-fast   jtag_tdi  jtag_tck  rise  setup       0.1207  0.1207  0.1206  0.0001
-fast   jtag_tdi  jtag_tck  rise  hold        0.3232  0.3232  0.3231  0.0001
-fast   jtag_tdo  jtag_tck  fall  output max  2.2723  2.3859  2.3859  0.0000
-fast   jtag_tdo  jtag_tck  fall  output min  1.5451  1.4678  1.4689 -0.0011
+slow   spi_mosi  spi_sck   rise  setup       0.2062  0.2062  0.2063 -0.0001
+slow   spi_mosi  spi_sck   rise  hold        0.9463  0.9463  0.9463  0.0000
+slow   spi_cs_n  spi_sck   rise  recovery    0.6102  0.6102  0.6102  0.0000
+slow   spi_cs_n  spi_sck   rise  removal     0.0770  0.0770  0.0770  0.0000
+slow   spi_miso  spi_sck   rise  output max  6.5202  6.8462  6.8440  0.0022
+slow   spi_miso  spi_sck   rise  output min  6.0664  5.7631  5.7631  0.0000
+slow   jtag_tms  jtag_tck  rise  setup       1.0368  1.0368  1.0369 -0.0001
+slow   jtag_tms  jtag_tck  rise  hold        0.7446  0.7446  0.7445  0.0001
+slow   jtag_tdi  jtag_tck  rise  setup       0.4632  0.4632  0.4632  0.0000
+slow   jtag_tdi  jtag_tck  rise  hold        0.7307  0.7307  0.7307  0.0000
+slow   jtag_tdo  jtag_tck  fall  output max  6.3068  6.6221  6.6220  0.0001
+slow   jtag_tdo  jtag_tck  fall  output min  3.9015  3.7064  3.7064  0.0000
+fast   spi_mosi  spi_sck   rise  setup       0.0108  0.0108  0.0107  0.0001
+fast   spi_mosi  spi_sck   rise  hold        0.4072  0.4072  0.4072  0.0000
+fast   spi_cs_n  spi_sck   rise  recovery    0.2096  0.2096  0.2096  0.0000
+fast   spi_cs_n  spi_sck   rise  removal     0.0739  0.0739  0.0739  0.0000
+fast   spi_miso  spi_sck   rise  output max  2.7781  2.9171  2.9168  0.0003
+fast   spi_miso  spi_sck   rise  output min  2.3341  2.2174  2.2174  0.0000
+fast   jtag_tms  jtag_tck  rise  setup       0.3880  0.3880  0.3880  0.0000
+fast   jtag_tms  jtag_tck  rise  hold        0.3047  0.3047  0.3047  0.0000
+fast   jtag_tdi  jtag_tck  rise  setup       0.1465  0.1465  0.1465  0.0000
+fast   jtag_tdi  jtag_tck  rise  hold        0.3049  0.3049  0.3049  0.0000
+fast   jtag_tdo  jtag_tck  fall  output max  2.6748  2.8086  2.8086  0.0000
+fast   jtag_tdo  jtag_tck  fall  output min  1.5422  1.4651  1.4662 -0.0011
 ====== ========= ========= ===== ========== ======= ======= ======= ==========
 
-The ADC pins are summed up below by the largest figure of each group, in ns. In Run signoff-second the ADC data bus
-was still one port, adc_data[27:0], with the bit numbers of today's two ports. Each of the 240 ADC arcs agrees with
+The ADC pins are summed up below by the largest figure of each group, in ns. Each of the 240 ADC arcs agrees with
 the flat layout within 0.1 ps. adc_or[3:0] reach registers on the rising edge of adc_dco only, so they have no arcs
 against its falling edge.
 
-====== ============== ===== ====== ============= ============= ============== ==========
-Corner Ports          Edge  Check  Largest model Largest flat  Port           Arcs
-====== ============== ===== ====== ============= ============= ============== ==========
-slow   adc_data[27:0] rise  setup  3.4520        3.4520        adc_data[26]   28
-slow   adc_data[27:0] fall  setup  3.7164        3.7164        adc_data[3]    28
-slow   adc_data[27:0] rise  hold   0.0157        0.0157        adc_data[15]   28
-slow   adc_data[27:0] fall  hold   -0.5164       -0.5164       adc_data[9]    28
-slow   adc_or[3:0]    rise  setup  3.3360        3.3360        adc_or[0]      4
-slow   adc_or[3:0]    rise  hold   -1.3965       -1.3965       adc_or[3]      4
-fast   adc_data[27:0] rise  setup  1.3851        1.3852        adc_data[16]   28
-fast   adc_data[27:0] fall  setup  1.4574        1.4574        adc_data[23]   28
-fast   adc_data[27:0] rise  hold   -0.0144       -0.0143       adc_data[15]   28
-fast   adc_data[27:0] fall  hold   -0.2520       -0.2520       adc_data[9]    28
-fast   adc_or[3:0]    rise  setup  1.3442        1.3443        adc_or[0]      4
-fast   adc_or[3:0]    rise  hold   -0.6014       -0.6014       adc_or[3]      4
-====== ============== ===== ====== ============= ============= ============== ==========
+====== ================= ===== ====== ============= ============= =============== ====
+Corner Ports             Edge  Check  Largest model Largest flat  Port            Arcs
+====== ================= ===== ====== ============= ============= =============== ====
+slow   adc_data_in[19:0] rise  setup  1.0981        1.0981        adc_data_in[7]  20
+slow   adc_data_in[19:0] fall  setup  0.7403        0.7403        adc_data_in[3]  20
+slow   adc_data_in[19:0] rise  hold   0.7897        0.7898        adc_data_in[6]  20
+slow   adc_data_in[19:0] fall  hold   0.7436        0.7437        adc_data_in[14] 20
+slow   adc_data_io[7:0]  rise  setup  0.9851        0.9851        adc_data_io[0]  8
+slow   adc_data_io[7:0]  fall  setup  0.6347        0.6347        adc_data_io[0]  8
+slow   adc_data_io[7:0]  rise  hold   0.6389        0.6389        adc_data_io[3]  8
+slow   adc_data_io[7:0]  fall  hold   0.6788        0.6788        adc_data_io[3]  8
+slow   adc_or[3:0]       rise  setup  0.4093        0.4093        adc_or[1]       4
+slow   adc_or[3:0]       rise  hold   0.7788        0.7787        adc_or[2]       4
+fast   adc_data_in[19:0] rise  setup  0.4155        0.4156        adc_data_in[7]  20
+fast   adc_data_in[19:0] fall  setup  0.3021        0.3020        adc_data_in[3]  20
+fast   adc_data_in[19:0] rise  hold   0.3754        0.3755        adc_data_in[6]  20
+fast   adc_data_in[19:0] fall  hold   0.2817        0.2817        adc_data_in[6]  20
+fast   adc_data_io[7:0]  rise  setup  0.3792        0.3791        adc_data_io[0]  8
+fast   adc_data_io[7:0]  fall  setup  0.2550        0.2550        adc_data_io[0]  8
+fast   adc_data_io[7:0]  rise  hold   0.2691        0.2691        adc_data_io[3]  8
+fast   adc_data_io[7:0]  fall  hold   0.2481        0.2481        adc_data_io[3]  8
+fast   adc_or[3:0]       rise  setup  0.1359        0.1360        adc_or[1]       4
+fast   adc_or[3:0]       rise  hold   0.3124        0.3123        adc_or[2]       4
+====== ================= ===== ====== ============= ============= =============== ====
 
-The typical model was compared once in the same way, outside make, and agreed within 1.7 ps.
+Over all 264 arcs the largest difference is +2.2 ps, at spi_miso (output max, slow corner). The figures of this section
+are timed without the board's driver and with the hand-off SPEF, so they differ from those of sections 4.2, 5 and 6.1.
+The typical model was not compared with the flat layout on this layout.
 
 7.5 Parasitics against sign-off's
 ---------------------------------
 
 The hand-off SPEF is extracted by the layout tool with the flow's rules, which are the same file as sign-off's, while
-sign-off extracts with OpenROAD. Both leave out the 46 port nets, and both scale one extraction to the three corners
-by the same factors. On the layout of Run signoff-second the two differ as given below.
+sign-off extracts with OpenROAD. Both leave out the port nets, and both scale one extraction to the three corners by
+the same factors. On the layout of Run signoff-closure the two differ as given below.
 
 ========================================== ===================== =====================
 Figure                                     Hand-off SPEF         Sign-off SPEF
 ========================================== ===================== =====================
-Nets                                       49,254                49,254
-Capacitance, typical, all nets             489.0 pF              475.7 pF
-Capacitance per net over 5 fF (median)     1.030 of sign-off's   1.000
+Nets                                       46,738                46,738
+Capacitance, typical, all nets             485.0 pF              472.3 pF
+Capacitance per net over 5 fF (median)     1.029 of sign-off's   1.000
 Resistance per net over 100 ohm (median)   0.19 of sign-off's    1.00
-Setup slack, func, slow                    +1.004 ns             +1.036 ns
-Hold slack, func, slow                     +0.133 ns             +0.143 ns
-Setup slack, func, fast                    +2.701 ns             +2.720 ns
-Hold slack, func, fast                     +0.037 ns             +0.034 ns
 ========================================== ===================== =====================
 
-The slack in this table is from the layout tool's timer with each SPEF and constraints/func.sdc, one corner at a
-time. Sign-off's own timer gave +1.185 ns and +0.045 ns. The flow's extraction gives a fifth of sign-off's wire
-resistance, mostly because it counts far less for the vias, but the slack moves by 32 ps at most.
+The flow's extraction gives a fifth of sign-off's wire resistance, mostly because it counts far less for the vias. With
+sign-off's SPEF the figures at the SPI and JTAG pins move by at most 0.041 ns from those of section 7.4 (spi_miso,
+output max, fast corner). Sign-off's own timer gave a worst setup slack of +0.886 ns (slow corner) and a worst hold
+slack of +0.040 ns (fast corner) in mode func. The slack of the whole layout was not timed with the hand-off SPEF.
 
 The SPEF also differs from the extraction in the flow's timing reports in two ways. The reports keep the port nets,
-on which the extraction counts each port's pin box under its bond pad as 0.39 pF of wire, and they time both corners
-with unscaled capacitance. Read with all nets and no scaling, the hand-off extraction gives exactly the reports'
-figures (+0.928 ns and +0.163 ns at the slow corner). Leaving out the port nets raises the slow setup slack to
-+1.160 ns, and the slow corner's 12% of capacitance lowers it to +1.004 ns.
+on which the extraction counts each port's pin box under its bond pad as wire, and they time both corners with
+unscaled capacitance.
 
 7.6 Not checked
 ---------------
@@ -664,8 +703,10 @@ The following were not checked:
 
 * The LEF abstract was not read into another tool, and its antenna figures were not compared with the GDS.
 * The physical netlist was not run through LVS.
+* The contents of the GDS and the SDC views were not checked again on the layout of Run signoff-closure, and the SDC
+  views were never timed with sign-off's timer.
+* The typical model was not compared with the flat layout.
 * The models hold mode func only. Modes shift and bist have their SDC but no timing model.
-* The SDC views were timed with the layout tool only, not with sign-off's timer.
 
 8 Open items
 ============
@@ -675,33 +716,34 @@ The items below are still open, each with its figure.
 == ============================================================ =================================================
 No Item                                                         Figure
 == ============================================================ =================================================
-1  Sign-off. The chip is not signed off, and the last whole run SIGNOFF OPEN on Run signoff-second, 27 checks
-   of the sign-off command left three checks open.              passed, electrical, sdc and constrained open
-2  Output delay of adc_data_io[7:0] in modes func and bist.   8 pins in 2 modes, in the early and the final
+1  Sign-off. The chip is not signed off. In Run signoff-closure SIGNOFF OPEN in the full run, 25 checks passed;
+   the sign-off command left the checks electrical, constrained SIGNOFF FAIL in the release run on the same
+   and sdc open on items 2 to 5.                                three checks (release 1.0 record)
+2  Output delay of adc_data_io[7:0] in modes func and bist.     8 pins in 2 modes, in the early and the final
    The sign-off command counts these pins as outputs without an check
    output delay, although test_mode holds their output enable
    off and no path reaches them, and the locked limits give
    them no output budget in these modes. This is a fault of the
    command.
-3  Load of adc_data_io[7:0] in modes func and bist. The       8 pins in 2 modes, in the early and the final
+3  Load of adc_data_io[7:0] in modes func and bist. The         8 pins in 2 modes, in the early and the final
    command asks for a load that the locked limits do not give,  check
    where the pads cannot drive. This is a fault of the command.
-4  Driver in scan shift. The locked limits give no driver in    36 pins that only receive, in the early and the
+4  Driver in scan shift. The locked limits give no driver in    every pin that receives, in the early and the
    mode shift, while the check asks for one on every pin that   final check
    receives and refuses any that the limits do not give. The
    constraints model the tester by sg13g2_buf_4 on the pins
-   that only receive.
-5  Cell count. The locked limits plan 64,000 cells, twice the   36,891 synthesized cells (Run signoff-second),
-   first estimate of 32,000.                                    against about 37,000 planned
+   that only receive and set none on the scan outputs.
+5  Load at the output pads. The command adds the pad pin's own  jtag_tdo in every mode and adc_data_io[7:0] in
+   capacitance (0.25 pF on sg13g2_IOPadTriOut16mA, 0.21 pF on   shift, 10.25 and 10.21 pF against 10 pF at every
+   sg13g2_IOPadInOut4mA) to the board load of 10 pF and holds   corner, in the final check
+   the sum to the pad's delay tables, which end at 10 pF. The
+   board load alone is within them, and no three-state or
+   bidirectional pad cell of the kit has tables beyond 10 pF.
+   This is a fault of the command.
 6  ADC pad order within each channel's group, to be taken from  32 pads, placed in ascending bit order with
    the old part's pinout on the board (section 1).              adc_or[c] last
-7  Figures of Run signoff-second, to be measured again on the   sections 2.1, 2.2, 4.1, 4.2, 5, 6.1, 6.2, 6.3 and
-   final layout with the split ADC port, the capture branch,    7
-   the SRAM clock advance and 10 pF on jtag_tdo.
-8  jtag_tdo at 10 pF, timed only into 5 pF so far.              valid 6.7 ns after TCK falls at the slow corner
-                                                                (estimate)
-9  SRAM power, from the kit's fixed energy per access.          13.22 mW at full load (estimate)
-10 Checks not run: dynamic IR drop and electromigration, power  none measured
+7  SRAM power, from the kit's fixed energy per access.          13.22 mW at full load (estimate)
+8  Checks not run: dynamic IR drop and electromigration, power  none measured
    at the slow and fast corners, insertion delays in mode
    shift, scan capture cycles and ATPG patterns, equivalence in
    test mode and of the three-state pads (specification,

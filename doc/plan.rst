@@ -497,14 +497,15 @@ Setup slack, data at 4.5 ns        4.53         4.78         4.34         4.68
 ================================== ============ ============ ============ ============
 
 The slow corner binds hold. The falling-edge captures need about 1.1 ns of data delay there, which the repair on the
-routed layout gives them in two delay cells on each pin, and the fast corner then keeps about 0.5 ns more than it
-needs. The slow-corner hold margin rests on the DCO edge: a DCO edge slower than the model's 0.31 ns at the pin costs
-the falling-edge captures about 0.4 ns of it per ns of transition, so the board must keep the DCO edge within 0.4 ns
-(10% to 90%) at the pin. The rising-edge captures need none. Over all 32 pins the hold slack is 0.05 to 0.28 ns at
-the slow corner and 0.53 to 0.68 ns at the fast corner, and the setup slack 2.5 to 4.6 ns and 3.5 to 4.8 ns. Each pin
-carries 0 to 5 cells between its pad and its capture registers, delay cells and the buffers and inverter pairs of the
-repair included. On the previous layout, whose capture registers sat at the end of the channel's tree, the pins
-carried 7 to 18 cells and kept 0.8 to 2.4 ns of hold slack and 1.2 to 2.5 ns of setup slack at the slow corner.
+routed layout gives them in one or two delay cells on each pin (one on the eight bidirectional pins, whose test-mode
+mask adds its own delay), and the fast corner then keeps about 0.5 ns more than it needs. The slow-corner hold margin
+rests on the DCO edge: a DCO edge slower than the model's 0.31 ns at the pin costs the falling-edge captures about 0.4
+ns of it per ns of transition, so the board must keep the DCO edge within 0.4 ns (10% to 90%) at the pin. The
+rising-edge captures need none. Over all 32 pins the hold slack is 0.05 to 0.28 ns at the slow corner and 0.53 to 0.68
+ns at the fast corner, and the setup slack 2.5 to 4.6 ns and 3.5 to 4.8 ns. Each pin carries 0 to 5 cells between its
+pad and its capture registers, delay cells and the buffers and inverter pairs of the repair included. On the previous
+layout, whose capture registers sat at the end of the channel's tree, the pins carried 7 to 18 cells and kept 0.8 to
+2.4 ns of hold slack and 1.2 to 2.5 ns of setup slack at the slow corner.
 
 8.3 SPI
 -------
@@ -590,9 +591,9 @@ the kit, and the flow then changes three parts of the trees by script:
 
 * Each channel's 15 ADC capture registers (60 in all) take their clock from a trunk buffer beside the channel's root
   gate and two leaf buffers in the capture band (section 8.2). The band is listed for sign-off as registers clocked
-  apart for pin timing. Its rising-edge registers are clocked about 2.2 ns (slow corner) ahead of the rest of the
-  channel, and the hold repair on the routed layout adds the delay that the paths from the band into the channel's
-  tree need.
+  apart for pin timing. Its rising-edge registers are clocked 1.6 to 2.4 ns (slow corner) ahead of the mean of the
+  rest of the channel, and the hold repair on the routed layout adds the delay that the paths from the band into the
+  channel's tree need.
 * Every SRAM clock pin takes its clock from higher up its tree, at least 0.45 ns (slow corner) ahead of the mean of
   the flip-flops of its clock, one tree level at a time. The levels are coarse, so against that mean the lead comes
   out at 0.9 to 1.1 ns for the core_clk macros and 0.3 to 0.8 ns for the delay lines (slow corner). The macros' hold
@@ -630,6 +631,27 @@ keeps 4.3 ns of setup slack at the slow corner.
 
 The fast corner reads the kit's fast SRAM views, which are characterized at -55 C against -40 C for the cells and
 pads.
+
+8.8 Power
+---------
+
+The power of the three workloads of the requirements is given below in mW at the typical corner (1.20 V, 25 C), from
+the final netlist with sign-off's typical parasitics and the activity of the testbench's workload, idle and
+one-channel runs on that netlist (Run signoff-closure, make check-power). The clock network is the clock tree's
+buffers and gates with the clock nets. The SRAM figures are estimates, because the kit's SRAM views give one fixed
+energy per clock edge for each enable state and a fixed leakage, whatever the data, slew and load. The pads' figure
+holds their core-side supply and their I/O supply together.
+
+================== ============== ============= ================ ========= =========
+Workload           Standard cells Clock network SRAMs (estimate) Pads      Total
+================== ============== ============= ================ ========= =========
+Full load          7.98           14.13         13.22            2.39      37.72
+Idle               0.58           1.79          0.00             2.38      4.75
+One channel        2.40           5.82          3.32             2.16      13.70
+================== ============== ============= ================ ========= =========
+
+The targets of the requirements count standard cells and the clock network together: idle takes 10.7% of full load
+(limit 15%) and one channel 37.2% (limit 40%). In idle no SRAM enable is raised in any cycle.
 
 9 Test
 ======

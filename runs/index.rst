@@ -21,6 +21,7 @@ placement-first             placement    -0.054   -0.213    -0.228    0.0994    
 signoff-first               GDS          +0.380   0         +0.048    58 tracks  26,145    55.9% --
 power-gating                routing      +0.564   0         +0.055    151 tracks 0         --    --
 signoff-second              GDS          +0.928   0         +0.039    149 tracks 0         56.4% 895,229
+signoff-closure             GDS          +0.726   0         +0.051    38 tracks  0          55.6% 871,269
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -31,3 +32,6 @@ Records:
 - power-gating: idle power, and the hierarchical core_clk gating that followed.
 - signoff-second: the second full sign-off run, on the frozen RTL with the fixed outline, the shift-mode tester
   timing and the GDS merge's GatPoly fill; it wrote runs/signoff.csv.
+- signoff-closure: the full sign-off run after the port split, the capture band's clock branch, the early SRAM
+  clocks and the hold repair on the routed layout; it wrote runs/signoff.csv and is the layout of release 1.0.
+- release-1.0: the release, its sign-off verdicts, figures, hand-off views and open items.
