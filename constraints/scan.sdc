@@ -2,14 +2,11 @@
 # scan.sdc   Tester timing of the pins in scan shift
 # ------------------------------------------------------------------
 
-# Tester drivers on the pins that only receive in this mode; the scan
-# outputs drive the tester and get none
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk rst_n acq_gate test_mode adc_dco adc_data_in[*]
-    adc_or[*] spi_sck spi_cs_n spi_mosi jtag_tck jtag_tms jtag_tdi jtag_trst_n}]
+# Tester channels drive every pin that receives, the scan outputs too
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 
-# Tester load on the scan outputs; spi_miso and jtag_tdo carry theirs
-# in every mode
-set_load 10.0 [get_ports {adc_data_io[*]}]
+# Tester load on each output
+set_load 2.0 [get_ports {adc_data_io[*] spi_miso jtag_tdo}]
 
 # Tester drives inputs between 10 and 15 ns after the falling shift
 # clock edge. The capture registers of the ADC bus take its pads on

@@ -75,18 +75,18 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Pad pins on the board
 # ------------------------------------------------------------------
 
-# The output cells' Liberty limits (0.6 to 2.6 pF, 1.2 ns) lie below any
-# board load, while their delay tables reach 10 pF and more
+# The output cells' Liberty limits (0.6 to 2.6 pF, 1.2 ns) lie below the
+# board loads, while their delay tables reach 10 pF and more
 [[timing.macro_pin]]
 name   = ["u_pad_spi_miso/pad", "u_pad_jtag_tdo/pad"]
-reason = "pad pins on the board: 10 pF of board load, within the cells' delay tables"
+reason = "pad pins on the board: the host's 10 pF on spi_miso and the JTAG probe's 5 pF on jtag_tdo in func and bist, the tester's 2 pF in shift, within the cells' delay tables"
 
 # The bidirectional scan-output cells load the ADC's driver more than an
-# input cell, and drive the tester's 10 pF in shift mode
+# input cell, and drive the tester's 2 pF in shift mode
 [[timing.macro_pin]]
 name   = ["u_pad_adc_data_20/pad", "u_pad_adc_data_21/pad", "u_pad_adc_data_22/pad", "u_pad_adc_data_23/pad",
           "u_pad_adc_data_24/pad", "u_pad_adc_data_25/pad", "u_pad_adc_data_26/pad", "u_pad_adc_data_27/pad"]
-reason = "pad pins on the board: the ADC's driver in use, the tester's 10 pF load in shift mode"
+reason = "pad pins on the board: the ADC's driver and its 0.5 pF trace in func and bist, the tester's 2 pF load in shift mode"
 
 # ------------------------------------------------------------------
 # Capture band
