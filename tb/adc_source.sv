@@ -2,6 +2,8 @@
 // adc_source.sv   Quad 14-bit DDR ADC driven from the stimulus
 // ------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 module adc_source (
   output logic        adc_dco,
   output logic [27:0] adc_data,

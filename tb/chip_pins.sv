@@ -2,6 +2,8 @@
 // chip_pins.sv   Pins of the chip as driven by the testbench
 // ------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 interface chip_pins;
   logic        core_clk;
   logic        rst_n;

@@ -2,6 +2,8 @@
 // chukar_hosts_pkg.sv   ADC stimulus, SPI master and JTAG master
 // ------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 package chukar_hosts_pkg;
 
   import chukar_tb_pkg::*;

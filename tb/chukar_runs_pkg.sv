@@ -2,6 +2,8 @@
 // chukar_runs_pkg.sv   Directed and workload runs of the testbench
 // ------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 package chukar_runs_pkg;
 
   import chukar_tb_pkg::*;

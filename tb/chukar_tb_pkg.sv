@@ -2,6 +2,8 @@
 // chukar_tb_pkg.sv   Reference model and scoreboard of the testbench
 // ------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 package chukar_tb_pkg;
 
   // Register map
