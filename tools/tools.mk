@@ -20,4 +20,4 @@ ROUTE = FLOW_HOOKS=tools/flow_hooks.tcl laypnr -threads $(ROUTE_THREADS) -no_spl
 GDS_MERGE = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 # Simulation in four states: an option file (-f) and a top (-top) follow
-SIMULATE = poppy sim --threads $(THREADS) --seed 1 -nospecify
+SIMULATE = poppy sim --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps
