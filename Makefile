@@ -62,7 +62,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sum
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 
 $(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_floorplan.odb $(SETUP) flow/place.tcl flow/settings/place.tcl \
-		flow/scan_stitch.tcl FORCE
+		flow/settings/route.tcl flow/scan_stitch.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sum
@@ -134,7 +134,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 CHECK_DIR := build/checks
 
-.PHONY: check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps \
+.PHONY: check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
 	clock-trees adc-window ir-scaled
 
 # Placed design against the floorplan and scan targets
@@ -232,6 +232,15 @@ ir-scaled: scripts/ir_drop.tcl scripts/ir_map.py
 ir-maps: scripts/ir_map.py
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/ir_map.py build/signoff/chukar/ir/*.voltage.csv --out $(CHECK_DIR)/ir
+
+# Signal pin density of the routed layout, with the gcell edges that
+# global routing left over their capacity
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+congestion-map: $(FLOW_DIR)/5_route.odb scripts/congestion_map.py scripts/png_picture.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/congestion_map.py $(FLOW_DIR)/5_route.def $(FLOW_DIR)/reports/5_route_congestion.rpt \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+	    $(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef) --out $(CHECK_DIR)/congestion.png
 
 # ------------------------------------------------------------------
 # Hand-off views

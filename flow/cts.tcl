@@ -5,7 +5,7 @@
 set input_db build/flow/3_place.odb
 source flow/setup.tcl
 source flow/settings/cts.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
@@ -108,6 +108,7 @@ if {![llength $root_gates]} {
 }
 
 set fixed_cells $clock_muxes
+set root_pairs [dict create]
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
     set source [driver_through_repeaters [[$gate findITerm CLK] getNet]]
     if {$source eq ""} {
@@ -117,13 +118,25 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     if {$enable eq "" || ![[[$enable getInst] getMaster] isSequential]} {
         error "enable of root gate [$gate getName] is not driven by a register"
     }
-    set register [$enable getInst]
+    dict lappend root_pairs $source $gate [$enable getInst]
+}
 
+# The gates of one clock stand in a line along the row at its source,
+# a pitch apart, so that the vertical wires of their clock roots and
+# scan enables do not all cross one gcell
+set pitch [ord::microns_to_dbu $root_pitch]
+dict for {source cells} $root_pairs {
     lassign [centre [$source getBBox]] x y
-    place_near [list $gate $register] $x $y
-    lappend fixed_cells $gate $register
-    puts [format "Root: gate %s and enable %s at %.1f %.1f" [$gate getName] [$register getName] \
-        [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]]]
+    set count [expr {[llength $cells] / 2}]
+    set index 0
+    foreach {gate register} $cells {
+        set offset [expr {round(($index - ($count - 1) / 2.0) * $pitch)}]
+        place_near [list $gate $register] [expr {$x + $offset}] $y
+        lappend fixed_cells $gate $register
+        puts [format "Root: gate %s and enable %s at %.1f %.1f" [$gate getName] [$register getName] \
+            [microns [lindex [$gate getLocation] 0]] [microns [lindex [$gate getLocation] 1]]]
+        incr index
+    }
 }
 
 detailed_placement

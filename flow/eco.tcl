@@ -11,7 +11,7 @@ source flow/settings/eco.tcl
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

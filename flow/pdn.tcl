@@ -17,7 +17,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $stra
     -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 stripes across the macros' Metal4 pins, up to TopMetal1

@@ -5,10 +5,16 @@
 set input_db build/flow/2_floorplan.odb
 source flow/setup.tcl
 source flow/settings/place.tcl
+source flow/settings/route.tcl
 set_routing_layers -signal $signal_layers
 
-# Global placement
-global_placement -timing_driven -density $place_density
+# Global placement. The placer's routes hold back the capacity that
+# global routing does, so that it swells cells where wires will crowd.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density \
+    -routability_target_rc_metric $route_aim -routability_inflation_ratio_coef $swell_coefficient
 if {$scan_stitch_script ne ""} {
     source $scan_stitch_script
 }

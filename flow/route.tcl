@@ -8,7 +8,7 @@ source flow/setup.tcl
 source flow/modes.tcl
 source flow/settings/route.tcl
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -17,22 +17,34 @@ foreach {layer adjustment} $layer_adjustments {
 # Global route
 # ------------------------------------------------------------------
 
+# The router writes its congestion report only where some gcell edge is
+# over capacity, so a report of an earlier run is removed first, and
+# the overflow is read from its final table
 set congestion_report $build_dir/reports/5_route_congestion.rpt
-global_route -congestion_report_file $congestion_report -verbose
+file delete -force $congestion_report
+with_output_to_variable route_messages {
+    global_route -congestion_report_file $congestion_report -verbose
+}
+puts $route_messages
 
-# Overflow as the gcell edges over their adjusted capacity, from the
-# report of the last global route
-proc overflow {report} {
-    set edges 0
-    set tracks 0
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {congestion:([0-9]+)} $line -> over]} {
-            incr edges
-            incr tracks $over
-        }
+# {gcell edges, tracks} over the adjusted capacity
+proc overflow {messages report} {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> tracks]} {
+        error "no final congestion table in the global route's messages"
     }
-    close $channel
+    set edges 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {congestion:([0-9]+)} $line]} {
+                incr edges
+            }
+        }
+        close $channel
+    }
+    if {($tracks > 0) != ($edges > 0)} {
+        error "overflow of $tracks tracks in the final table, $edges gcell edges in $report"
+    }
     list $edges $tracks
 }
 
@@ -58,7 +70,12 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 global_connect
 check_antennas -report_file $build_dir/reports/5_route_antenna_global.rpt
 
-lassign [overflow $congestion_report] overflow_edges overflow_tracks
+lassign [overflow $route_messages $congestion_report] overflow_edges overflow_tracks
+if {![file exists $congestion_report]} {
+    set channel [open $congestion_report w]
+    puts $channel "no gcell edge over its adjusted capacity"
+    close $channel
+}
 puts "Route: global route overflow $overflow_tracks tracks on $overflow_edges gcell edges"
 write_db $build_dir/5_1_global_route.odb
 

@@ -36,5 +36,7 @@ set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # Cells the tools may not pick
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold}
 
-# Signal layers
+# Signal layers. Clock nets, whose root and trunk rules take double
+# spacing, stay above Metal2, which the cells' pins need.
 set signal_layers Metal1-Metal5
+set clock_layers  Metal3-Metal5

@@ -6,6 +6,10 @@
 set root_gate_master  sg13g2_slgcp_1
 set root_gate_pattern {u_core?*.u_cell}
 
+# Distance between the root gates of one clock, each with its enable
+# register beside it
+set root_pitch 24.0
+
 # Leaves: Liberty's fanout limit of 8 binds the tree too
 set cluster_size      8
 set buffer_distance   160.0
