@@ -199,17 +199,24 @@ clock-trees: $(CLOCK_LAYOUT) scripts/clock_tree.tcl
 	    CLOCK_TABLE=$(CHECK_DIR)/clock_tree_fast.txt $(PNR) scripts/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_fast.log
 
 # ADC pin timing and the delay cells at each pin, one corner a session,
-# with sign-off's parasitics. WINDOW_PORTS may name other ports, and the
+# with sign-off's parasitics, then again with each pin's bond pad, which
+# extraction leaves out. WINDOW_PORTS may name other ports, and the
 # check stops on a port that reaches no capture register.
 WINDOW_SPEF_SLOW ?= build/signoff/chukar/parasitics/slow_1p08V_125C.spef
 WINDOW_SPEF_FAST ?= build/signoff/chukar/parasitics/fast_1p32V_m40C.spef
 adc-window: $(FLOW_DIR)/6_final.odb scripts/adc_window.tcl
 	@mkdir -p $(CHECK_DIR)
-	FLOW_DB=$< WINDOW_CORNER=slow WINDOW_SPEF=$(WINDOW_SPEF_SLOW) WINDOW_TABLE=$(CHECK_DIR)/adc_window_slow.txt \
-	    $(PNR) scripts/adc_window.tcl > $(CHECK_DIR)/adc_window_slow.log 2>&1
-	FLOW_DB=$< WINDOW_CORNER=fast WINDOW_SPEF=$(WINDOW_SPEF_FAST) WINDOW_TABLE=$(CHECK_DIR)/adc_window_fast.txt \
-	    $(PNR) scripts/adc_window.tcl > $(CHECK_DIR)/adc_window_fast.log 2>&1
+	for pad in 0 1; do \
+	    suffix=; if [ $$pad = 1 ]; then suffix=_bond_pad; fi; \
+	    FLOW_DB=$< WINDOW_CORNER=slow WINDOW_SPEF=$(WINDOW_SPEF_SLOW) WINDOW_BOND_PAD=$$pad \
+	        WINDOW_TABLE=$(CHECK_DIR)/adc_window_slow$$suffix.txt \
+	        $(PNR) scripts/adc_window.tcl > $(CHECK_DIR)/adc_window_slow$$suffix.log 2>&1; \
+	    FLOW_DB=$< WINDOW_CORNER=fast WINDOW_SPEF=$(WINDOW_SPEF_FAST) WINDOW_BOND_PAD=$$pad \
+	        WINDOW_TABLE=$(CHECK_DIR)/adc_window_fast$$suffix.txt \
+	        $(PNR) scripts/adc_window.tcl > $(CHECK_DIR)/adc_window_fast$$suffix.log 2>&1; \
+	done
 	cat $(CHECK_DIR)/adc_window_slow.txt $(CHECK_DIR)/adc_window_fast.txt
+	cat $(CHECK_DIR)/adc_window_slow_bond_pad.txt $(CHECK_DIR)/adc_window_fast_bond_pad.txt
 
 # IR drop of both rails at full load and at 1.25 times it, the
 # specification's case, from the full-load instance powers that

@@ -15,3 +15,12 @@ if {$mode ne "shift"} {
     }
 }
 set_scene [lindex [dict keys $corner_libs] 0]
+
+# Repairs count each bond pad on the pins that only receive, so that
+# the ADC pins keep their hold margin with it. The other pins carry the
+# board's far larger loads. Reports leave it out, as sign-off does.
+foreach repair_mode [lsort -unique [list $mode shift]] {
+    set_mode $repair_mode
+    set_load -pin_load $bond_pad_capacitance [get_ports -filter "direction == input"]
+}
+set_mode $mode

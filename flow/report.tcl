@@ -19,14 +19,21 @@ switch -- $parasitics {
         estimate_parasitics -global_routing
     }
     extraction {
-        # Bond pads leave the port nets for timing, as they do in
-        # sign-off's extraction; this one would count each plate as
-        # 1.6 pF of wire
-        foreach inst [[ord::get_db_block] getInsts] {
+        # Bond pads and the port pins over them leave the port nets, as
+        # in sign-off's extraction. This one would count each bond pad
+        # as 1.6 pF and each pin box as 0.39 pF of wire, where the drawn
+        # pad has about 0.17 pF (specification, section 8.2).
+        set block [ord::get_db_block]
+        foreach inst [$block getInsts] {
             if {[string match COVER* [[$inst getMaster] getType]]} {
                 foreach iterm [$inst getITerms] {
                     $iterm disconnect
                 }
+            }
+        }
+        foreach port [$block getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
             }
         }
         source flow/settings/route.tcl

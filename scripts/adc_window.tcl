@@ -40,6 +40,46 @@ read_sdc constraints/func.sdc
 read_spef $::env(WINDOW_SPEF)
 set block [ord::get_db_block]
 
+# Bond pads' own capacitance at the pins, which extraction leaves out;
+# the bidirectional pins keep the ADC's trace beside it
+# (WINDOW_BOND_PAD: 0 none, 1 the flow's figure, else a load in pF)
+set pad_load 0.0
+if {[info exists ::env(WINDOW_BOND_PAD)] && $::env(WINDOW_BOND_PAD) ni {"" 0}} {
+    set pad_load [expr {$::env(WINDOW_BOND_PAD) == 1 ? $bond_pad_capacitance : $::env(WINDOW_BOND_PAD)}]
+    set trace_load 0.5
+    set_load -pin_load $pad_load [get_ports {adc_dco adc_data_in[*] adc_or[*]}]
+    set_load -pin_load [expr {$trace_load + $pad_load}] [get_ports {adc_data_io[*]}]
+}
+
+proc pad_of {port_name} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port_name] getNet] getITerms] {
+        if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "$port_name has no pad cell"
+}
+
+# Early and late arrival of a rising edge at a pin: {early late}
+proc rise_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    foreach {match early late} [regexp -all -inline {\([^)]*\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        return [list $early $late]
+    }
+    error "no rising arrival at [get_full_name $pin]"
+}
+
+# Early and late arrival of a falling edge from a clock's falling edge,
+# less the time of that edge: {early late}
+proc clock_fall_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    if {![regexp "\\($clock v\\) r \\S+ f (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "no falling arrival of $clock at [get_full_name $pin]"
+    }
+    set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    list [expr {$early - $edge}] [expr {$late - $edge}]
+}
+
 # ------------------------------------------------------------------
 # Delay cells, buffers and inverters between each pad and its capture
 # registers
@@ -121,25 +161,22 @@ proc delay_of {inst_name} {
 # ------------------------------------------------------------------
 
 set rows {}
+set pad_arrivals {}
+set worst_hold ""
+set worst_setup ""
 set ports 0
 set with_cells 0
 set spare {}
 set port_patterns [expr {[info exists ::env(WINDOW_PORTS)] ? $::env(WINDOW_PORTS) : {adc_data_in[*] adc_data_io[*] adc_or[*]}}]
 foreach port [get_ports $port_patterns] {
     set name [get_full_name $port]
-    set pad ""
-    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-        if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
-            set pad [$iterm getInst]
-        }
-    }
-    if {$pad eq ""} {
-        error "$name has no pad cell"
-    }
+    set pad [pad_of $name]
     lassign [chain $pad] cells ends
     if {![llength $ends]} {
         error "$name reaches no capture register"
     }
+    lassign [rise_arrival [get_pins [$pad getName]/p2c]] early late
+    lappend pad_arrivals $early $late
     set hold [worst $port min]
     set setup [worst $port max]
     set smallest ""
@@ -155,20 +192,33 @@ foreach port [get_ports $port_patterns] {
             lappend spare $name
         }
     }
+    set worst_hold [expr {$worst_hold eq "" ? $hold : min($worst_hold, $hold)}]
+    set worst_setup [expr {$worst_setup eq "" ? $setup : min($worst_setup, $setup)}]
     lappend rows [format "%-16s %8d %6d %10.3f %10.3f %10s" $name [llength $ends] [llength $cells] $hold $setup \
         [expr {$smallest eq "" ? "-" : [format %.3f $smallest]}]]
     incr ports
 }
 
 set table [open $table_file w]
-puts $table "ADC pins at the $corner corner, func mode, [file tail $::env(WINDOW_SPEF)]"
+puts $table "ADC pins at the $corner corner, func mode, [file tail $::env(WINDOW_SPEF)], [format %.2f $pad_load] pF of bond pad"
+set dco_pin [get_pins [[pad_of adc_dco] getName]/p2c]
+lassign [rise_arrival $dco_pin] early late
+lassign [clock_fall_arrival $dco_pin adc_dco] fall_early fall_late
+puts $table [format "adc_dco at its pad's core pin: rise %.3f:%.3f ns, fall %.3f:%.3f ns after its edge" \
+    $early $late $fall_early $fall_late]
+puts $table [format "data pins, rising data at the pads' core pins: %.3f to %.3f ns" \
+    [tcl::mathfunc::min {*}$pad_arrivals] [tcl::mathfunc::max {*}$pad_arrivals]]
 puts $table [format "%-16s %8s %6s %10s %10s %10s" port captures cells hold_ns setup_ns least_cell]
 foreach row $rows {
     puts $table $row
 }
 puts $table "$ports pins, $with_cells with delay cells, [llength $spare] whose hold slack exceeds their smallest cell"
+puts $table [format "worst hold %.3f ns, worst setup %.3f ns" $worst_hold $worst_setup]
 foreach name $spare {
     puts $table "  spare: $name"
 }
 close $table
 puts [exec cat $table_file]
+if {$worst_hold < 0 || $worst_setup < 0} {
+    error "ADC pins miss the window: hold [format %.3f $worst_hold] ns, setup [format %.3f $worst_setup] ns"
+}

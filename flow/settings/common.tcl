@@ -40,3 +40,7 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_sighold}
 # spacing, stay above Metal2, which the cells' pins need.
 set signal_layers Metal1-Metal5
 set clock_layers  Metal3-Metal5
+
+# Bond pad: a stack of Metal2 to TopMetal2 plates, 70 um square, whose
+# capacitance extraction leaves out (specification, section 8.2)
+set bond_pad_capacitance 0.17
