@@ -117,10 +117,12 @@ capture band's clock branch and the early SRAM clocks. Every row except R20 is c
 |     |                                          |          | Four lanes would start at about 54% on   |                                |
 |     |                                          |          | the fixed outline.                       |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R19 | spi_miso's 10 pF exceeds its pad's       | medium   | The pad pins that face the board are     | sign-off electrical check      |
-|     | Liberty limit (2.63 pF at the slow       |          | held to their delay tables' range under  | (spi_miso within range;        |
-|     | corner), and the scan outputs' load and  |          | [[timing.macro_pin]]. Section 9 states   | jtag_tdo and the scan outputs  |
-|     | strobe in shift are not stated.          |          | the tester's 10 pF and strobe.           | open in signoff/pending)       |
+| R19 | spi_miso's 10 pF exceeds its pad's       | medium   | The pad pins that face the board are     | sign-off electrical check,     |
+|     | Liberty limit (2.63 pF at the slow       |          | held to their delay tables' range under  | every pad pin within range in  |
+|     | corner), and the scan outputs' load and  |          | [[timing.macro_pin]]. Section 6 states   | Run signoff-ports              |
+|     | strobe in shift are not stated.          |          | the board's, probe's and tester's loads  |                                |
+|     |                                          |          | (jtag_tdo 5 pF, tester 2 pF), section 9  |                                |
+|     |                                          |          | the tester's strobe.                     |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R20 | rst_n falling just after a write edge    | low      | Section 4 states that the word written   | none; the case is not          |
 |     | clears the macro's address and enable    |          | in the cycle in which rst_n falls is     | simulated                      |

@@ -12,9 +12,9 @@ starts the memory BIST, and in test mode the ADC pads carry eight scan chains. T
 rules are given in the Chukar-DPP interface datasheet, and the function, floorplan and budgets in the Chukar-DPP
 specification.
 
-These notes describe the final chip, release 1.0. It is not signed off, and the open items are listed in section 8.
-Every figure that comes from a layout names its run. Run signoff-closure made the final layout, and every such figure
-below is taken from it.
+These notes describe release 1.1 of the chip, which was signed off in Run signoff-ports. The items still open are
+listed in section 8. Every figure that comes from a layout names its run. Run signoff-ports made the final layout.
+A figure that names Run signoff-closure comes from the layout of release 1.0 and was not measured again.
 
 1 Board pinout
 ==============
@@ -101,22 +101,41 @@ part and need new routing on the board.
 
 Every signal pad is a 3.3 V CMOS pad, so the ADC's output bank, the SPI host and the JTAG port must use 3.3 V levels.
 The pads of adc_data_io drive only while test_mode is 1, and then carry scan_out, so the ADC must not drive the bus
-in test mode. The delays of the output pads into the board load of 10 pF are given below from the kit's slow Liberty
-view (sg13g2_io_slow_1p08V_3p0V_125C), at an input transition of 0.1 ns, as the larger of rise and fall.
+in test mode.
 
-====================== ================== ============== ===============
-Pad cell               Pins               Delay (ns)     Transition (ns)
-====================== ================== ============== ===============
-sg13g2_IOPadOut30mA    spi_miso           4.1            2.5
-sg13g2_IOPadTriOut16mA jtag_tdo           4.4            3.7
-sg13g2_IOPadInOut4mA   adc_data_io[7:0]   8.8            14.3
-====================== ================== ============== ===============
+The pins are timed against the board in the functional and BIST modes and against the tester in scan shift, as given
+below. Every figure is the load outside the chip. Each pin also carries its bond pad (about 0.17 pF, specification,
+section 8.2) and its pad cell's own pin capacitance.
 
-The same Liberty views give these cells a maximum capacitance below the board load (0.60 pF for the 4 mA cell, 2.22 pF
-for the 16 mA cell and 2.63 pF for the 30 mA cell at the slow corner), while their delay tables reach 10 pF. Timing at
-10 pF is therefore read from the tables. The sign-off command holds the load at these pad pins to the range of the
-delay tables, but it adds the pad pin's own capacitance to the board load (0.25 pF on jtag_tdo and 0.21 pF on
-adc_data_io), so jtag_tdo in every mode and adc_data_io[7:0] in scan shift come to just over 10 pF there (section 8).
+======================= ================================================ ===============================================
+Pins                    Functional and BIST modes                        Scan shift
+======================= ================================================ ===============================================
+Every pin that receives Driven by sg13g2_buf_4 (ADC, host, JTAG probe)   Driven by sg13g2_buf_8 (tester channel)
+spi_miso                10 pF (host)                                     2 pF (tester)
+jtag_tdo                5 pF (JTAG probe)                                2 pF (tester)
+adc_data_io[7:0]        0.5 pF (ADC trace), pad driver off, output       2 pF (tester), scan_out
+                        delay 0 ns
+======================= ================================================ ===============================================
+
+The delays of the output pads into these loads are given below from the kit's slow Liberty view
+(sg13g2_io_slow_1p08V_3p0V_125C), at the input transitions of the final layout, as the larger of rise and fall.
+
+====================== ================== ======== ============== ===============
+Pad cell               Pins               Load     Delay (ns)     Transition (ns)
+====================== ================== ======== ============== ===============
+sg13g2_IOPadOut30mA    spi_miso           10 pF    4.1            2.5
+sg13g2_IOPadOut30mA    spi_miso           2 pF     3.1            1.5
+sg13g2_IOPadTriOut16mA jtag_tdo           5 pF     3.6            2.2
+sg13g2_IOPadTriOut16mA jtag_tdo           2 pF     3.0            1.2
+sg13g2_IOPadInOut4mA   adc_data_io[7:0]   2 pF     3.6            3.4
+====================== ================== ======== ============== ===============
+
+The same Liberty views give these cells a maximum capacitance below some of these loads (0.60 pF for the 4 mA cell,
+2.22 pF for the 16 mA cell and 2.63 pF for the 30 mA cell at the slow corner), while their delay tables reach 10 pF.
+Timing is therefore read from the tables. The sign-off command holds the load at these pad pins, with the pad pin's
+own capacitance (0.25 pF on jtag_tdo and 0.21 pF on adc_data_io), to the range of the delay tables, which end at 10
+pF for the three-state and bidirectional cells, and a bidirectional pin's load to its driver's limit (2.4 pF for the
+tester's drive-8 channel).
 
 2 Supplies
 ==========
@@ -140,24 +159,24 @@ on-chip grid is designed for all five pairs.
 2.1 Power
 ---------
 
-The power of the testbench's three workloads was computed on the final netlist of Run signoff-closure with sign-off's
+The power of the testbench's three workloads was computed on the final netlist of Run signoff-ports with sign-off's
 parasitics at the typical corner (1.20 V, 25 C), and its split into standard cells, clock network, SRAMs and pads is
 given in the specification, section 8.8. Full load is four channels at 1 Mcps each with tracking and accumulation
-running, and it takes 37.72 mW, of which 13.22 mW is the SRAMs' estimate and 2.39 mW the pads'. Idle has acquisition
-stopped with the clocks running and the ADC toggling its baseline, and it takes 4.75 mW. One channel has channel 0
-acquiring at 1 Mcps with the other three off, and it takes 13.70 mW. Counted over standard cells and clock network
-alone, idle is 10.7% and one channel 37.2% of full load.
+running, and it takes 39.70 mW, of which 13.22 mW is the SRAMs' estimate and 3.67 mW the pads'. Idle has acquisition
+stopped with the clocks running and the ADC toggling its baseline, and it takes 6.13 mW. One channel has channel 0
+acquiring at 1 Mcps with the other three off, and it takes 14.62 mW. Counted over standard cells and clock network
+alone, idle is 11.1% and one channel 34.1% of full load.
 
 The SRAM figures are estimates, because the kit's SRAM views give one fixed energy per clock edge for each state of the
 enables, independent of slew, load and data. The pad figures use the board loads of the constraints and are not split
-between VDD and IOVDD. The sign-off command's own analysis of the same layout, with its own activity, gave 43.81 mW at
-full load, 13.22 mW of it in the macros and 2.42 mW in the pads. Drawn from VDD alone, 43.81 mW would be 36.5 mA
+between VDD and IOVDD. The sign-off command's own analysis of the same layout, with its own activity, gave 45.82 mW at
+full load, 13.22 mW of it in the macros and 3.71 mW in the pads. Drawn from VDD alone, 45.82 mW would be 38.2 mA
 (estimate). No power figure was computed at the slow or fast corner.
 
 2.2 Static IR drop
 ------------------
 
-The static IR drop of Run signoff-closure is given below. The specification's limit is 2% per rail at 1.25 times
+The static IR drop of Run signoff-ports is given below. The specification's limit is 2% per rail at 1.25 times
 full-load power, which sign-off checks as 1.6% at full-load power with instance powers from its own activity. The
 project's analysis solves each rail with the instance powers of section 2.1, once as they are and once multiplied by
 1.25.
@@ -165,18 +184,19 @@ project's analysis solves each rail with the instance powers of section 2.1, onc
 ==================== ========== ============= ============ ============= ============ =========
 Case                 Power (mW) VDD drop (mV) VDD drop (%) VSS rise (mV) VSS rise (%) Limit (%)
 ==================== ========== ============= ============ ============= ============ =========
-Full load            37.72      8.36          0.70         3.28          0.27         1.6
-1.25 times full load 47.15      10.45         0.87         4.10          0.34         2
+Full load            39.70      5.25          0.44         3.89          0.32         1.6
+1.25 times full load 49.63      6.56          0.55         4.87          0.41         2
 ==================== ========== ============= ============ ============= ============ =========
 
-The project's analysis gives these figures. The sign-off command's own check of the same layout, with 43.81 mW of
-instance power from its own activity and the pads' supplies as sources, passed its limit of 1.6% with 8.05 mV (0.67%)
-on VDD at (1,896.4, 1,229.0) um and 3.70 mV (0.31%) on VSS at (1,909.3, 408.6) um, at the same two places. The worst
-VDD drop lies at (1,892.6, 1,228.0) um, on the core_clk tree buffer clkbuf_leaf_10__056_ (sg13g2_buf_8), and the worst
-VSS rise at (1,910.5, 407.9) um, on the flip-flop u_core/gen_channel[1].u_channel.u_lost.count[22] (sg13g2_sdfrbpq_1),
-in both cases. The maps of both rails are kept as runs/ir_vdd_1p00.png, runs/ir_vss_1p00.png, runs/ir_vdd_1p25.png and
-runs/ir_vss_1p25.png. The project's analysis counts the pads' power on the core rails, which overstates their share.
-Dynamic drop and electromigration were not checked.
+The project's analysis gives these figures. The sign-off command's own check of the same layout, with 42.1 mW of
+instance power from its own activity, the pads' own current left out and the pads' supplies as sources, passed its
+limit of 1.6% with 5.62 mV (0.47%) on VDD and 4.09 mV (0.34%) on VSS. The worst VSS rise lies on the clock buffer
+clkbuf_15_5_0_u_core__00514_ (sg13g2_buf_8) in both analyses, at (1,687.2, 536.5) um. The worst VDD drop lies on the
+clock buffer clkbuf_2_0_0__056_ (sg13g2_buf_8) at (1,894.0, 1,250.7) um in the project's analysis, and on
+clkbuf_16_18_0_u_core__00514_ at (2,131.2, 691.3) um in sign-off's. The maps of both rails are kept as
+runs/ir_vdd_1p00.png, runs/ir_vss_1p00.png, runs/ir_vdd_1p25.png and runs/ir_vss_1p25.png. The project's analysis
+counts the pads' power on the core rails, which overstates their share. Dynamic drop and electromigration were not
+checked.
 
 3 Power-up, reset and acquisition
 =================================
@@ -240,10 +260,10 @@ The clocks must meet the rules below.
 --------------------
 
 The insertion delay of each clock, from its pin to the clock pins of the registers and SRAMs that it drives, was
-measured in mode func by the clock tree report (make clock-trees) on the final layout of Run signoff-closure with
+measured in mode func by the clock tree report (make clock-trees) on the final layout of Run signoff-ports with
 sign-off's parasitics, and is given in the specification, section 8.7. Each channel's ADC capture registers take their
-clock from a short branch off the channel's root gate, so they are clocked 1.24 to 2.61 ns after the adc_dco pin at the
-slow corner, while the rest of the adc_dco flip-flops are clocked 3.44 to 4.09 ns after it. Every SRAM clock pin is
+clock from a short branch off the channel's root gate, so they are clocked 1.62 to 2.86 ns after the adc_dco pin at the
+slow corner, while the rest of the adc_dco flip-flops are clocked 3.75 to 4.14 ns after it. Every SRAM clock pin is
 clocked ahead of the registers of its clock, and the hold repair on the routed layout adds the delay that the paths
 from the band and into the SRAMs need. In scan shift core_clk reaches the adc_dco and spi_sck logic through test clock
 multiplexers, with delay cells that match those trees to core_clk's. The insertion delays of the shift mode were not
@@ -258,7 +278,7 @@ their setup and hold times at the pins against the adc_dco pin, and the clock un
 0.05 ns for hold) comes out of the rest. The terms of the window and their derivation are given in the specification,
 section 8.2.
 
-The slack of each ADC pin on the final layout of Run signoff-closure is given below in ns, as the worst over the pin's
+The slack of each ADC pin on the final layout of Run signoff-ports is given below in ns, as the worst over the pin's
 capture registers. It was computed by the ADC window report (make adc-window) with sign-off's parasitics of each corner,
 the 5% derates and the board's driver (sg13g2_buf_4) on every pin, adc_dco included. Hold slack takes the data to change
 no earlier than 1.0 ns after the edge, and setup slack takes it to be stable from 4.5 ns. Cells is the number of delay
@@ -268,44 +288,49 @@ layout included. ADC bit is the bit number of the ADC's data bus (interface data
 =============== ======= ===== ========== ========== ========== ==========
 Pin             ADC bit Cells Hold slow  Hold fast  Setup slow Setup fast
 =============== ======= ===== ========== ========== ========== ==========
-adc_data_in[0]  0       3     0.08       0.58       4.38       4.70
-adc_data_in[1]  1       3     0.11       0.57       4.31       4.70
-adc_data_in[2]  2       3     0.06       0.57       4.26       4.65
-adc_data_in[3]  3       4     0.14       0.60       3.91       4.51
-adc_data_in[4]  4       3     0.11       0.58       2.64       3.57
-adc_data_in[5]  5       4     0.10       0.56       2.52       3.52
-adc_data_in[6]  6       2     0.09       0.53       3.99       4.18
-adc_data_in[7]  7       2     0.21       0.63       3.45       4.02
-adc_data_in[8]  8       2     0.06       0.59       3.83       4.47
-adc_data_in[9]  9       2     0.09       0.60       3.80       4.46
-adc_data_in[10] 10      2     0.10       0.60       3.79       4.45
-adc_data_in[11] 11      3     0.10       0.60       4.31       4.67
-adc_data_in[12] 12      3     0.13       0.61       4.29       4.66
-adc_data_in[13] 13      2     0.18       0.63       3.69       4.41
-adc_data_in[14] 14      3     0.05       0.57       3.80       4.46
-adc_data_in[15] 15      3     0.07       0.58       3.78       4.45
-adc_data_in[16] 16      5     0.06       0.58       4.29       4.67
-adc_data_in[17] 17      4     0.11       0.60       3.89       4.49
-adc_data_in[18] 18      4     0.13       0.61       3.80       4.46
-adc_data_in[19] 19      3     0.11       0.60       3.71       4.42
-adc_data_io[0]  20      5     0.18       0.63       3.82       4.46
-adc_data_io[1]  21      1     0.11       0.59       4.49       4.76
-adc_data_io[2]  22      1     0.09       0.59       4.53       4.77
-adc_data_io[3]  23      1     0.07       0.58       4.55       4.78
-adc_data_io[4]  24      1     0.08       0.59       4.54       4.77
-adc_data_io[5]  25      1     0.11       0.59       4.51       4.76
-adc_data_io[6]  26      1     0.13       0.60       4.49       4.75
-adc_data_io[7]  27      1     0.15       0.61       4.47       4.75
-adc_or[0]       --      1     0.13       0.60       4.55       4.78
-adc_or[1]       --      1     0.28       0.68       4.34       4.68
-adc_or[2]       --      2     0.09       0.60       4.49       4.74
-adc_or[3]       --      0     0.24       0.64       4.53       4.78
+adc_data_in[0]  0       4     0.222      0.645      3.578      4.367
+adc_data_in[1]  1       3     0.209      0.646      3.755      4.442
+adc_data_in[2]  2       3     0.200      0.595      3.577      4.371
+adc_data_in[3]  3       4     0.219      0.641      3.013      4.122
+adc_data_in[4]  4       4     0.203      0.636      2.658      3.581
+adc_data_in[5]  5       4     0.217      0.632      2.592      3.558
+adc_data_in[6]  6       3     0.102      0.560      3.908      4.172
+adc_data_in[7]  7       3     0.258      0.658      3.488      4.071
+adc_data_in[8]  8       6     0.176      0.642      4.074      4.571
+adc_data_in[9]  9       4     0.254      0.665      3.509      4.337
+adc_data_in[10] 10      4     0.243      0.662      3.517      4.338
+adc_data_in[11] 11      3     0.216      0.646      3.537      4.348
+adc_data_in[12] 12      3     0.229      0.652      3.521      4.340
+adc_data_in[13] 13      3     0.208      0.646      3.547      4.347
+adc_data_in[14] 14      3     0.276      0.674      3.478      4.320
+adc_data_in[15] 15      3     0.272      0.676      3.485      4.319
+adc_data_in[16] 16      3     0.230      0.656      3.530      4.346
+adc_data_in[17] 17      3     0.240      0.657      3.531      4.347
+adc_data_in[18] 18      4     0.306      0.687      3.458      4.316
+adc_data_in[19] 19      6     0.233      0.660      4.044      4.560
+adc_data_io[0]  20      3     0.407      0.721      3.052      4.155
+adc_data_io[1]  21      2     0.332      0.662      3.720      4.458
+adc_data_io[2]  22      2     0.298      0.651      3.663      4.428
+adc_data_io[3]  23      2     0.293      0.650      3.678      4.433
+adc_data_io[4]  24      2     0.288      0.648      3.677      4.434
+adc_data_io[5]  25      2     0.272      0.643      3.700      4.441
+adc_data_io[6]  26      2     0.301      0.652      3.658      4.427
+adc_data_io[7]  27      2     0.312      0.655      3.738      4.465
+adc_or[0]       --      1     0.218      0.648      4.414      4.715
+adc_or[1]       --      2     0.342      0.710      4.138      4.598
+adc_or[2]       --      2     0.310      0.699      4.190      4.617
+adc_or[3]       --      1     0.380      0.699      4.243      4.660
 =============== ======= ===== ========== ========== ========== ==========
 
-At the slow corner the hold slack is 0.05 to 0.28 ns and the setup slack 2.52 to 4.55 ns, and at the fast corner
-0.53 to 0.68 ns and 3.52 to 4.78 ns. The slow corner binds hold, and its margin rests on the DCO edge. A DCO edge
-slower than the model's 0.31 ns at the pin costs the falling-edge captures about 0.4 ns of hold slack per ns of
-transition, so the board must keep the DCO edge within 0.4 ns (10% to 90%) at the pin.
+At the slow corner the hold slack is 0.102 to 0.407 ns and the setup slack 2.592 to 4.414 ns, and at the fast corner
+0.560 to 0.721 ns and 3.558 to 4.715 ns. The table leaves out the bond pads. The same report with the bond pad of
+0.17 pF at each pin (specification, section 8.2) gives a worst hold slack of 0.078 ns at the slow corner and 0.541 ns
+at the fast corner.
+
+The slow corner binds hold, and its margin rests on the DCO edge. On the layout of Run signoff-closure a DCO edge
+slower than the model's 0.31 ns at the pin cost the falling-edge captures about 0.4 ns of hold slack per ns of
+transition. This was not measured again on this layout. The board must keep the DCO edge within 0.4 ns (10% to 90%)
+at the pin.
 
 5 SPI timing at the pins
 ========================
@@ -315,25 +340,25 @@ The chip launches spi_miso on the rising edge, and the host samples it on the ne
 pins are given in the interface datasheet, section 1.3, and the frames and the register map in its sections 6 and 7.
 spi_cs_n must fall at least half an SCK period before the first rising edge, within the same 16 ns as spi_mosi.
 
-The chip's own figures at the pins are given below in ns, from the flat layout of Run signoff-closure with sign-off's
-parasitics of each corner and 10 pF on spi_miso, timed without the board's driver as in section 7.4. Setup and hold
-are what the chip needs against the rising edge of spi_sck at its pin. The slack is what is left of the budget at
-25 MHz after the clock uncertainty (1.2 ns for setup and 0.05 ns for hold), at the worse corner.
+The chip's own figures at the pins are given below in ns, from the flat layout of Run signoff-ports with the hand-off
+SPEF of each corner and 10 pF on spi_miso, timed without the board's driver as in section 7.4. Setup and hold are what
+the chip needs against the rising edge of spi_sck at its pin. The slack is what is left of the budget at 25 MHz after
+the clock uncertainty (1.2 ns for setup and 0.05 ns for hold), at the worse corner.
 
 ============================== ===== ===== =====
 Figure                         Slow  Fast  Slack
 ============================== ===== ===== =====
-spi_mosi setup                 0.18  -0.02 2.62
-spi_mosi hold                  0.98  0.44  18.97
-spi_cs_n recovery              0.59  0.19  2.21
-spi_cs_n removal               0.11  0.10  19.84
-spi_miso valid after SCK rises 6.88  2.96  17.92
-spi_miso held after SCK rises  5.79  2.25  2.20
+spi_mosi setup                 0.25  0.02  2.55
+spi_mosi hold                  0.96  0.42  18.99
+spi_cs_n recovery              0.47  0.14  2.33
+spi_cs_n removal               0.01  0.06  19.89
+spi_miso valid after SCK rises 6.98  2.97  17.82
+spi_miso held after SCK rises  5.84  2.25  2.20
 ============================== ===== ===== =====
 
-Recovery and removal apply to the fall of spi_cs_n, which releases the framing logic. A negative setup time means
-that a new value may still arrive up to that long after the edge, because the clock tree of the framing logic is
-longer than its data path there. The derivation of the budgets is given in the specification, section 8.3.
+Recovery and removal apply to the fall of spi_cs_n, which releases the framing logic. These figures were not timed
+with sign-off's parasitics on this layout, and section 7.5 gives how the two extractions differed on the layout of
+Run signoff-closure. The derivation of the budgets is given in the specification, section 8.3.
 
 6 Test access
 =============
@@ -351,23 +376,24 @@ its pins in section 1.3 there. jtag_tms and jtag_tdi change on the falling edge 
 rising edge, and every register is shifted least significant bit first. From Run-Test/Idle an instruction scan takes
 10 TCK cycles and a data scan of n bits takes n + 5, each ending in Run-Test/Idle.
 
-The chip's figures at the JTAG pins are given below in ns, from the flat layout of Run signoff-closure with sign-off's
-parasitics and 10 pF on jtag_tdo, timed as in section 5. Setup and hold are against the rising edge of jtag_tck, and
+The chip's figures at the JTAG pins are given below in ns, from the flat layout of Run signoff-ports with the hand-off
+SPEF and 5 pF on jtag_tdo, timed as in section 5. Setup and hold are against the rising edge of jtag_tck, and
 jtag_tdo is timed from the falling edge.
 
 ================================ ======= =======
 Figure                           Slow    Fast
 ================================ ======= =======
-jtag_tms setup                   1.02    0.38
-jtag_tms hold                    0.74    0.31
-jtag_tdi setup                   0.46    0.14
-jtag_tdi hold                    0.73    0.31
-jtag_tdo valid after TCK falls   6.63    2.82
-jtag_tdo held after TCK falls    3.71    1.47
+jtag_tms setup                   1.23    0.46
+jtag_tms hold                    0.55    0.23
+jtag_tdi setup                   0.61    0.20
+jtag_tdi hold                    0.56    0.24
+jtag_tdo valid after TCK falls   5.69    2.35
+jtag_tdo held after TCK falls    3.67    1.44
 ================================ ======= =======
 
-At 20 MHz the probe needs jtag_tdo 15 ns after the falling edge, which leaves 7.1 ns of slack after the clock
-uncertainty of 1.2 ns. The inputs keep at least 12.7 ns of setup slack.
+At 20 MHz the probe needs jtag_tdo 15 ns after the falling edge, which leaves 8.1 ns of slack after the clock
+uncertainty of 1.2 ns. Sign-off's own timer, with the board's driver and its own parasitics, gave 7.73 ns of slack at
+the slow corner. The inputs keep at least 12.5 ns of setup slack.
 
 6.2 Memory BIST
 ---------------
@@ -404,26 +430,25 @@ all five done bits are 1, and the status holds until step 9. Step 9 ends BIST, a
 must then be written before the next acquisition, because BIST leaves the spectrum and histogram macros with undefined
 contents.
 
-The accesses that each macro saw in the BIST run (make check-bist) on the final netlist of Run signoff-closure are
+The accesses that each macro saw in the BIST run (make check-bist) on the final netlist of Run signoff-ports are
 given below. The run read done 0b11111 and fail 0b00000 at its eighth poll, with polls 5 us apart.
 
 ================================== =============================== ======== ===== ====== ===== ======= ===============
 Macros                             Master                          Clock    Words Writes Reads Enabled Accesses (us)
 ================================== =============================== ======== ===== ====== ===== ======= ===============
-Delay lines (8), port A            RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   1,280  --    2,793   3.827 to 49.967
-Delay lines (8), port B            RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   --     1,280 2,793   8.967 to 55.107
-Histograms 0 to 3 (4)              RM_IHPSG13_1P_512x16_c2_bm_bist core_clk 512   2,560  2,560 6,986   3.660 to 44.652
-Sum-spectrum banks 0 and 1 (2)     RM_IHPSG13_1P_512x64_c2_bm_bist core_clk 512   2,560  2,560 6,985   3.660 to 44.652
+Delay lines (8), port A            RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   1,280  --    2,792   3.847 to 49.987
+Delay lines (8), port B            RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  256   --     1,280 2,792   8.987 to 55.127
+Histograms 0 to 3 (4)              RM_IHPSG13_1P_512x16_c2_bm_bist core_clk 512   2,560  2,560 6,427   3.674 to 48.227
+Sum-spectrum banks 0 and 1 (2)     RM_IHPSG13_1P_512x64_c2_bm_bist core_clk 512   2,560  2,560 6,426   3.674 to 48.227
 ================================== =============================== ======== ===== ====== ===== ======= ===============
 
 Every macro saw every word and the counts of the others of its master. Enabled is the number of clock edges at which
 the macro's BIST enable was high, which covers the whole BIST session up to step 9, polls included. The accesses run
 from the first to the last BIST access, in simulated time from the start of the run. The simulation ran core_clk at
-8.0 ns instead of 8.695 ns, because the simulator rounds the testbench's half period to whole nanoseconds, so the
-core_clk times must be scaled by 8.695/8.0. Engine 4's accesses span 5,124 cycles (44.6 us at 115 MHz), and those of
-the delay-line engines 2,564 DCO cycles (51.3 us). With the engine's start (two synchronizer stages and eight wait
-cycles) and its last compare, the delay-line engines finish about 52 us and engine 4 about 45 us after BIST starts,
-so step 5 waits at least 60 us.
+the testbench's 8.695 ns, while the run of Run signoff-closure had it at 8.000 ns because the testbench had no
+timescale. Engine 4's accesses span 5,124 cycles (44.6 us at 115 MHz), and those of the delay-line engines 2,564 DCO
+cycles (51.3 us). With the engine's start (two synchronizer stages and eight wait cycles) and its last compare, the
+delay-line engines finish about 52 us and engine 4 about 45 us after BIST starts, so step 5 waits at least 60 us.
 
 6.3 Scan shift
 --------------
@@ -449,7 +474,7 @@ spi_cs_n                       1             not used
 The reset synchronizers are neither scanned nor bypassed in test mode (specification, section 4), so rst_n stays high
 through shift and capture. The tester timing is given below, relative to the rising edge of core_clk that starts each
 40 ns cycle. It applies to every input that the tester changes in shift and to every output (adc_data_io, spi_miso
-and jtag_tdo), each of which carries 10 pF.
+and jtag_tdo), each of which carries the tester's 2 pF (section 1).
 
 ============================================ ========= ====================================================
 Event                                        Time (ns) Constraint
@@ -460,12 +485,12 @@ Outputs strobed                              30        10 ns before the next ris
 Inputs change                                30 to 35  10 to 15 ns after the falling edge
 ============================================ ========= ====================================================
 
-The inputs do not change on the clock edges, because the ADC capture registers take their pads on both edges. The
-scan outputs take about 8.8 ns into 10 pF at the slow corner (section 1), so the strobe sits late in the cycle. In
-sign-off's timing reports of Run signoff-closure the shift mode met setup with 3.93 ns of slack (slow corner) and hold
-with 0.040 ns (fast corner).
+The inputs do not change on the clock edges, because the ADC capture registers take their pads on both edges. The scan
+outputs' pads take about 3.6 ns into the tester's 2 pF at the slow corner (section 1), so the strobe sits late in the
+cycle. In sign-off's timing reports of Run signoff-ports the shift mode met setup with 3.81 ns of slack (slow corner)
+and hold with 0.034 ns (fast corner).
 
-The eight chains of Run signoff-closure are listed below. A bit that the tester applies to scan_in[i] in cycle k is
+The eight chains of Run signoff-ports are listed below. A bit that the tester applies to scan_in[i] in cycle k is
 strobed on scan_out[i] in cycle k + L, where L is the chain's shift length. The falling-edge capture flip-flops at
 the head of chains 0 to 3 take the bit at the falling edge of the next cycle, and the lockup latch between the
 spi_sck and core_clk parts of chains 6 and 7 is transparent while the clock of the spi_sck part is low, so neither
@@ -491,7 +516,7 @@ flip-flops lead chains 6 (31 of them) and 7 (115), each ahead of its lockup latc
 The flush test (make check-scan-flush) shifts an independent random bit into every chain in every cycle, from the
 simulator's seed 1, for 1,349 cycles, the longest chain plus 200. It compares scan_out with the bit applied one shift
 length earlier, from cycle L on, and the earlier cycles, which show the chain's previous contents, are not compared.
-On the final netlist of Run signoff-closure every chain passed, with 625 bits compared on each of chains 0 to 3, 201
+On the final netlist of Run signoff-ports every chain passed, with 625 bits compared on each of chains 0 to 3, 201
 on chains 4 to 6 and 200 on chain 7, and no mismatch. The simulation is functional, without delays. No capture cycle
 and no ATPG pattern has been simulated.
 
@@ -500,25 +525,25 @@ and no ATPG pattern has been simulated.
 
 The views of the final chip are written by make handoff into build/handoff. They are made from the final database
 (build/flow/6_final.odb) and the GDS of the flow, so the flow must have reached GDS first. Each view comes from its
-own run of the layout tool. In Run signoff-closure make handoff took 69 s from an empty folder. The views are listed
+own run of the layout tool. In Run signoff-ports make handoff took 49 s from an empty folder. The views are listed
 below with their sizes in that run.
 
 ================ ============================ ========== =================== =========================================
 View             File                         Size (MB)  Written by          Contents
 ================ ============================ ========== =================== =========================================
-GDS              chukar.gds                   127.1      copy of 6_final.gds cells, pads and SRAMs from the kit's GDS,
+GDS              chukar.gds                   125.0      copy of 6_final.gds cells, pads and SRAMs from the kit's GDS,
                                                                              64 bond pads, seal ring and fill, as read
                                                                              by sign-off
-LEF abstract     chukar.lef                   0.69       write_abstract_lef  outline of 3,790 x 1,793 um, 46 signal and
+LEF abstract     chukar.lef                   0.74       write_abstract_lef  outline of 3,790 x 1,793 um, 46 signal and
                                                                              4 supply pins, obstructions on Metal1 to
                                                                              TopMetal2
 Liberty          chukar_{slow,typ,fast}.lib   0.22 each  write_timing_model  port checks, clock-to-output arcs, clock
                                                                              tree delays and pin loads in mode func
-Netlist          chukar.v                     8.6        write_verilog       logical netlist without physical-only cells
-Physical netlist chukar_physical.v            14.7       write_verilog       every instance, with supply connections
-SPEF             chukar_{slow,typ,fast}.spef  73.1 each  extract_parasitics  parasitics of every net that is not a port
+Netlist          chukar.v                     8.7        write_verilog       logical netlist without physical-only cells
+Physical netlist chukar_physical.v            14.9       write_verilog       every instance, with supply connections
+SPEF             chukar_{slow,typ,fast}.spef  69.6 each  extract_parasitics  parasitics of every net that is not a port
                                                                              net
-SDC              chukar_{func,shift,bist}.sdc 0.02 each  write_sdc           constraints of each mode after the clock
+SDC              chukar_{func,shift,bist}.sdc under 0.03 write_sdc           constraints of each mode after the clock
                                                                              trees
 ================ ============================ ========== =================== =========================================
 
@@ -577,8 +602,8 @@ own library.
 7.3 Checks of the views
 -----------------------
 
-The views were made and checked on the final layout of Run signoff-closure. The checks and their results are given
-below.
+The views were made on the final layout of Run signoff-ports, and the Liberty models were checked against it (section
+7.4). The other checks below were made on the views of Run signoff-closure and were not repeated on this layout.
 
 ================ ====================================================== =============================================
 View             Checked against                                        Result
@@ -605,37 +630,37 @@ is its delay from the clock pin at the load of the SDC. The check fails when a p
 or when a number in either file cannot be read. It was seen to fail with the sed scripts
 tests/cases/port_timing_missing_port.sed and tests/cases/port_timing_bad_number.sed, given as PORT_TIMING_FAULT.
 
-The figures for the SPI and JTAG pins are given below in ns, from Run signoff-closure, with 10 pF on spi_miso and
-jtag_tdo. Derated is the model's arc under the SDC's derates (0.95 early, 1.05 late), as a top applies them, and the
-difference is derated less flat.
+The figures for the SPI and JTAG pins are given below in ns, from Run signoff-ports, with 10 pF on spi_miso and
+5 pF on jtag_tdo. Derated is the model's arc under the SDC's derates (0.95 early, 1.05 late), as a top applies them,
+and the difference is derated less flat.
 
 ====== ========= ========= ===== ========== ======= ======= ======= ==========
 Corner Port      Clock     Edge  Check      Model   Derated Flat    Difference
 ====== ========= ========= ===== ========== ======= ======= ======= ==========
-slow   spi_mosi  spi_sck   rise  setup       0.2062  0.2062  0.2063 -0.0001
-slow   spi_mosi  spi_sck   rise  hold        0.9463  0.9463  0.9463  0.0000
-slow   spi_cs_n  spi_sck   rise  recovery    0.6102  0.6102  0.6102  0.0000
-slow   spi_cs_n  spi_sck   rise  removal     0.0770  0.0770  0.0770  0.0000
-slow   spi_miso  spi_sck   rise  output max  6.5202  6.8462  6.8440  0.0022
-slow   spi_miso  spi_sck   rise  output min  6.0664  5.7631  5.7631  0.0000
-slow   jtag_tms  jtag_tck  rise  setup       1.0368  1.0368  1.0369 -0.0001
-slow   jtag_tms  jtag_tck  rise  hold        0.7446  0.7446  0.7445  0.0001
-slow   jtag_tdi  jtag_tck  rise  setup       0.4632  0.4632  0.4632  0.0000
-slow   jtag_tdi  jtag_tck  rise  hold        0.7307  0.7307  0.7307  0.0000
-slow   jtag_tdo  jtag_tck  fall  output max  6.3068  6.6221  6.6220  0.0001
-slow   jtag_tdo  jtag_tck  fall  output min  3.9015  3.7064  3.7064  0.0000
-fast   spi_mosi  spi_sck   rise  setup       0.0108  0.0108  0.0107  0.0001
-fast   spi_mosi  spi_sck   rise  hold        0.4072  0.4072  0.4072  0.0000
-fast   spi_cs_n  spi_sck   rise  recovery    0.2096  0.2096  0.2096  0.0000
-fast   spi_cs_n  spi_sck   rise  removal     0.0739  0.0739  0.0739  0.0000
-fast   spi_miso  spi_sck   rise  output max  2.7781  2.9171  2.9168  0.0003
-fast   spi_miso  spi_sck   rise  output min  2.3341  2.2174  2.2174  0.0000
-fast   jtag_tms  jtag_tck  rise  setup       0.3880  0.3880  0.3880  0.0000
-fast   jtag_tms  jtag_tck  rise  hold        0.3047  0.3047  0.3047  0.0000
-fast   jtag_tdi  jtag_tck  rise  setup       0.1465  0.1465  0.1465  0.0000
-fast   jtag_tdi  jtag_tck  rise  hold        0.3049  0.3049  0.3049  0.0000
-fast   jtag_tdo  jtag_tck  fall  output max  2.6748  2.8086  2.8086  0.0000
-fast   jtag_tdo  jtag_tck  fall  output min  1.5422  1.4651  1.4662 -0.0011
+slow   spi_mosi  spi_sck   rise  setup       0.2518  0.2518  0.2518  0.0000
+slow   spi_mosi  spi_sck   rise  hold        0.9601  0.9601  0.9601  0.0000
+slow   spi_cs_n  spi_sck   rise  recovery    0.4693  0.4693  0.4694 -0.0001
+slow   spi_cs_n  spi_sck   rise  removal     0.0107  0.0107  0.0106  0.0001
+slow   spi_miso  spi_sck   rise  output max  6.6472  6.9795  6.9773  0.0022
+slow   spi_miso  spi_sck   rise  output min  6.1448  5.8375  5.8375  0.0000
+slow   jtag_tms  jtag_tck  rise  setup       1.2260  1.2260  1.2260  0.0000
+slow   jtag_tms  jtag_tck  rise  hold        0.5484  0.5484  0.5483  0.0001
+slow   jtag_tdi  jtag_tck  rise  setup       0.6102  0.6102  0.6102  0.0000
+slow   jtag_tdi  jtag_tck  rise  hold        0.5580  0.5580  0.5581 -0.0001
+slow   jtag_tdo  jtag_tck  fall  output max  5.4154  5.6862  5.6857  0.0005
+slow   jtag_tdo  jtag_tck  fall  output min  3.8594  3.6664  3.6664  0.0000
+fast   spi_mosi  spi_sck   rise  setup       0.0227  0.0227  0.0227  0.0000
+fast   spi_mosi  spi_sck   rise  hold        0.4212  0.4212  0.4212  0.0000
+fast   spi_cs_n  spi_sck   rise  recovery    0.1372  0.1372  0.1373 -0.0001
+fast   spi_cs_n  spi_sck   rise  removal     0.0612  0.0612  0.0613 -0.0001
+fast   spi_miso  spi_sck   rise  output max  2.8254  2.9667  2.9663  0.0004
+fast   spi_miso  spi_sck   rise  output min  2.3646  2.2464  2.2464  0.0000
+fast   jtag_tms  jtag_tck  rise  setup       0.4573  0.4573  0.4573  0.0000
+fast   jtag_tms  jtag_tck  rise  hold        0.2317  0.2317  0.2316  0.0001
+fast   jtag_tdi  jtag_tck  rise  setup       0.2011  0.2011  0.2011  0.0000
+fast   jtag_tdi  jtag_tck  rise  hold        0.2413  0.2413  0.2412  0.0001
+fast   jtag_tdo  jtag_tck  fall  output max  2.2400  2.3520  2.3520  0.0000
+fast   jtag_tdo  jtag_tck  fall  output min  1.5157  1.4399  1.4410 -0.0011
 ====== ========= ========= ===== ========== ======= ======= ======= ==========
 
 The ADC pins are summed up below by the largest figure of each group, in ns. Each of the 240 ADC arcs agrees with
@@ -645,38 +670,40 @@ against its falling edge.
 ====== ================= ===== ====== ============= ============= =============== ====
 Corner Ports             Edge  Check  Largest model Largest flat  Port            Arcs
 ====== ================= ===== ====== ============= ============= =============== ====
-slow   adc_data_in[19:0] rise  setup  1.0981        1.0981        adc_data_in[7]  20
-slow   adc_data_in[19:0] fall  setup  0.7403        0.7403        adc_data_in[3]  20
-slow   adc_data_in[19:0] rise  hold   0.7897        0.7898        adc_data_in[6]  20
-slow   adc_data_in[19:0] fall  hold   0.7436        0.7437        adc_data_in[14] 20
-slow   adc_data_io[7:0]  rise  setup  0.9851        0.9851        adc_data_io[0]  8
-slow   adc_data_io[7:0]  fall  setup  0.6347        0.6347        adc_data_io[0]  8
-slow   adc_data_io[7:0]  rise  hold   0.6389        0.6389        adc_data_io[3]  8
-slow   adc_data_io[7:0]  fall  hold   0.6788        0.6788        adc_data_io[3]  8
-slow   adc_or[3:0]       rise  setup  0.4093        0.4093        adc_or[1]       4
-slow   adc_or[3:0]       rise  hold   0.7788        0.7787        adc_or[2]       4
-fast   adc_data_in[19:0] rise  setup  0.4155        0.4156        adc_data_in[7]  20
-fast   adc_data_in[19:0] fall  setup  0.3021        0.3020        adc_data_in[3]  20
-fast   adc_data_in[19:0] rise  hold   0.3754        0.3755        adc_data_in[6]  20
-fast   adc_data_in[19:0] fall  hold   0.2817        0.2817        adc_data_in[6]  20
-fast   adc_data_io[7:0]  rise  setup  0.3792        0.3791        adc_data_io[0]  8
-fast   adc_data_io[7:0]  fall  setup  0.2550        0.2550        adc_data_io[0]  8
-fast   adc_data_io[7:0]  rise  hold   0.2691        0.2691        adc_data_io[3]  8
-fast   adc_data_io[7:0]  fall  hold   0.2481        0.2481        adc_data_io[3]  8
-fast   adc_or[3:0]       rise  setup  0.1359        0.1360        adc_or[1]       4
-fast   adc_or[3:0]       rise  hold   0.3124        0.3123        adc_or[2]       4
+slow   adc_data_in[19:0] rise  setup  1.2935        1.2935        adc_data_in[18] 20
+slow   adc_data_in[19:0] fall  setup  1.7975        1.7976        adc_data_in[3]  20
+slow   adc_data_in[19:0] rise  hold   0.6960        0.6961        adc_data_in[8]  20
+slow   adc_data_in[19:0] fall  hold   0.5895        0.5895        adc_data_in[13] 20
+slow   adc_data_io[7:0]  rise  setup  0.8224        0.8224        adc_data_io[0]  8
+slow   adc_data_io[7:0]  fall  setup  0.3607        0.3607        adc_data_io[0]  8
+slow   adc_data_io[7:0]  rise  hold   1.0767        1.0766        adc_data_io[5]  8
+slow   adc_data_io[7:0]  fall  hold   0.9002        0.9002        adc_data_io[7]  8
+slow   adc_or[3:0]       rise  setup  0.6086        0.6087        adc_or[1]       4
+slow   adc_or[3:0]       rise  hold   0.6468        0.6467        adc_or[0]       4
+fast   adc_data_in[19:0] rise  setup  0.5079        0.5079        adc_data_in[18] 20
+fast   adc_data_in[19:0] fall  setup  0.7410        0.7410        adc_data_in[3]  20
+fast   adc_data_in[19:0] rise  hold   0.2657        0.2657        adc_data_in[5]  20
+fast   adc_data_in[19:0] fall  hold   0.2497        0.2497        adc_data_in[2]  20
+fast   adc_data_io[7:0]  rise  setup  0.3182        0.3182        adc_data_io[0]  8
+fast   adc_data_io[7:0]  fall  setup  0.1462        0.1461        adc_data_io[0]  8
+fast   adc_data_io[7:0]  rise  hold   0.4533        0.4534        adc_data_io[5]  8
+fast   adc_data_io[7:0]  fall  hold   0.3519        0.3519        adc_data_io[7]  8
+fast   adc_or[3:0]       rise  setup  0.2243        0.2243        adc_or[1]       4
+fast   adc_or[3:0]       rise  hold   0.2504        0.2504        adc_or[0]       4
 ====== ================= ===== ====== ============= ============= =============== ====
 
 Over all 264 arcs the largest difference is +2.2 ps, at spi_miso (output max, slow corner). The figures of this section
-are timed without the board's driver and with the hand-off SPEF, so they differ from those of sections 4.2, 5 and 6.1.
-The typical model was not compared with the flat layout on this layout.
+are timed without the board's driver and with the hand-off SPEF, so they differ from those of section 4.2, while
+sections 5 and 6.1 quote the flat figures of this section. The typical model was not compared with the flat layout on
+this layout.
 
 7.5 Parasitics against sign-off's
 ---------------------------------
 
 The hand-off SPEF is extracted by the layout tool with the flow's rules, which are the same file as sign-off's, while
 sign-off extracts with OpenROAD. Both leave out the port nets, and both scale one extraction to the three corners by
-the same factors. On the layout of Run signoff-closure the two differ as given below.
+the same factors. On the layout of Run signoff-closure the two differed as given below; this comparison was not
+repeated on the layout of Run signoff-ports.
 
 ========================================== ===================== =====================
 Figure                                     Hand-off SPEF         Sign-off SPEF
@@ -690,11 +717,11 @@ Resistance per net over 100 ohm (median)   0.19 of sign-off's    1.00
 The flow's extraction gives a fifth of sign-off's wire resistance, mostly because it counts far less for the vias. With
 sign-off's SPEF the figures at the SPI and JTAG pins move by at most 0.041 ns from those of section 7.4 (spi_miso,
 output max, fast corner). Sign-off's own timer gave a worst setup slack of +0.886 ns (slow corner) and a worst hold
-slack of +0.040 ns (fast corner) in mode func. The slack of the whole layout was not timed with the hand-off SPEF.
+slack of +0.040 ns (fast corner) in mode func on that layout, and +1.084 ns and +0.034 ns on that of Run
+signoff-ports. The slack of the whole layout was not timed with the hand-off SPEF.
 
-The SPEF also differs from the extraction in the flow's timing reports in two ways. The reports keep the port nets,
-on which the extraction counts each port's pin box under its bond pad as wire, and they time both corners with
-unscaled capacitance.
+The flow's timing reports extract with the same rules and scale the capacitance by corner in the same way. Since Run
+signoff-ports they leave out the bond pads and the port pins over them, as sign-off does (specification, section 8.2).
 
 7.6 Not checked
 ---------------
@@ -703,47 +730,27 @@ The following were not checked:
 
 * The LEF abstract was not read into another tool, and its antenna figures were not compared with the GDS.
 * The physical netlist was not run through LVS.
-* The contents of the GDS and the SDC views were not checked again on the layout of Run signoff-closure, and the SDC
-  views were never timed with sign-off's timer.
+* The contents of the GDS and the SDC views were not checked again on the layout of Run signoff-ports, and the SDC
+  views were never timed with sign-off's timer. The LEF, netlist and SPEF comparisons of sections 7.3 and 7.5 were
+  not repeated on it.
 * The typical model was not compared with the flat layout.
 * The models hold mode func only. Modes shift and bist have their SDC but no timing model.
 
 8 Open items
 ============
 
-The items below are still open, each with its figure.
+The sign-off result and the items still open are given below, each with its figure.
 
 == ============================================================ =================================================
 No Item                                                         Figure
 == ============================================================ =================================================
-1  Sign-off. The chip is not signed off. In Run signoff-closure SIGNOFF OPEN in the full run, 25 checks passed;
-   the sign-off command left the checks electrical, constrained SIGNOFF FAIL in the release run on the same
-   and sdc open on items 2 to 5.                                three checks (release 1.0 record)
-2  Output delay of adc_data_io[7:0] in modes func and bist.     8 pins in 2 modes, in the early and the final
-   The sign-off command counts these pins as outputs without an check
-   output delay, although test_mode holds their output enable
-   off and no path reaches them, and the locked limits give
-   them no output budget in these modes. This is a fault of the
-   command.
-3  Load of adc_data_io[7:0] in modes func and bist. The         8 pins in 2 modes, in the early and the final
-   command asks for a load that the locked limits do not give,  check
-   where the pads cannot drive. This is a fault of the command.
-4  Driver in scan shift. The locked limits give no driver in    every pin that receives, in the early and the
-   mode shift, while the check asks for one on every pin that   final check
-   receives and refuses any that the limits do not give. The
-   constraints model the tester by sg13g2_buf_4 on the pins
-   that only receive and set none on the scan outputs.
-5  Load at the output pads. The command adds the pad pin's own  jtag_tdo in every mode and adc_data_io[7:0] in
-   capacitance (0.25 pF on sg13g2_IOPadTriOut16mA, 0.21 pF on   shift, 10.25 and 10.21 pF against 10 pF at every
-   sg13g2_IOPadInOut4mA) to the board load of 10 pF and holds   corner, in the final check
-   the sum to the pad's delay tables, which end at 10 pF. The
-   board load alone is within them, and no three-state or
-   bidirectional pad cell of the kit has tables beyond 10 pF.
-   This is a fault of the command.
-6  ADC pad order within each channel's group, to be taken from  32 pads, placed in ascending bit order with
+1  Sign-off. The chip is signed off. In Run signoff-ports the   SIGNOFF PASS in the full run. For the release run
+   full run passed 28 checks, and lock, frozen, rebuilt,        see the release 1.1 record.
+   levels, faults and record were not applicable.
+2  ADC pad order within each channel's group, to be taken from  32 pads, placed in ascending bit order with
    the old part's pinout on the board (section 1).              adc_or[c] last
-7  SRAM power, from the kit's fixed energy per access.          13.22 mW at full load (estimate)
-8  Checks not run: dynamic IR drop and electromigration, power  none measured
+3  SRAM power, from the kit's fixed energy per access.          13.22 mW at full load (estimate)
+4  Checks not run: dynamic IR drop and electromigration, power  none measured
    at the slow and fast corners, insertion delays in mode
    shift, scan capture cycles and ATPG patterns, equivalence in
    test mode and of the three-state pads (specification,

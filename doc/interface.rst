@@ -72,15 +72,18 @@ output with the load given.
 Pins                             Reference edge               Min (ns) Max (ns) Load
 ================================ ============================ ======== ======== =======
 adc_data_in, adc_data_io, adc_or each edge of adc_dco         1.0      4.5      --
+adc_data_io (pad driver off)     each edge of adc_dco         0.0      0.0      0.5 pF
 spi_mosi, spi_cs_n               falling edge of spi_sck      0.0      16.0     --
 spi_miso                         next rising edge of spi_sck  0.0      14.0     10 pF
 jtag_tms, jtag_tdi               falling edge of jtag_tck     0.0      10.0     --
-jtag_tdo                         next rising edge of jtag_tck 0.0      10.0     10 pF
+jtag_tdo                         next rising edge of jtag_tck 0.0      10.0     5 pF
 ================================ ============================ ======== ======== =======
 
 spi_miso changes on a rising edge of spi_sck and is sampled by the host on the next one. jtag_tdo changes on the
-falling edge of jtag_tck and is sampled on the next rising edge, and it carries its 10 pF in every mode. The tester's
-timing in scan shift is given in the Chukar-DPP integration notes, section 6.3.
+falling edge of jtag_tck and is sampled on the next rising edge. The pads of adc_data_io do not drive while test_mode
+is low, so their output side has no external delay, and the ADC's trace is their load. The loads are those outside
+the chip; each pin also carries its bond pad of about 0.17 pF. The tester's drivers, loads and timing in scan shift
+are given in the Chukar-DPP integration notes, sections 1 and 6.3.
 
 2 ADC capture
 =============

@@ -351,6 +351,24 @@ sg13g2_Corner           4     corners
 
 Gaps in the ring are closed with the kit's pad fillers.
 
+The pins are constrained for the board in the functional and BIST modes and for the tester in scan shift, as given
+below. The loads are those outside the chip. Each pin also carries its bond pad (about 0.17 pF, section 8.2) and its
+pad cell's own pin capacitance.
+
+======================= ================================================ ===============================================
+Pins                    Functional and BIST modes                        Scan shift
+======================= ================================================ ===============================================
+Every pin that receives Driven by sg13g2_buf_4 (ADC, host, JTAG probe)   Driven by sg13g2_buf_8 (tester channel)
+spi_miso                10 pF (host)                                     2 pF (tester)
+jtag_tdo                5 pF (JTAG probe)                                2 pF (tester)
+adc_data_io[7:0]        0.5 pF (ADC trace), pad driver off, output       2 pF (tester), scan_out
+                        delay 0 ns
+======================= ================================================ ===============================================
+
+The JTAG probe's 5 pF and the three-state pad's own 0.25 pF stay within the 10 pF to which the kit characterizes its
+three-state pads, and the tester's 2 pF and the bidirectional pad's own 0.21 pF stay within the 2.4 pF that a drive-8
+buffer may drive.
+
 7 Floorplan
 ===========
 
@@ -424,8 +442,9 @@ delay-line strip. Channels beside the macros carry no placement blockage or dens
 --------------
 
 The grid is a core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the five VDD and five
-VSS pads, with Metal1 rails in the rows. Each macro's Metal4 supply pins are reached by Metal5 stripes over that macro
-only. Static IR drop must stay within 2% per rail at 1.25 times full-load power. Because static drop scales with
+VSS pads, with Metal1 rails in the rows. The straps are 6 um wide at a pitch of 60 um, and each via stack from a rail
+up to a strap takes at most four cuts across, so that it leaves most of the vertical Metal2 and Metal4 tracks over
+the strap to the signals. Each macro's Metal4 supply pins are reached by Metal5 stripes over that macro only. Static IR drop must stay within 2% per rail at 1.25 times full-load power. Because static drop scales with
 current, it is checked at full-load power with a limit of 1.6% per rail.
 
 7.4 RTL freeze
@@ -501,11 +520,53 @@ routed layout gives them in one or two delay cells on each pin (one on the eight
 mask adds its own delay), and the fast corner then keeps about 0.5 ns more than it needs. The slow-corner hold margin
 rests on the DCO edge: a DCO edge slower than the model's 0.31 ns at the pin costs the falling-edge captures about 0.4
 ns of it per ns of transition, so the board must keep the DCO edge within 0.4 ns (10% to 90%) at the pin. The
-rising-edge captures need none. Over all 32 pins the hold slack is 0.05 to 0.28 ns at the slow corner and 0.53 to 0.68
-ns at the fast corner, and the setup slack 2.5 to 4.6 ns and 3.5 to 4.8 ns. Each pin carries 0 to 5 cells between its
-pad and its capture registers, delay cells and the buffers and inverter pairs of the repair included. On the previous
+rising-edge captures need none. Over all 32 pins the hold slack was 0.05 to 0.28 ns at the slow corner and 0.53 to
+0.68 ns at the fast corner in Run signoff-closure, and the setup slack 2.5 to 4.6 ns and 3.5 to 4.8 ns, with 0 to 5
+cells between each pad and its capture registers, delay cells and the buffers and inverter pairs of the repair
+included. In Run signoff-ports, whose repair counts the bond pads (below), the hold slack is 0.10 to 0.41 ns and 0.56
+to 0.72 ns, the setup slack 2.6 to 4.4 ns and 3.6 to 4.7 ns, and each pin carries 1 to 6 cells. On the previous
 layout, whose capture registers sat at the end of the channel's tree, the pins carried 7 to 18 cells and kept 0.8 to
 2.4 ns of hold slack and 1.2 to 2.5 ns of setup slack at the slow corner.
+
+Each pin pad carries a bond pad: a 70 um square stack of plates from Metal2 to TopMetal2, joined by vias, which is
+one node with the pin. Its capacitance to the substrate follows from the kit's area and edge capacitances of each
+layer, as given below. TopMetal2 alone, as on a pad drawn in the top metal only, would come to 0.028 pF. The stack's
+lowest plate sets the figure, and the edges of the plates above it add at most 0.063 pF, so 0.17 pF is taken for
+every bond pad.
+
+=============================== ================ ================ ========
+Term                            Area term (pF)   Edge term (pF)   Sum (pF)
+=============================== ================ ================ ========
+TopMetal2 plate alone           0.016            0.012            0.028
+Metal2 plate, the lowest        0.089            0.013            0.101
+Edges of Metal3 to TopMetal2    --               0.063            0.063
+Bond pad, at most               0.089            0.076            0.165
+=============================== ================ ================ ========
+
+Neither the sign-off command nor the flow's timing report counts the bond pad. Sign-off's parasitics leave the port
+nets without wire, and the flow's final report leaves out the bond pads and the port pins over them, which its
+extraction rules would count as 1.6 pF and 0.39 pF of wire. On the ADC pins of Run signoff-ports the two then agree
+within 0.03 ns of hold slack and 0.001 ns of setup slack at either corner, the flow's extraction reading hold 0.027
+ns (slow) and 0.030 ns (fast) better than sign-off's, which the repair's hold margin of 0.05 ns covers. The repairs of the flow (behind the clock tree and on the routed layout) add 0.17 pF to
+every pin that only receives, so that the ADC pins keep their hold margin with it, and make adc-window times the pins
+with sign-off's parasitics both without and with 0.17 pF at each ADC pin and at adc_dco. The bond pad slows the
+board driver's edge at the pin, and the kit's input pad passes a slower falling edge the later (above), so the DCO's
+falling edge loses most. The figures of Run signoff-ports are given below in ns.
+
+======================================== ============= ============= ============= =============
+Term                                     Slow, without Slow, with    Fast, without Fast, with
+======================================== ============= ============= ============= =============
+adc_dco rise at its pad's core pin, late 0.412         0.606         0.167         0.246
+adc_dco fall at its pad's core pin, late 1.032         1.332         0.426         0.552
+Earliest rising data at a pad's core pin 1.327         1.503         1.134         1.206
+Worst hold slack over the 32 pins        0.102         0.078         0.560         0.541
+Worst setup slack over the 32 pins       2.592         2.292         3.558         3.432
+======================================== ============= ============= ============= =============
+
+Counted as 0.17 pF, the bond pad takes 0.02 to 0.3 ns from the slow corner's margins, and the window still holds.
+Left out of the repair, as on the layout of Run signoff-closure, it took the slow corner's hold slack from 0.054 ns
+to -0.068 ns at the falling-edge captures. The check fails where any pin misses, and was seen to fail with 0.6 pF at
+each pin (WINDOW_BOND_PAD=0.6), at -0.294 ns.
 
 8.3 SPI
 -------
@@ -596,29 +657,33 @@ the kit, and the flow then changes three parts of the trees by script:
   channel's tree need.
 * Every SRAM clock pin takes its clock from higher up its tree, at least 0.45 ns (slow corner) ahead of the mean of
   the flip-flops of its clock, one tree level at a time. The levels are coarse, so against that mean the lead comes
-  out at 0.9 to 1.1 ns for the core_clk macros and 0.3 to 0.8 ns for the delay lines (slow corner). The macros' hold
+  out at 0.7 to 0.9 ns for the core_clk macros and 0.5 to 0.6 ns for the delay lines (slow corner, Run
+  signoff-ports). The macros' hold
   times lie 0.3 to 0.5 ns (fast corner) and 0.7 to 1.3 ns (slow corner) above the flip-flops', so on the previous
   layout, with the macros at the ends of the trees, their inputs took about 680 delay cells. Where the lead is short
   of a pin's hold time, the hold repair on the routed layout adds the rest (about 70 cells). The read paths, which
   bind setup, gain the lead, and the write paths keep more than 6 ns of setup slack.
+* The root gates of each clock, each with the register that drives its enable, stand in a line along the row at the
+  clock's source, 24 um apart, and every clock net routes on Metal3 to Metal5. Heaped at one point, as before, the
+  gates and their scan enables filled the vertical tracks of the gcells there.
 * In shift mode core_clk drives the adc_dco and spi_sck trees through the test clock multiplexers. Delay cells in
   front of each multiplexer's test input, matched coarse to fine, make those trees end where core_clk's does, so that
   the paths between the trees, which shift mode times as one clock, need no hold delay for a skew between them.
 
 The insertion delays at the slow and fast corners are given below, from each clock's pin to the clock pins of its
-flip-flops and SRAMs, with sign-off's parasitics of Run signoff-closure (make clock-trees). The band's falling-edge
+flip-flops and SRAMs, with sign-off's parasitics of Run signoff-ports (make clock-trees). The band's falling-edge
 registers see the DCO's falling edge, which the pad passes about 1.2 ns later than the rising edge at the slow corner.
 
 ========= ============ =========== =========== =========== ============
 Clock     Sinks        Slow (ns)   Slow skew   Fast (ns)   Fast skew
 ========= ============ =========== =========== =========== ============
-core_clk  4,465 flops  4.37 - 4.78 0.41        1.77 - 1.93 0.16
-core_clk  6 SRAMs      3.44 - 3.57 0.13        1.38 - 1.45 0.07
-adc_dco   60 in band   1.24 - 2.61 1.37        0.52 - 1.09 0.57
-adc_dco   2,852 flops  3.44 - 4.09 0.65        1.43 - 1.67 0.24
-adc_dco   16 SRAMs     2.81 - 3.37 0.56        1.18 - 1.38 0.20
-spi_sck   146 flops    1.81 - 1.83 0.02        0.75 - 0.76 0.01
-jtag_tck  67 flops     1.31 - 1.78 0.47        0.54 - 0.74 0.20
+core_clk  4,465 flops  4.29 - 4.69 0.40        1.72 - 1.86 0.15
+core_clk  6 SRAMs      3.55 - 3.74 0.18        1.46 - 1.52 0.06
+adc_dco   60 in band   1.62 - 2.86 1.25        0.68 - 1.19 0.51
+adc_dco   2,852 flops  3.75 - 4.14 0.39        1.56 - 1.72 0.17
+adc_dco   16 SRAMs     3.29 - 3.39 0.10        1.39 - 1.45 0.06
+spi_sck   146 flops    1.79 - 1.82 0.03        0.75 - 0.77 0.02
+jtag_tck  67 flops     1.15 - 1.65 0.51        0.47 - 0.69 0.22
 ========= ============ =========== =========== =========== ============
 
 The sign-off command's clock skew figure is the widest spread of one clock's registers in any mode and corner. On
@@ -626,8 +691,8 @@ the layout before these changes it was 0.84 ns, core_clk in shift mode at the sl
 0.65 ns and the adc_dco tree 0.47 ns ahead of core_clk's own, because the test clock delay came in steps of 0.5 ns.
 The paths between the trees, timed as one clock only in shift, then took up to about 425 hold cells. With the finer
 match the spi_sck tree ends within 0.03 ns of core_clk's. The figure now reads the capture band against the rest of
-adc_dco, which is the offset listed for sign-off and not skew within a tree. The worst root-gate enable (section 5)
-keeps 4.3 ns of setup slack at the slow corner.
+adc_dco, which is the offset listed for sign-off and not skew within a tree (2.86 ns in Run signoff-ports, 3.11 ns in
+Run signoff-closure). The worst root-gate enable (section 5) keeps 4.0 ns of setup slack at the slow corner.
 
 The fast corner reads the kit's fast SRAM views, which are characterized at -55 C against -40 C for the cells and
 pads.
@@ -637,7 +702,7 @@ pads.
 
 The power of the three workloads of the requirements is given below in mW at the typical corner (1.20 V, 25 C), from
 the final netlist with sign-off's typical parasitics and the activity of the testbench's workload, idle and
-one-channel runs on that netlist (Run signoff-closure, make check-power). The clock network is the clock tree's
+one-channel runs on that netlist (Run signoff-ports, make check-power). The clock network is the clock tree's
 buffers and gates with the clock nets. The SRAM figures are estimates, because the kit's SRAM views give one fixed
 energy per clock edge for each enable state and a fixed leakage, whatever the data, slew and load. The pads' figure
 holds their core-side supply and their I/O supply together.
@@ -645,13 +710,13 @@ holds their core-side supply and their I/O supply together.
 ================== ============== ============= ================ ========= =========
 Workload           Standard cells Clock network SRAMs (estimate) Pads      Total
 ================== ============== ============= ================ ========= =========
-Full load          7.98           14.13         13.22            2.39      37.72
-Idle               0.58           1.79          0.00             2.38      4.75
-One channel        2.40           5.82          3.32             2.16      13.70
+Full load          8.03           14.78         13.22            3.67      39.70
+Idle               0.61           1.91          0.00             3.60      6.13
+One channel        2.43           5.35          3.32             3.52      14.62
 ================== ============== ============= ================ ========= =========
 
-The targets of the requirements count standard cells and the clock network together: idle takes 10.7% of full load
-(limit 15%) and one channel 37.2% (limit 40%). In idle no SRAM enable is raised in any cycle.
+The targets of the requirements count standard cells and the clock network together: idle takes 11.1% of full load
+(limit 15%) and one channel 34.1% (limit 40%). In idle no SRAM enable is raised in any cycle.
 
 9 Test
 ======
@@ -670,7 +735,8 @@ after a first global placement.
 scan_out leaves on the bidirectional pads adc_data_io[7:0], whose input side would return the chip's own scan outputs
 to the capture registers of channels 2 and 3. chukar_core masks that read-back with test_mode, so those paths are
 constant in test mode. In shift mode the chain clock is core_clk at 40 ns. The tester changes its inputs 10 to 15 ns
-after the falling edge, strobes the outputs 10 ns ahead of the rising edge and loads each output with 10 pF.
+after the falling edge and strobes the outputs 10 ns ahead of the rising edge. Its channels drive and load the pins
+as section 6 gives.
 
 The equivalence check proves the placed core (chukar_core) against its RTL with test_mode held at 0, as the board
 ties it. A second check proves the synthesized chip, pad ring included, against the whole RTL, with every pad cell

@@ -21,7 +21,9 @@ placement-first             placement    -0.054   -0.213    -0.228    0.0994    
 signoff-first               GDS          +0.380   0         +0.048    58 tracks  26,145    55.9% --
 power-gating                routing      +0.564   0         +0.055    151 tracks 0         --    --
 signoff-second              GDS          +0.928   0         +0.039    149 tracks 0         56.4% 895,229
-signoff-closure             GDS          +0.726   0         +0.051    38 tracks  0          55.6% 871,269
+signoff-closure             GDS          +0.726   0         +0.051    38 tracks  0         55.6% 871,269
+routing-overflow            global route +1.086   --        --        0 tracks   --        --    --
+signoff-ports               GDS          +0.994   0         +0.051    0 tracks   0         55.3% 875,556
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -35,3 +37,9 @@ Records:
 - signoff-closure: the full sign-off run after the port split, the capture band's clock branch, the early SRAM
   clocks and the hold repair on the routed layout; it wrote runs/signoff.csv and is the layout of release 1.0.
 - release-1.0: the release, its sign-off verdicts, figures, hand-off views and open items.
+- routing-overflow: where the global-route overflow of Run signoff-closure lay, the placement, clock-root and
+  power-grid trials that removed it, and the settings that followed; its slack is the global-route estimate of the
+  last trial.
+- signoff-ports: the full sign-off run on the corrected port limits, with the bond pads counted in the repairs and no
+  global-route overflow; SIGNOFF PASS. It wrote runs/signoff.csv and is the layout of release 1.1.
+- release-1.1: the release, its sign-off verdicts and figures.
