@@ -85,7 +85,9 @@ After (this run)::
     PASS  constrained  26 of 26 items passed, 143 s
     PASS  sdc          32 of 32 items passed, 146 s
 
-A first run of sdc on the new constraints
+With test_mode held low, no timing path reaches adc_data_io in func or bist: report_checks to those pins on the
+final layout of Run signoff-closure found none, with the new output delay in place, so no arc of the pads needed to
+be disabled. A first run of sdc on the new constraints
 failed one item per mode (output_delay/func and /bist: set_output_delay lacks one of the clock's edges), because
 the output delay of adc_data_io was set on the rising edge of adc_dco only; it is now set on both edges, as its input
 delay is.
