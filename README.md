@@ -13,29 +13,28 @@ synthesized cells.
 
 ![Routed chip](runs/layout.png)
 
-This is release 1.0 of the chip ([release record](runs/release-1.0.rst)). It is not signed off: the full sign-off run
-gave SIGNOFF OPEN, with every check of the design passed and three checks open on the rows of
-[signoff/pending](signoff/pending), and the release run, which allows nothing to be open, gave SIGNOFF FAIL on those
-three and on the record of the previous layout's figures. The targets of the specification are listed below against
-the results of Run signoff-closure, which built the chip from a clean checkout of commit 0822cc3 to GDS (later commits
-change documents, records and the clock tree report only) and ran the sign-off command and the project's own checks on
-it. Each run is described in [runs/](runs/index.rst).
+This is release 1.1 of the chip ([release record](runs/release-1.1.rst)). It is signed off: the full sign-off run
+from a clean checkout gave SIGNOFF PASS, with every check passed or not applicable, and the release run on the same
+build and checkout, which allows nothing to be open, gave SIGNOFF PASS as well, with the record of the full run's figures matched. The targets of the specification are listed
+below against the results of Run signoff-ports, which built the chip from a clean checkout of commit 57b436f to GDS
+(later commits change documents, records and the tools' notes only) and ran the sign-off command and the project's
+own checks on it. Each run is described in [runs/](runs/index.rst).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +0.886 ns (func, slow), hold +0.040 ns (func, fast); met in func, shift and bist at every corner | signoff-closure, 0822cc3 |
-| Cells | about 37,000 planned (specification, section 1) | 37,028 synthesized at N_LANES = 2, 46,394 placed | signoff-closure, 0822cc3 |
-| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | signoff-closure, 0822cc3 (bench run workload) |
-| Idle standard-cell power | at most 15% of full load | 10.7% (2.36 of 22.11 mW) | signoff-closure, 0822cc3 |
-| One channel acquiring | at most 40% of full load | 37.2% | signoff-closure, 0822cc3 |
-| Flops behind clock gates | at least 92% | 95.7% | signoff-closure, 0822cc3 |
-| SRAM enables in idle | none in any cycle | none, on all 14 macros | signoff-closure, 0822cc3 |
-| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | VDD 0.67%, VSS 0.31% at full load; 0.87% on VDD and 0.34% on VSS at 1.25 times full load ([maps](runs/ir_vdd_1p25.png)) | signoff-closure, 0822cc3 |
-| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 90% and 85% (control) | signoff-closure, 0822cc3 |
-| LVS | clean | clean, 28 of 28 items | signoff-closure, 0822cc3 |
-| DRC | clean | no marker, 863 rules of the kit's decks | signoff-closure, 0822cc3 |
-| Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2 | signoff-closure, 0822cc3 |
-| Starting utilization | 52% | 51.9% on the fixed outline, 55.2% final | signoff-closure, 0822cc3 |
+| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +1.084 ns (func, slow), hold +0.034 ns (func, fast); met in func, shift and bist at every corner | signoff-ports, 57b436f |
+| Cells | about 37,000 planned (specification, section 1) | 37,028 synthesized at N_LANES = 2, 46,967 placed | signoff-ports, 57b436f |
+| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | signoff-ports, 57b436f (bench run workload) |
+| Idle standard-cell power | at most 15% of full load | 11.1% (2.52 of 22.81 mW) | signoff-ports, 57b436f |
+| One channel acquiring | at most 40% of full load | 34.1% | signoff-ports, 57b436f |
+| Flops behind clock gates | at least 92% | 95.7% | signoff-ports, 57b436f |
+| SRAM enables in idle | none in any cycle | none, on all 14 macros | signoff-ports, 57b436f |
+| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | VDD 0.47%, VSS 0.34% at full load; 0.55% on VDD and 0.41% on VSS at 1.25 times full load ([maps](runs/ir_vdd_1p25.png)) | signoff-ports, 57b436f |
+| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 90% and 85% (control) | signoff-ports, 57b436f |
+| LVS | clean | clean, 28 of 28 items | signoff-ports, 57b436f |
+| DRC | clean | no marker, 863 rules of the kit's decks | signoff-ports, 57b436f |
+| Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2 | signoff-ports, 57b436f |
+| Starting utilization | 52% | 51.9% on the fixed outline, 55.3% final | signoff-ports, 57b436f |
 
 ## Status
 
@@ -44,33 +43,30 @@ um, core 3,069.6 x 1,069.74 um (283 rows), starting utilization 51.9% (specifica
 the RTL changed once, at the chip top: the ADC data port was split by direction into adc_data_in[19:0] and
 adc_data_io[7:0], on a sign-off report that counted the input-only pins as outputs, and the bidirectional part is
 numbered from 0 because the two-state simulator misread it otherwise ([Run
-signoff-closure](runs/signoff-closure.rst)).
+signoff-closure](runs/signoff-closure.rst)). Release 1.1 changes no RTL.
 
-Closed in this release: every check of the design passes but the three open ones below, timing in every mode and
-corner among them, the port budgets of the JTAG pins and of the tester are constrained as the locked limits give them,
-hold repair buys 918 cells where the previous layout bought 2,784, the ADC capture band has its own clock branch and
-the SRAM clocks lead their registers (specification, sections 8.2 and 8.7), and the hand-off views are built by `make
-handoff` (integration notes, section 7).
+Closed in this release:
 
-CI checks every landing with `make ci` in about 6 minutes, coverage and mutants included. `make signoff RECORD=1` took
-95.5 minutes from a clean checkout in Run signoff-closure: the layout to GDS 11.7, the sign-off command 77 (most of it
-DRC) and the project's own checks 7. All of the project's checks passed.
+- The constraints follow the corrected port limits by mode: the board's drivers and loads in func and bist (10 pF on
+  spi_miso, the JTAG probe's 5 pF on jtag_tdo, the ADC's 0.5 pF trace and an output delay of 0 ns on adc_data_io,
+  whose pads do not drive there), and the tester's drive-8 channels and 2 pF in shift (specification, section 6).
+  Every row of signoff/pending is gone.
+- The testbench runs in the project's four-state simulator at the specified clock periods, with its resets asserted
+  from time zero, and passes there in all eleven runs as in the sign-off command's two-state simulator; the BIST run
+  of the final netlist now runs core_clk at 8.695 ns, where it ran at 8.000 ns before.
+- The bond pad (about 0.17 pF, specification, section 8.2) is counted in the flow's repairs, so the ADC window keeps
+  +0.078 ns of slow-corner hold with it, and the flow's timing report leaves it out as sign-off does; the two agree
+  within 0.03 ns on the ADC pins.
+- Global routing ends with no overflow, where Run signoff-closure had 38 tracks at the register file's hub ([Run
+  routing-overflow](runs/routing-overflow.rst), [congestion map](runs/congestion.png)).
 
-Open items, each with its figure and reason in [signoff/pending](signoff/pending):
+CI checks every landing with `make ci` in about 4 minutes, coverage and mutants included. `make signoff RECORD=1` took
+58 minutes from a clean checkout in Run signoff-ports: the layout to GDS 6.6, the sign-off command 47.7 (most of it
+DRC) and the project's own checks 3.9. All 12 of the project's checks passed.
 
-- the eight bidirectional pins adc_data_io[7:0], which the sign-off command counts as outputs without an output delay
-  and a load in func and bist, where test_mode holds their pads' output enable off and the locked limits give them no
-  output budget; disabling the pads' output arcs changed nothing (tool row). The flow's own constraint check
-  (flow/check.tcl, run in CI) stands in, skipping ports that no cell drives in a mode;
-- the shift-mode driver, which the locked limits leave out while the check requires one and refuses any that no
-  limit names (a gap of the limits);
-- the capacitance at jtag_tdo in every mode and at the scan outputs in shift, where the check adds the pad pin's own
-  0.21 to 0.25 pF to the locked 10 pF board load, against delay tables that end at 10 pF in every three-state and
-  bidirectional pad cell of the kit (tool row). The board load alone is within the tables.
-
-The RTL testbench run in the project's four-state simulator ends with exit status 1, because four RTL assertions fire
-at the first core_clk edge while the core reset is still unknown, and the bench has no timescale there, so core_clk
-runs at 8.0 ns; the sign-off command runs the bench in its two-state simulator, where it passes.
+Not checked, in this release as before: insertion delays in shift mode, dynamic IR drop, electromigration, power at
+the slow and fast corners, ATPG patterns, and equivalence in test mode and of the three-state pads (integration notes,
+section 8). The bond pad's capacitance is a hand calculation from the kit's layer figures.
 
 ## Documents
 
@@ -94,6 +90,7 @@ where that command judges.
 | `make synth place cts route eco final` | the flow by stage, each restarting from the stage whose inputs changed; `eco` is the hold repair on the routed layout |
 | `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
 | `make check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
+| `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
 | `make handoff` | the hand-off views in build/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, and the check of the models' port timing (integration notes, section 7) |
 
 Built files go to `build/`, which may be a link to a cache folder.
