@@ -134,8 +134,12 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 CHECK_DIR := build/checks
 
-.PHONY: check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
+.PHONY: check-bench check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
 	clock-trees adc-window ir-scaled
+
+# Every testbench run on the RTL in the four-state simulator
+check-bench: $(RTL) $(wildcard tb/*.sv) design.json scripts/bench_rtl.sh
+	SIMULATE="$(SIMULATE)" BENCH_DIR=$(CHECK_DIR)/bench scripts/bench_rtl.sh
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/3_place.odb scripts/floorplan_check.tcl

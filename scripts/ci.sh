@@ -36,6 +36,7 @@ signoff_step() {
 
 step model             python3 -m pytest -q -p no:cacheprovider tests/model
 step function          signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+step bench-four-state  make check-bench
 step place             make ci-place
 step floorplan         make check-floorplan
 step equivalence       make equivalence

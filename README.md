@@ -52,8 +52,9 @@ Closed in this release:
   whose pads do not drive there), and the tester's drive-8 channels and 2 pF in shift (specification, section 6).
   Every row of signoff/pending is gone.
 - The testbench runs in the project's four-state simulator at the specified clock periods, with its resets asserted
-  from time zero, and passes there in all eleven runs as in the sign-off command's two-state simulator; the BIST run
-  of the final netlist now runs core_clk at 8.695 ns, where it ran at 8.000 ns before.
+  from time zero, and passes there in all eleven runs as in the sign-off command's two-state simulator (make
+  check-bench, in CI); the BIST run of the final netlist now runs core_clk at 8.695 ns, where it ran at 8.000 ns
+  before.
 - The bond pad (about 0.17 pF, specification, section 8.2) is counted in the flow's repairs, so the ADC window keeps
   +0.078 ns of slow-corner hold with it, and the flow's timing report leaves it out as sign-off does; the two agree
   within 0.03 ns on the ADC pins.
@@ -86,10 +87,10 @@ where that command judges.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, bench with mutants, flow through placement, floorplan and scan check, equivalence of the placed core and of the synthesized chip, early sign-off |
+| `make ci` | the test command: model tests, bench with mutants, every bench run in the four-state simulator, flow through placement, floorplan and scan check, equivalence of the placed core and of the synthesized chip, early sign-off |
 | `make synth place cts route eco final` | the flow by stage, each restarting from the stage whose inputs changed; `eco` is the hold repair on the routed layout |
 | `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
-| `make check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
+| `make check-bench check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
 | `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
 | `make handoff` | the hand-off views in build/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, and the check of the models' port timing (integration notes, section 7) |
 
