@@ -7,8 +7,8 @@ Release 1.1
 ====================
 
 Release 1.1 is the layout that Run signoff-ports built from a clean checkout of commit 57b436f. The commits after it
-change documents, records, runs/signoff.csv and the tools' notes only, so make rebuilds the same layout from the
-release commit. The chip is signed off: the sign-off command's verdict was SIGNOFF PASS in the full run and
+change documents, records, runs/signoff.csv and the tools' notes, and add the four-state bench check to CI (make
+check-bench), so make rebuilds the same layout from the release commit. The chip is signed off: the sign-off command's verdict was SIGNOFF PASS in the full run and
 SIGNOFF PASS in the release run on the same build and checkout.
 
 1 Sign-off

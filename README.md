@@ -17,7 +17,7 @@ This is release 1.1 of the chip ([release record](runs/release-1.1.rst)). It is 
 from a clean checkout gave SIGNOFF PASS, with every check passed or not applicable, and the release run on the same
 build and checkout, which allows nothing to be open, gave SIGNOFF PASS as well, with the record of the full run's figures matched. The targets of the specification are listed
 below against the results of Run signoff-ports, which built the chip from a clean checkout of commit 57b436f to GDS
-(later commits change documents, records and the tools' notes only) and ran the sign-off command and the project's
+(later commits change documents, records and the tools' notes, and add the four-state bench check to CI) and ran the sign-off command and the project's
 own checks on it. Each run is described in [runs/](runs/index.rst).
 
 | Item | Target | Measured | Run, commit |
