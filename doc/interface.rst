@@ -146,6 +146,67 @@ delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k sam
 no trigger and no baseline update occurs before sample 2k+m, when s has settled. While a channel does not acquire,
 it takes no samples and produces no events.
 
+Each sample reaches the channel's trigger decision, where TRIGGERS and PILEUPS count it, 6 adc_dco periods after it
+is taken. When acquisition stops, the samples still in this pipeline are decided and counted. A restart while the
+channel acquires (an accepted SHAPE write) takes no sample in its own period and discards the 6 samples taken before
+it, which are never decided, so a trigger among them is not counted. Sample n = 0 is the one after the skipped
+sample. A soft reset and rst_n discard the samples in the pipeline in the same way, up to 7.
+
+The start and stop of acquisition at the pins are timed as follows, with the channel enabled and its settings
+loaded well before. acq_gate is sampled on the rising edge of the ungated adc_dco. Let E be the first rising edge
+that finds acq_gate high and F the first rising edge that then finds it low. Sample x[0] is the one completed at
+rising edge E+4 (section 2), and the last sample taken is the one completed at edge F+1, so an acquisition takes
+F-E-2 samples. When acq_gate changes close to a rising edge, E or F can be either of the two edges around the
+change.
+
+3.4 Time base
+-------------
+
+Each channel counts its time in samples. REAL_TIME counts every sample that reaches its decision (section 3.3), and
+LIVE_TIME counts those of them that are live, so TRIGGERS, REAL_TIME and LIVE_TIME count the same samples. Sample n
+of a run, counted from the last restart, is dead when either of the following holds, and live otherwise:
+
+* n < 2k+m, while no trigger can occur yet (section 3.3).
+* A trigger occurred at a sample t of the same run with t <= n <= t+k+m-1.
+
+The span of a trigger includes the trigger sample itself. A second trigger within that span is the one that
+section 3.2 rejects as a pile-up, and it starts a span of its own, so a chain of triggers keeps the channel dead
+until k+m-1 samples after its last trigger (an extending dead time). REAL_TIME - LIVE_TIME is exactly the number of
+dead samples. For k = 20 and m = 5, a run of 400 samples with steps at the samples below gives these counts.
+
+==================== ========= ========= ================================================
+Trigger samples      REAL_TIME LIVE_TIME Dead samples
+==================== ========= ========= ================================================
+200                  400       330       0 to 44, 200 to 224
+200, 210             400       320       0 to 44, 200 to 234
+200, 210, 220        400       310       0 to 44, 200 to 244
+200, 225             400       305       0 to 44, 200 to 249 (two spans, no pile-up)
+==================== ========= ========= ================================================
+
+A read returns the count held in the core domain in the core cycle in which the register file decodes the read. A
+decided sample reaches that count 4 to 6 core cycles after its decision, so final values are read once acquisition
+has stopped and 1 us has passed. After rst_n both registers read 0, and a frame that starts while the core is in
+reset is ignored (section 6.2). CMD.clear_counters, a soft reset and a read that meets either of them act as
+section 9 gives.
+
+The input rate of a channel follows from its counts. With Poisson arrivals at r per sample, each settled sample
+that holds an arrival giving one trigger, a settled sample holds a trigger with probability 1 - e^(-r). It is live
+with probability e^(-r(k+m)), the chance that none of the k+m samples ending with it holds a trigger. Over a long
+acquisition TRIGGERS / LIVE_TIME therefore tends to
+
+    (1 - e^(-r)) e^(r(k+m)),  about r e^(r(k+m))
+
+and not to r, because TRIGGERS also counts the triggers that fall in dead samples, and every trigger sample is dead
+itself. At the reset SHAPE (k+m = 24) and 1 Mcps (r = 0.02) the ratio is 0.032, which is 60% high. The host gets r
+per adc_dco period from the live fraction:
+
+    r = -ln(LIVE_TIME / S) / (k+m),  S = REAL_TIME - (2k+m) N
+
+where N is the number of runs since the counters were cleared, each at least 2k+m samples long, all with one SHAPE
+setting. TRIGGERS / S also estimates 1 - e^(-r), but it misses an arrival that comes within the fast length L of an
+earlier one. The live fraction is nearly unaffected by such an arrival, because it lies inside the span of the
+earlier trigger.
+
 4 Remap and accumulation
 ========================
 
@@ -259,8 +320,9 @@ Address          Region            Access
 7.2 Registers
 -------------
 
-Channel registers of channel c lie at 0x10 + 16c. Counters are 32 bits wide, wrap, and are cleared by rst_n and by
-a write of 1 to CMD.clear_counters. All fields that the table does not name read 0.
+Channel registers of channel c lie at 0x10 + 16c, its counters at 0x50 + 8c and its time base at 0x70 + 2c.
+Counters are 32 bits wide, wrap, and are cleared by rst_n and by a write of 1 to CMD.clear_counters. All fields that
+the table does not name read 0.
 
 ======== ================= ====== ==============================================================================
 Address  Name              Access Fields
@@ -295,6 +357,8 @@ Address  Name              Access Fields
 0x54+8c  OVER_RANGE        RO     samples with the over-range bit
 0x55+8c  OUT_OF_RANGE      RO     events with a bin outside the spectrum
 0x56+8c  SKIPPED           RO     events that skipped the histogram
+0x70+2c  REAL_TIME         RO     samples of channel c that reached their decision (section 3.4)
+0x71+2c  LIVE_TIME         RO     live samples among them (section 3.4)
 ======== ================= ====== ==============================================================================
 
 The reset value of every RW field is 0, except GAIN (32,768) and SHAPE (k = 16, m = 8, L = 4, energy_shift = 0).
@@ -366,9 +430,31 @@ BIST against functional access                While BIST is active, events leavi
                                               counted in EVENTS_DROPPED, reads of the spectrum and histograms return
                                               0, and no channel samples. After BIST the spectrum and histograms hold
                                               undefined data. Both are cleared by CMD.clear_spectrum before use.
+Counter clear against acquisition             CMD.clear_counters clears REAL_TIME, LIVE_TIME, TRIGGERS, PILEUPS,
+                                              EVENTS, LOST and OVER_RANGE of every channel at one core clock edge,
+                                              in the third core cycle after the write is decoded, also while the
+                                              channels acquire. The samples that have reached the counts by that
+                                              edge are cleared, and every later sample is counted. The first sample
+                                              counted after the clear is decided between 6 core cycles before and
+                                              20 core cycles after the rising edge of spi_sck that samples bit 0 of
+                                              the CMD word, so a sample decided before the clear can still be
+                                              counted after it. The span of a trigger decided before the clear
+                                              keeps its samples dead after it. The first sample counted can be
+                                              found from REAL_TIME read after acquisition stops, which then sets
+                                              LIVE_TIME and TRIGGERS exactly.
+Read against a counter clear                  The register file serves one SPI word at a time, so no read is decoded
+                                              in the cycle of a clear. A read decoded before the clear edge returns
+                                              the old count.
 Channel soft reset in mid-traffic             The channel stops sampling and its FIFO is emptied, and those events
                                               are discarded uncounted. Its events already in the lanes and banks are
-                                              still counted. Its counters are kept. After the reset it restarts as
-                                              section 3.3 says.
-Write to SHAPE during acquisition             The channel restarts.
+                                              still counted. The samples in its pipeline are discarded (section
+                                              3.3), and a decided sample whose count has not yet reached the core
+                                              domain can be lost with them. Its counters are kept. After the reset
+                                              it restarts as section 3.3 says, so its next 2k+m samples are dead.
+Read against a channel soft reset             A read decoded in the cycle in which the soft reset is asserted, or
+                                              while the channel is in reset, returns the count as it stands. The
+                                              channel's counts do not change while it is in reset, and they continue
+                                              from the kept values after it.
+Write to SHAPE during acquisition             The channel restarts, and the sample of the restart and the 6 samples
+                                              before it are never decided (section 3.3).
 ============================================= ======================================================================

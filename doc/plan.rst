@@ -29,7 +29,7 @@ Unit                  Module         Clock          Instances Function
 ===================== ============== ============== ========= ========================================================
 ADC capture           adc_capture    adc_dco        4         DDR capture of seven data bits and one over-range bit
 Shaper                shaper         adc_dco        4         energy and trigger filters, pile-up rejection, baseline,
-                                                              event builder, rate counters
+                                                              event builder, rate and time counters
 Delay line            delay_line     adc_dco        8         one two-port 256x16 macro used as a ring of 1 to 255
                                                               samples
 Event FIFO            event_fifo     adc_dco, core  4         asynchronous FIFO of 8 events with Gray pointers
@@ -91,6 +91,12 @@ samples would leave the whole falling edge of that trapezoid, k samples long, in
 Pile-up rejection holds each trigger for k + m samples before its event is released, because a second trigger in that
 time rejects both. The baseline and the rate counters (triggers, pile-ups, events, lost, over-range) run in the
 adc_dco domain and are made readable in the core domain through Gray code and synchronizers.
+
+The time base (REAL_TIME and LIVE_TIME, interface datasheet, section 3.4) is counted at the trigger decision in the
+event builder, where the triggers are counted. Every decided sample steps real time, and a settled sample that lies
+at least k + m samples after the last trigger, or follows none, also steps live time. Both counters cross to the core
+domain through the same Gray-coded count crossing as the rate counters, so they clear and are kept over a soft reset
+in the same way.
 
 1.3 Event FIFOs
 ---------------

@@ -22,6 +22,10 @@ GAIN_RESET = 32768
 OFFSET_MIN = -(1 << 21)
 OFFSET_MAX = (1 << 21) - 1
 DITHER_MASK = 0x3FF
+COUNTER_MASK = 0xFFFFFFFF
+
+# adc_dco periods from taking a sample to its trigger decision
+DECISION_DELAY = 6
 
 # core_clk cycles per adc_dco period, as 115/50
 CORE_CYCLES_PER_TEN_SAMPLES = 23
@@ -111,6 +115,7 @@ class Shaper:
         self.baseline = 0
         self.pending = []
         self.last_trigger = None
+        self.live = False
 
     def step(self, sample):
         """Process x[n]; return (trigger, new pile-ups, event energy or None)."""
@@ -147,6 +152,10 @@ class Shaper:
                 pileups += 1
             self.pending.append(current)
             self.last_trigger = n
+
+        # live time
+        # A trigger makes itself and the next k+m-1 samples dead, and a later trigger restarts that span.
+        self.live = settled and (self.last_trigger is None or n - self.last_trigger >= k + m)
 
         # baseline
         # The window includes sample n, so a trigger sample is never quiet, because s already holds the pulse.
@@ -197,8 +206,9 @@ class EventFifo:
 
 
 class Channel:
-    def __init__(self, index):
+    def __init__(self, index, decision_delay=0):
         self.index = index
+        self.decision_delay = decision_delay
         self.acq_gate = False
         self.fifo = EventFifo()
         self.reset()
@@ -208,6 +218,8 @@ class Channel:
         self.soft_reset = False
         self.shaper = Shaper()
         self.fifo.clear()
+        self.pipeline = deque()
+        self.skip = False
         self.clear_counters()
 
     def clear_counters(self):
@@ -216,13 +228,19 @@ class Channel:
         self.events = 0
         self.lost = 0
         self.over_range = 0
+        self.real_time = 0
+        self.live_time = 0
 
     @property
     def acquiring(self):
         return self.enable and self.acq_gate and not self.soft_reset
 
+    # With decision_delay = 0 a sample is decided as it is taken and a restart falls between two samples. With
+    # DECISION_DELAY the channel follows the pins instead: a restart discards the samples still waiting for their
+    # decision, and a SHAPE write while acquiring also skips the next sample.
     def restart(self):
         self.shaper.restart()
+        self.pipeline.clear()
 
     # control
     def set_enable(self, level):
@@ -238,6 +256,8 @@ class Channel:
     def set_soft_reset(self, level):
         if level:
             self.fifo.clear()
+            self.pipeline.clear()
+            self.skip = False
         if self.soft_reset and not level:
             self.restart()
         self.soft_reset = level
@@ -247,6 +267,7 @@ class Channel:
         if not shape.valid():
             return False
         self.shaper.shape = shape
+        self.skip = self.decision_delay > 0 and self.acquiring
         self.restart()
         return True
 
@@ -268,13 +289,31 @@ class Channel:
 
     # one adc_dco period
     def clock(self, sample, over_range=0):
-        if not self.acquiring:
+        taken = None
+        if self.acquiring:
+            if self.skip:
+                self.skip = False
+            else:
+                taken = sample
+                if over_range:
+                    self.over_range += 1
+
+        # samples already taken are still decided after a stop
+        self.pipeline.append(taken)
+        if len(self.pipeline) <= self.decision_delay:
             return None
-        if over_range:
-            self.over_range += 1
+        decided = self.pipeline.popleft()
+        if decided is None:
+            return None
+        return self.decide(decided)
+
+    def decide(self, sample):
         trigger, pileups, energy = self.shaper.step(sample)
         self.triggers += int(trigger)
         self.pileups += pileups
+        self.real_time = (self.real_time + 1) & COUNTER_MASK
+        if self.shaper.live:
+            self.live_time = (self.live_time + 1) & COUNTER_MASK
         if energy is None:
             return None
         if self.fifo.push(energy):
@@ -445,11 +484,11 @@ class Calibration:
 
 
 class DataPath:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=4, decision_delay=0):
         if lanes not in (2, 4):
             raise ValueError("N_LANES must be 2 or 4")
         self.lane_count = lanes
-        self.channels = [Channel(c) for c in range(CHANNELS)]
+        self.channels = [Channel(c, decision_delay) for c in range(CHANNELS)]
         self.reset()
 
     def reset(self):
@@ -622,6 +661,19 @@ def scenario_pileup():
     return lines
 
 
+def scenario_time_base():
+    lines = []
+    k, m = 20, 5
+    for pulses in ([(200, 100)], [(200, 100), (210, 100)], [(200, 100), (210, 100), (220, 100)]):
+        channel = Channel(0)
+        channel.start(Shape(k=k, m=m), threshold=50)
+        run_channel(channel, steps(400, 1000, pulses))
+        expected = 2 * k + m + pulses[-1][0] - pulses[0][0] + k + m
+        lines.append(f"triggers at {[time for time, _ in pulses]}  real {channel.real_time}  live {channel.live_time}  "
+                     f"dead {channel.real_time - channel.live_time}  (expected {expected})")
+    return lines
+
+
 def dither_counts(lanes, rounds, offsets=(0, -384, -511, 383)):
     """Events of 1000 + 100c on every channel; return (r, bin count, bin+1 count) per channel."""
     datapath = DataPath(lanes)
@@ -704,6 +756,7 @@ SCENARIOS = {
     "dither": scenario_dither,
     "fit": scenario_fit,
     "saturation": scenario_saturation,
+    "time_base": scenario_time_base,
 }
 
 

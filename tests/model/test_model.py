@@ -2,6 +2,7 @@
 # test_model.py   Worked cases for the data path reference model
 # ------------------------------------------------------------------
 
+import random
 import sys
 from pathlib import Path
 
@@ -475,6 +476,214 @@ def test_fitter_serves_ready_channels_in_turn():
     for _ in range(4):
         datapath.core_cycle()
     assert [len(datapath.calibration[c].history) for c in (0, 1)] == [3, 4]
+
+
+# ------------------------------------------------------------------
+# Time base
+# ------------------------------------------------------------------
+
+TIME_BASE_SHAPES = [(20, 5), (16, 8), (10, 0)]
+
+
+def time_base_channel(k, m, decision_delay=0):
+    channel = cm.Channel(0, decision_delay)
+    channel.start(cm.Shape(k=k, m=m), threshold=50)
+    return channel
+
+
+def decisions(channel, samples):
+    """Clock samples; return (n, trigger, live) for every sample decided."""
+    decided = []
+    for sample in samples:
+        real, live, triggers = channel.real_time, channel.live_time, channel.triggers
+        channel.clock(sample)
+        if channel.real_time != real:
+            decided.append((channel.shaper.n - 1, channel.triggers != triggers, channel.live_time != live))
+    return decided
+
+
+def expected_live(decided, k, m):
+    triggers = [n for n, trigger, _ in decided if trigger]
+    return [n >= 2 * k + m and not any(t <= n <= t + k + m - 1 for t in triggers) for n, _, _ in decided]
+
+
+@pytest.mark.parametrize("k, m", TIME_BASE_SHAPES)
+def test_settle_span_is_dead(k, m):
+    settle = 2 * k + m
+    channel = time_base_channel(k, m)
+    cm.run_channel(channel, [1000] * settle)
+    assert (channel.real_time, channel.live_time) == (settle, 0)
+
+    channel.clock(1000)
+    assert (channel.real_time, channel.live_time) == (settle + 1, 1)
+    cm.run_channel(channel, [1000] * 100)
+    assert (channel.real_time, channel.live_time) == (settle + 101, 101)
+
+
+@pytest.mark.parametrize("k, m", TIME_BASE_SHAPES)
+def test_single_trigger_dead_span(k, m):
+    start = 2 * k + m + 30
+    channel = time_base_channel(k, m)
+    decided = decisions(channel, cm.steps(start + 100, 1000, [(start, 100)]))
+
+    assert [n for n, trigger, _ in decided if trigger] == [start]
+    dead = [n for n, _, live in decided if not live]
+    assert dead == list(range(2 * k + m)) + list(range(start, start + k + m))
+    assert channel.real_time == start + 100
+    assert channel.real_time - channel.live_time == 2 * k + m + k + m
+
+
+@pytest.mark.parametrize("k, m", TIME_BASE_SHAPES)
+@pytest.mark.parametrize("count", [2, 3])
+@pytest.mark.parametrize("spacing", ["short", "last_dead"])
+def test_trigger_chain_extends_dead_span(k, m, count, spacing):
+    gap = 5 if spacing == "short" else k + m - 1
+    start = 2 * k + m + 30
+    times = [start + i * gap for i in range(count)]
+    channel = time_base_channel(k, m)
+    decided = decisions(channel, cm.steps(times[-1] + 100, 1000, [(t, 100) for t in times]))
+
+    assert [n for n, trigger, _ in decided if trigger] == times
+    assert channel.pileups == count
+    dead = [n for n, _, live in decided if not live]
+    assert dead == list(range(2 * k + m)) + list(range(start, times[-1] + k + m))
+    assert channel.real_time - channel.live_time == 2 * k + m + times[-1] - start + k + m
+
+
+@pytest.mark.parametrize("k, m", TIME_BASE_SHAPES)
+def test_trigger_after_dead_span_starts_own_span(k, m):
+    start = 2 * k + m + 30
+    times = [start, start + k + m]
+    channel = time_base_channel(k, m)
+    decided = decisions(channel, cm.steps(times[-1] + 100, 1000, [(t, 100) for t in times]))
+
+    assert [n for n, trigger, _ in decided if trigger] == times
+    assert channel.pileups == 0
+    assert channel.real_time - channel.live_time == 2 * k + m + 2 * (k + m)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (4, 0)])
+def test_time_base_wraps(k, m):
+    channel = time_base_channel(k, m)
+    cm.run_channel(channel, [1000] * (2 * k + m))
+    channel.real_time = cm.COUNTER_MASK - 2
+    channel.live_time = cm.COUNTER_MASK - 1
+    cm.run_channel(channel, [1000] * 5)
+    assert (channel.real_time, channel.live_time) == (2, 3)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (16, 8)])
+def test_clear_inside_dead_span(k, m):
+    start = 2 * k + m + 30
+    channel = time_base_channel(k, m)
+    samples = cm.steps(start + 100, 1000, [(start, 100)])
+    cm.run_channel(channel, samples[:start + 3])
+    channel.clear_counters()
+    assert (channel.real_time, channel.live_time, channel.triggers) == (0, 0, 0)
+
+    cm.run_channel(channel, samples[start + 3:])
+    assert channel.real_time == 97
+    assert channel.live_time == 97 - (k + m - 3)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (10, 0)])
+def test_reset_clears_time_base(k, m):
+    channel = time_base_channel(k, m)
+    cm.run_channel(channel, [1000] * 200)
+    channel.reset()
+    assert (channel.real_time, channel.live_time) == (0, 0)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (10, 0)])
+def test_soft_reset_keeps_time_base(k, m):
+    channel = time_base_channel(k, m)
+    cm.run_channel(channel, cm.steps(300, 1000, [(150, 100)]))
+    kept = (channel.real_time, channel.live_time)
+    assert kept == (300, 300 - (2 * k + m) - (k + m))
+
+    channel.set_soft_reset(True)
+    cm.run_channel(channel, cm.steps(40, 1100, [(10, 100)]))
+    assert (channel.real_time, channel.live_time) == kept
+
+    channel.set_soft_reset(False)
+    assert channel.shaper.n == 0
+    cm.run_channel(channel, [1100] * 200)
+    assert channel.real_time == kept[0] + 200
+    assert channel.live_time == kept[1] + 200 - (2 * k + m)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (16, 8)])
+def test_delayed_decision_matches_and_drains_after_stop(k, m):
+    samples = cm.steps(600, 1000, [(150, 100), (160, 100), (400, 100)])
+    immediate = time_base_channel(k, m)
+    cm.run_channel(immediate, samples)
+
+    delayed = time_base_channel(k, m, cm.DECISION_DELAY)
+    cm.run_channel(delayed, samples)
+    assert delayed.real_time == len(samples) - cm.DECISION_DELAY
+
+    delayed.set_acq_gate(False)
+    cm.run_channel(delayed, [1000] * 20)
+    counts = (delayed.real_time, delayed.live_time, delayed.triggers, delayed.pileups, delayed.events)
+    assert counts == (immediate.real_time, immediate.live_time, immediate.triggers, immediate.pileups,
+                      immediate.events)
+    assert counts[:3] == (600, 600 - (2 * k + m) - (160 + k + m - 150) - (k + m), 3)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (16, 8)])
+def test_shape_write_discards_pipeline(k, m):
+    before, after = 300, 200
+    channel = time_base_channel(k, m, cm.DECISION_DELAY)
+    cm.run_channel(channel, cm.steps(before, 1000, [(before - 3, 100)]))
+    assert channel.write_shape(cm.Shape(k=k, m=m))
+    cm.run_channel(channel, [1100] * after)
+    channel.set_acq_gate(False)
+    cm.run_channel(channel, [1100] * 20)
+
+    assert channel.real_time == before + after - cm.DECISION_DELAY - 1
+    assert channel.triggers == 0
+    assert channel.shaper.n == after - 1
+    settle = 2 * k + m
+    assert channel.live_time == (before - cm.DECISION_DELAY - settle) + (after - 1 - settle)
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (10, 0)])
+def test_soft_reset_discards_pipeline(k, m):
+    channel = time_base_channel(k, m, cm.DECISION_DELAY)
+    cm.run_channel(channel, cm.steps(200, 1000, [(197, 100)]))
+    channel.set_soft_reset(True)
+    cm.run_channel(channel, [1100] * 20)
+    assert (channel.real_time, channel.triggers) == (200 - cm.DECISION_DELAY, 0)
+
+    channel.set_soft_reset(False)
+    cm.run_channel(channel, [1100] * 100)
+    channel.set_acq_gate(False)
+    cm.run_channel(channel, [1100] * 20)
+    assert channel.real_time == 300 - cm.DECISION_DELAY
+    assert channel.live_time == (200 - cm.DECISION_DELAY - (2 * k + m)) + (100 - (2 * k + m))
+
+
+@pytest.mark.parametrize("k, m", [(20, 5), (16, 8), (10, 0)])
+def test_dead_samples_follow_definition(k, m):
+    generator = random.Random(k * 256 + m)
+    channel = cm.Channel(0)
+    channel.start(cm.Shape(k=k, m=m), threshold=15)
+    decided = []
+    for run in range(3):
+        pulses = []
+        time = generator.randint(0, 40)
+        while time < 3000:
+            pulses.append((time, generator.randint(20, 80)))
+            time += generator.randint(1, 60)
+        run_decided = decisions(channel, cm.steps(3000, 1000, pulses))
+        assert sum(trigger for _, trigger, _ in run_decided) > 50
+        assert [live for _, _, live in run_decided] == expected_live(run_decided, k, m)
+        decided += run_decided
+        channel.write_shape(cm.Shape(k=k, m=m))
+
+    dead = sum(not live for _, _, live in decided)
+    assert channel.real_time == len(decided) == 9000
+    assert channel.real_time - channel.live_time == dead
 
 
 # ------------------------------------------------------------------
