@@ -21,3 +21,10 @@ GDS_MERGE = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # Simulation in four states: an option file (-f) and a top (-top) follow
 SIMULATE = poppy sim --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps
+
+# Added logic of an ECO, synthesized alone at the slow corner, with no
+# clock gates and registers as written; --top, --sdc, -o and the files
+# follow
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SYNTHESIZE_CONE = gatesyn --lib $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    --lef $(KIT_CELLS)/lef/sg13g2_tech.lef --threads $(THREADS) --dont-use sg13g2_sighold --same-polarity
