@@ -132,65 +132,95 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # Project checks
 # ------------------------------------------------------------------
 
-CHECK_DIR := build/checks
+# The checks read the release layout unless told otherwise. Another
+# layout is named by its folder (6_final.odb, 6_final.def,
+# scan_chains.txt) and needs a CHECK_DIR of its own, because a netlist
+# written from one layout must never be taken for another's.
+CHECK_DIR       ?= build/checks
+CHECK_LAYOUT    ?= $(FLOW_DIR)
+CHECK_START     ?= $(FLOW_DIR)/2_floorplan.odb
+CHECK_SYNTHESIS ?= $(SYNTH_DIR)/chukar.v
+CHECK_NETLIST   ?= $(CHECK_SYNTHESIS)
+CHECK_SIGNOFF   ?= build/signoff/chukar
+DESIGN_JSON     ?= design.json
+
+ifneq ($(abspath $(CHECK_LAYOUT)),$(abspath $(FLOW_DIR)))
+ifeq ($(abspath $(CHECK_DIR)),$(abspath build/checks))
+$(error CHECK_LAYOUT=$(CHECK_LAYOUT) needs a CHECK_DIR other than build/checks)
+endif
+endif
+
+# RTL and bench files of the design description, so that a patched copy
+# is brought up to date before a check reads it
+CHECK_SOURCES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
+	design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"])' $(DESIGN_JSON)))
 
 .PHONY: check-bench check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
 	clock-trees adc-window ir-scaled
 
 # Every testbench run on the RTL in the four-state simulator
-check-bench: $(RTL) $(wildcard tb/*.sv) design.json scripts/bench_rtl.sh
-	SIMULATE="$(SIMULATE)" BENCH_DIR=$(CHECK_DIR)/bench scripts/bench_rtl.sh
+check-bench: $(CHECK_SOURCES) $(DESIGN_JSON) scripts/bench_rtl.sh
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) BENCH_DIR=$(CHECK_DIR)/bench scripts/bench_rtl.sh
 
-# Placed design against the floorplan and scan targets
+# Placed design against the floorplan and scan targets. Only the release
+# layout has a placed database.
 check-floorplan: $(FLOW_DIR)/3_place.odb scripts/floorplan_check.tcl
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DB=$< CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt $(PNR) scripts/floorplan_check.tcl 2>&1 \
 	    | tee $(CHECK_DIR)/floorplan.log
 
-# Share of flops behind clock gates, on the latest netlist
-check-gating: $(SYNTH_DIR)/chukar.v scripts/gate_share.tcl
+# Share of flops behind clock gates, on the latest netlist. After an ECO
+# on the routed layout that is the one written from its final database.
+check-gating: $(CHECK_NETLIST) scripts/gate_share.tcl
 	@mkdir -p $(CHECK_DIR)
 	GATE_NETLIST=$< $(PNR) scripts/gate_share.tcl 2>&1 | tee $(CHECK_DIR)/gate_share.log
 
 # Starting and final utilization
-utilization: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/6_final.odb scripts/utilization.tcl
+utilization: $(CHECK_START) $(CHECK_LAYOUT)/6_final.odb scripts/utilization.tcl
 	@mkdir -p $(CHECK_DIR)
 	UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
-	UTIL_LAYOUT=$(FLOW_DIR)/6_final.odb $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
+	UTIL_LAYOUT=$(CHECK_LAYOUT)/6_final.odb $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
 
 # No unknown control output after reset, on RTL and netlist
-check-reset-x: $(SYNTH_DIR)/chukar.v scripts/reset_x.sh $(wildcard tests/reset_x/*.sv)
+check-reset-x: $(CHECK_SYNTHESIS) scripts/reset_x.sh $(wildcard tests/reset_x/*.sv) $(CHECK_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)
-	SIMULATE="$(SIMULATE)" RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x scripts/reset_x.sh rtl netlist
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x \
+	    scripts/reset_x.sh rtl netlist
 
-# Final netlist, from the final database
-$(CHECK_DIR)/chukar_final.v: $(FLOW_DIR)/6_final.odb flow/netlist.tcl
+# Final netlist, from the final database. The folder of that database is
+# kept beside it, so that a netlist of another layout is never reused.
+$(CHECK_DIR)/final_layout.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(CHECK_LAYOUT)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECK_DIR)/chukar_final.v: $(CHECK_LAYOUT)/6_final.odb $(CHECK_DIR)/final_layout.txt flow/netlist.tcl
 	@mkdir -p $(CHECK_DIR)
 	FLOW_DB=$< NETLIST_FILE=$@ $(PNR) flow/netlist.tcl > $(CHECK_DIR)/final_netlist.log 2>&1
 
 # Power ratios of the idle and one-channel runs, and SRAM enables in idle.
 # POWER_SPEF takes sign-off's typical parasitics once they exist.
-POWER_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+POWER_LAYOUT ?= $(CHECK_LAYOUT)/6_final.odb
 POWER_SPEF   ?=
-check-power: $(POWER_LAYOUT) scripts/power.py scripts/power.tcl tests/power/power_dump.sv
+check-power: $(POWER_LAYOUT) scripts/power.py scripts/power.tcl tests/power/power_dump.sv $(CHECK_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/power.py --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --pnr "$(PNR)" \
+	python3 scripts/power.py --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --pnr "$(PNR)" --design $(DESIGN_JSON) \
 	    --threads $(THREADS) --out $(CHECK_DIR)/power 2>&1 | tee $(CHECK_DIR)/power.log
 
 # Flush of every scan chain on the final netlist
-check-scan-flush: $(CHECK_DIR)/chukar_final.v $(FLOW_DIR)/scan_chains.txt scripts/scan_flush.sh
+check-scan-flush: $(CHECK_DIR)/chukar_final.v $(CHECK_LAYOUT)/scan_chains.txt scripts/scan_flush.sh
 	@mkdir -p $(CHECK_DIR)
-	SIMULATE="$(SIMULATE)" FLUSH_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $< $(FLOW_DIR)/scan_chains.txt
+	SIMULATE="$(SIMULATE)" FLUSH_DIR=$(CHECK_DIR)/scan_flush scripts/scan_flush.sh $< $(CHECK_LAYOUT)/scan_chains.txt
 
 # Memory BIST through the TAP on the final netlist
-check-bist: $(CHECK_DIR)/chukar_final.v scripts/bist_run.sh
+check-bist: $(CHECK_DIR)/chukar_final.v scripts/bist_run.sh $(CHECK_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)
-	SIMULATE="$(SIMULATE)" BIST_DIR=$(CHECK_DIR)/bist scripts/bist_run.sh $<
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) BIST_DIR=$(CHECK_DIR)/bist scripts/bist_run.sh $<
 
 # Insertion delay and skew of every clock and root gate, one corner a
 # session. CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST take sign-off's
 # parasitics; left empty, the routed metal is extracted.
-CLOCK_LAYOUT    ?= $(FLOW_DIR)/6_final.odb
+CLOCK_LAYOUT    ?= $(CHECK_LAYOUT)/6_final.odb
 CLOCK_SDC       ?= constraints/func.sdc
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
@@ -206,9 +236,9 @@ clock-trees: $(CLOCK_LAYOUT) scripts/clock_tree.tcl
 # with sign-off's parasitics, then again with each pin's bond pad, which
 # extraction leaves out. WINDOW_PORTS may name other ports, and the
 # check stops on a port that reaches no capture register.
-WINDOW_SPEF_SLOW ?= build/signoff/chukar/parasitics/slow_1p08V_125C.spef
-WINDOW_SPEF_FAST ?= build/signoff/chukar/parasitics/fast_1p32V_m40C.spef
-adc-window: $(FLOW_DIR)/6_final.odb scripts/adc_window.tcl
+WINDOW_SPEF_SLOW ?= $(CHECK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+WINDOW_SPEF_FAST ?= $(CHECK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+adc-window: $(CHECK_LAYOUT)/6_final.odb scripts/adc_window.tcl
 	@mkdir -p $(CHECK_DIR)
 	for pad in 0 1; do \
 	    suffix=; if [ $$pad = 1 ]; then suffix=_bond_pad; fi; \
@@ -242,10 +272,11 @@ ir-scaled: scripts/ir_drop.tcl scripts/ir_map.py
 # IR drop pictures from sign-off's voltages
 ir-maps: scripts/ir_map.py
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/ir_map.py build/signoff/chukar/ir/*.voltage.csv --out $(CHECK_DIR)/ir
+	python3 scripts/ir_map.py $(CHECK_SIGNOFF)/ir/*.voltage.csv --out $(CHECK_DIR)/ir
 
 # Signal pin density of the routed layout, with the gcell edges that
-# global routing left over their capacity
+# global routing left over their capacity. Only the release layout keeps
+# its routed database.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 congestion-map: $(FLOW_DIR)/5_route.odb scripts/congestion_map.py scripts/png_picture.py
 	@mkdir -p $(CHECK_DIR)
@@ -364,10 +395,18 @@ ci:
 
 .PHONY: signoff
 
-# Every result from the RTL to GDS, the sign-off command and the
-# project's own checks; outside CI. RECORD=1 has the sign-off command
-# write its figures to runs/signoff.csv, to be committed after a change
-# that moves them.
+# Both layouts, release and ECO, from the RTL to GDS, the sign-off
+# command on each configuration and the project's own checks on each
+# layout; outside CI. Only SIGNOFF PASS passes. RECORD=1 has the sign-off
+# command write its figures to runs/signoff.csv, to be committed after a
+# change that moves them. SIGNOFF_OUTPUT=FILE takes a recorded output of
+# the command for every configuration instead of running it.
 RECORD ?= 0
 signoff:
 	SIGNOFF_RECORD=$(RECORD) scripts/signoff.sh
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+include eco/eco.mk

@@ -5,21 +5,23 @@
 set -uo pipefail
 
 # SIMULATE is the simulator's command line, which takes an option file
-# (-f), a top (-top) and plusargs. BENCH_FAULT, a sed script, changes a
-# copy of the bench files first, to see the check fail.
+# (-f), a top (-top) and plusargs. DESIGN_JSON may name another design
+# description, such as a patched copy's. BENCH_FAULT, a sed script,
+# changes a copy of the bench files first, to see the check fail.
 : "${SIMULATE:?no simulator command line}"
 out=${BENCH_DIR:-build/checks/bench}
+design_json=${DESIGN_JSON:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$out"
 mkdir -p "$out"
 
 design() {
-  python3 -c "import json, sys; design = json.load(open('design.json')); print($1)"
+  python3 -c "import json, sys; design = json.load(open(sys.argv[1])); print($1)" "$design_json"
 }
-bench=$(design '"\n".join(design["bench"]["files"])') || { echo "BENCH FAIL: no bench files in design.json"; exit 1; }
+bench=$(design '"\n".join(design["bench"]["files"])') || { echo "BENCH FAIL: no bench files in $design_json"; exit 1; }
 runs=$(design '" ".join(a.split("=", 1)[1] for a in design["bench"]["plusargs"] if a.startswith("+test="))')
 if [ -z "$runs" ]; then
-  echo "BENCH FAIL: no runs in design.json"
+  echo "BENCH FAIL: no runs in $design_json"
   exit 1
 fi
 

@@ -6,9 +6,11 @@ set -euo pipefail
 
 # Argument: the netlist. SIMULATE is the simulator's command line, which
 # takes an option file (-f), a top (-top) and plusargs. BIST_BENCH may
-# list the bench files in compile order; else design.json's are taken.
+# list the bench files in compile order; else those of the design
+# description (DESIGN_JSON, by default design.json) are taken.
 : "${SIMULATE:?no simulator command line}"
 netlist=${1:?netlist}
+design_json=${DESIGN_JSON:-design.json}
 out=${BIST_DIR:-build/checks/bist}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
@@ -16,11 +18,12 @@ test -f "$netlist" || { echo "BIST FAIL: no netlist $netlist"; exit 1; }
 
 {
   echo "-DFUNCTIONAL"
-  python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if f.endswith("_pkg.sv")))'
+  python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if f.endswith("_pkg.sv")))' \
+    "$design_json"
   if [ -n "${BIST_BENCH:-}" ]; then
     printf '%s\n' $BIST_BENCH
   else
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_json"
   fi
   echo tests/bist/sram_bist_probe.sv
   echo "$netlist"

@@ -37,6 +37,12 @@ signoff_step() {
 step model             python3 -m pytest -q -p no:cacheprovider tests/model
 step function          signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 step bench-four-state  make check-bench
+
+# ECO: the patched copy of the RTL and bench under its own configuration
+step eco-source        make eco-source
+step eco-function      signoff run signoff/chukar-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+step eco-four-state    make check-bench DESIGN_JSON=eco/design.json CHECK_DIR=build/eco/checks
+
 step place             make ci-place
 step floorplan         make check-floorplan
 step equivalence       make equivalence

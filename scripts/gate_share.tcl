@@ -17,6 +17,10 @@ if {[info exists ::env(GATE_DB)]} {
     foreach macro $macro_masters {
         read_lef $kit/sg13g2_sram/lef/$macro.lef
     }
+
+    # A netlist written from a final layout also holds the bond pads
+    source flow/settings/finish.tcl
+    read_lef $bond_pad_lef
     foreach lib [dict get $corner_libs slow] {
         read_liberty $lib
     }

@@ -18,7 +18,9 @@ parser.add_argument("--layout", required=True, type=pathlib.Path, help="layout d
 parser.add_argument("--spef", default="", help="parasitics of the layout at the typical corner; else estimates")
 parser.add_argument("--pnr", required=True, help="command line that runs an OpenROAD Tcl script")
 parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/checks/power"))
-parser.add_argument("--bench", nargs="*", help="bench files, in compile order; default those of design.json")
+parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"),
+                    help="design description whose packages and bench files are compiled")
+parser.add_argument("--bench", nargs="*", help="bench files, in compile order; default those of the design description")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--reuse", type=pathlib.Path,
                     help="output folder of an earlier run, whose dumps and windows are priced again without simulating")
@@ -78,7 +80,7 @@ def build():
     pads.write_text(re.sub(r"module sg13g2_IOPadIn \(.*?endmodule", "",
                            (KIT / "sg13g2_io/verilog/sg13g2_io.v").read_text(), flags=re.S))
 
-    design = json.loads(pathlib.Path("design.json").read_text())
+    design = json.loads(arguments.design.read_text())
     bench = arguments.bench or design["bench"]["files"]
     packages = [name for name in design["files"] if name.endswith("_pkg.sv")]
     sources = packages + bench + ["tests/power/power_dump.sv", str(netlist), str(cells),

@@ -5,11 +5,13 @@
 set -euo pipefail
 
 # SIMULATE is the simulator's command line, which takes an option file
-# (-f) and a top (-top). RESET_X_RTL and RESET_X_NETLIST may name other
-# sources, and the arguments pick the views (rtl, netlist).
+# (-f) and a top (-top). DESIGN_JSON may name another design description
+# for the RTL, RESET_X_RTL and RESET_X_NETLIST other sources, and the
+# arguments pick the views (rtl, netlist).
 : "${SIMULATE:?no simulator command line}"
 rtl_dir=${RESET_X_RTL:-rtl}
 netlist=${RESET_X_NETLIST:-build/synth/chukar.v}
+design_json=${DESIGN_JSON:-design.json}
 out=${RESET_X_DIR:-build/checks/reset_x}
 views=${*:-rtl netlist}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -34,12 +36,12 @@ failed=""
 for view in $views; do
   case $view in
     rtl)
-      python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' \
+      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" \
         | sed "s|^rtl/|$rtl_dir/|" > "$out/$view.f"
       ;;
     netlist)
       test -f "$netlist" || { echo "RESET-X FAIL $view: no netlist $netlist"; failed="$failed $view"; continue; }
-      echo "$netlist" > "$out/$view.f"
+      printf '%s\n' "$netlist" tests/netlist/bondpad_70x70.v > "$out/$view.f"
       ;;
     *)
       echo "RESET-X FAIL: unknown view $view"

@@ -1,55 +1,156 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff.sh   Full sign-off run and the project's own checks
+# signoff.sh   Sign-off of the release and ECO layouts
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/signoff/chukar
 log_dir=build/signoff/logs
 mkdir -p "$log_dir"
 passed=0
 failed=0
 failures=""
 
+tally() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $seconds s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  $seconds s  (log: $log_dir/$name.log)"
+  fi
+}
+
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name  $((SECONDS - start)) s  (log: $log_dir/$name.log)"
-  fi
+  local status=0
+  "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+  tally "$name" $status $((SECONDS - start))
   tail -n 3 "$log_dir/$name.log"
 }
 
-# Layout to GDS
-step layout      make final
+# A step that needs a layout whose build failed is counted as failed
+# without running, so that make does not start that build again
+needs() {
+  local layout=$1 name=$2
+  shift 2
+  if [[ " $failures " == *" $layout "* ]]; then
+    echo "not run: the $layout step failed" > "$log_dir/$name.log"
+    tally "$name" 1 0
+    cat "$log_dir/$name.log"
+  else
+    step "$name" "$@"
+  fi
+}
 
-# Sign-off command; OPEN counts as a pass here, its open items are listed
+# ------------------------------------------------------------------
+# Layouts to GDS
+# ------------------------------------------------------------------
+
+step layout      make final
+step eco-layout  make eco-final
+
+# ------------------------------------------------------------------
+# Sign-off command, both configurations side by side
+# ------------------------------------------------------------------
+
+# Configuration, output folder, step name and layout step of each run
+configurations=(
+  "signoff/chukar.toml      build/signoff/chukar      signoff      layout"
+  "signoff/chukar-eco.toml  build/signoff/chukar-eco  eco-signoff  eco-layout"
+)
+
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-step signoff     signoff run signoff/chukar.toml --out "$out" "${record[@]}"
 
-# Project checks on the final design, with sign-off's typical parasitics
-spef=$(ls "$out"/parasitics/typ*.spef 2>/dev/null | head -n 1)
-step gating      make check-gating
-step power       make check-power POWER_SPEF="$spef"
-step reset-x     make check-reset-x
-step scan-flush  make check-scan-flush
-step bist        make check-bist
-step ir-maps     make ir-maps
-step ir-scaled   make ir-scaled
-step utilization make utilization
-step clock-trees make clock-trees CLOCK_SPEF_SLOW="$out/parasitics/slow_1p08V_125C.spef" \
-                 CLOCK_SPEF_FAST="$out/parasitics/fast_1p32V_m40C.spef"
-step adc-window  make adc-window
+# SIGNOFF_OUTPUT names a recorded output of the command, which then
+# stands for every configuration's run, so that the verdict is seen to
+# fail on an OPEN run without an hour of sign-off
+pids=()
+for entry in "${configurations[@]}"; do
+  read -r config out name layout <<< "$entry"
+  rm -f "$log_dir/$name.status"
+  if [[ " $failures " == *" $layout "* ]]; then
+    echo "not run: the $layout step failed" > "$log_dir/$name.log"
+    continue
+  fi
+  (
+    start=$SECONDS
+    status=0
+    if [ -n "${SIGNOFF_OUTPUT:-}" ]; then
+      cat "$SIGNOFF_OUTPUT" > "$log_dir/$name.log" 2>&1 || status=$?
+    else
+      signoff run "$config" --out "$out" "${record[@]}" > "$log_dir/$name.log" 2>&1 || status=$?
+    fi
+    echo "$status $((SECONDS - start))" > "$log_dir/$name.status"
+  ) &
+  pids+=($!)
+done
+wait "${pids[@]}"
+
+# OPEN and PARTIAL exit 0 as well, so only the last verdict line counts
+for entry in "${configurations[@]}"; do
+  read -r config out name layout <<< "$entry"
+  { read -r status seconds < "$log_dir/$name.status"; } 2> /dev/null || { status=1; seconds=0; }
+  verdict=$(grep '^SIGNOFF ' "$log_dir/$name.log" | tail -n 1)
+  if [[ $verdict != "SIGNOFF PASS"* ]]; then
+    status=1
+  fi
+  tally "$name" "$status" "$seconds"
+  echo "$config: ${verdict:-no verdict, $(tail -n 1 "$log_dir/$name.log")}"
+done
+
+# Two recording runs write one figures file; neither may lose its rows
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ -z "${SIGNOFF_OUTPUT:-}" ]; then
+  for entry in "${configurations[@]}"; do
+    read -r config out name layout <<< "$entry"
+    design=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"])' "$out/report.json" 2>/dev/null)
+    status=0
+    grep -q "^${design:-unknown}," runs/signoff.csv || status=$?
+    tally "$name-record" $status 0
+  done
+fi
+
+# ------------------------------------------------------------------
+# Project checks on both layouts
+# ------------------------------------------------------------------
+
+# A missing SPEF fails the check rather than falling back to estimates
+checks() {
+  local prefix=$1 layout=$2 parasitics=$3
+  shift 3
+  needs $layout ${prefix}gating      make check-gating "$@"
+  needs $layout ${prefix}power       make check-power "$@" POWER_SPEF="$parasitics/typ_1p20V_25C.spef"
+  needs $layout ${prefix}reset-x     make check-reset-x "$@"
+  needs $layout ${prefix}scan-flush  make check-scan-flush "$@"
+  needs $layout ${prefix}bist        make check-bist "$@"
+  needs $layout ${prefix}ir-scaled   make ir-scaled "$@"
+  needs $layout ${prefix}utilization make utilization "$@"
+  needs $layout ${prefix}clock-trees make clock-trees "$@" CLOCK_SPEF_SLOW="$parasitics/slow_1p08V_125C.spef" \
+                                     CLOCK_SPEF_FAST="$parasitics/fast_1p32V_m40C.spef"
+  needs $layout ${prefix}adc-window  make adc-window "$@"
+}
+
+checks "" layout build/signoff/chukar/parasitics
+needs layout ir-maps make ir-maps
+
+# The ECO adds flops on the routed layout, so gating and the reset check
+# take the netlist written from its final database
+eco_checks=(
+  CHECK_DIR=build/eco/checks
+  CHECK_LAYOUT=build/eco/flow
+  CHECK_SYNTHESIS=build/eco/checks/chukar_final.v
+  CHECK_NETLIST=build/eco/checks/chukar_final.v
+  CHECK_SIGNOFF=build/signoff/chukar-eco
+  DESIGN_JSON=eco/design.json
+)
+checks eco- eco-layout build/signoff/chukar-eco/parasitics "${eco_checks[@]}"
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
