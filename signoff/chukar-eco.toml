@@ -20,13 +20,10 @@ gds   = "build/eco/flow/6_final.gds"
 
 # The ECO adds logic, so the netlist, its logic and the clock trees'
 # sinks change; ports, pins, their order, the outline and every start
-# cell's place are kept. Fillers are named by row and site, so where a
-# new cell took their sites they are removed or narrowed.
+# cell's place are kept
 [frozen]
-start  = "build/flow/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers give way to the new cells in their sites"
+start = "build/flow/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # From the ECO plan: 2,047 cells of the added cones (447 for each
 # channel's time base, 259 for the read), at most 1,000 repair buffers;

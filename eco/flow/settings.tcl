@@ -16,9 +16,11 @@ set scan_twins {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 
-# New loads that one net of a clock, reset or scan enable tree may
-# take, so that no leaf buffer of the start layout is overloaded
-set leaf_new_loads 3
+# Fanout limit of every net, which sign-off holds the trees to as well;
+# new clock, reset and scan enable pins go in groups of this size behind
+# new drivers, and a buffer of the reset and scan enable trees
+set tree_fanout 8
+set tree_buffer sg13g2_buf_4
 
 # Rounds of the connectivity-driven placement of the new cells before
 # they are legalized, and the pin count above which a net does not pull

@@ -53,8 +53,34 @@ proc pin_net {inst pin} {
     return $net
 }
 
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
+}
+
+# A register that resets to 1 sits in a flop that resets to 0 and holds
+# its complement, so the cone takes its value through a new inverter
+proc register_output {name} {
+    global block db new_insts
+    set inst [register $name]
+    set net [pin_net $inst Q]
+    set suffix [lindex [split [string map {\\ {}} [$inst getName]] $] end]
+    if {![regexp {_[PN][PN]1[PN]?_$} $suffix] || ![regexp {dfrbpq} [[$inst getMaster] getName]]} {
+        return $net
+    }
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] [escaped "$name.value"]]
+    lappend new_insts $inverter
+    lassign [center $inst] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set value [odb::dbNet_create $block [escaped "$name.value"]]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $value
+    return $value
 }
 
 remove_fillers
@@ -157,17 +183,17 @@ foreach channel {0 1 2 3} {
     set take [register $unit.u_shaper.take]
 
     set ports [dict create]
-    dict set ports clear [pin_net [register $unit.clear_delayed] Q]
-    dict set ports valid [pin_net [register $unit.u_shaper.valid\[6\]] Q]
-    dict set ports restart [pin_net [register $unit.u_shaper.restart] Q]
-    dict set ports settled [pin_net [register $unit.u_shaper.settled\[6\]] Q]
-    dict set ports trigger [pin_net [register $unit.u_shaper.trigger\[6\]] Q]
+    dict set ports clear [register_output $unit.clear_delayed]
+    dict set ports valid [register_output $unit.u_shaper.valid\[6\]]
+    dict set ports restart [register_output $unit.u_shaper.restart]
+    dict set ports settled [register_output $unit.u_shaper.settled\[6\]]
+    dict set ports trigger [register_output $unit.u_shaper.trigger\[6\]]
     for {set bit 0} {$bit < 9} {incr bit} {
-        dict set ports age\[$bit\] [pin_net [register $unit.u_shaper.u_event_builder.age\[$bit\]] Q]
+        dict set ports age\[$bit\] [register_output $unit.u_shaper.u_event_builder.age\[$bit\]]
     }
     for {set bit 0} {$bit < 8} {incr bit} {
-        dict set ports shape_k\[$bit\] [pin_net [register $unit.adc_shape_k\[$bit\]] Q]
-        dict set ports shape_m\[$bit\] [pin_net [register $unit.adc_shape_m\[$bit\]] Q]
+        dict set ports shape_k\[$bit\] [register_output $unit.adc_shape_k\[$bit\]]
+        dict set ports shape_m\[$bit\] [register_output $unit.adc_shape_m\[$bit\]]
     }
     for {set bit 0} {$bit < 32} {incr bit} {
         dict set ports real_time\[$bit\] [odb::dbNet_create $block [escaped "$unit.real_time\[$bit\]"]]
@@ -196,11 +222,11 @@ foreach channel {0 1 2 3} {
 # 0x77 and keeps its start value otherwise
 set host u_core/u_reg_file
 set ports [dict create]
-dict set ports state\[0\] [pin_net [register $host.state\[0\]] Q]
-dict set ports state\[1\] [pin_net [register $host.state\[1\]] Q]
-dict set ports access_write [pin_net [register $host.access_write] Q]
+dict set ports state\[0\] [register_output $host.state\[0\]]
+dict set ports state\[1\] [register_output $host.state\[1\]]
+dict set ports access_write [register_output $host.access_write]
 for {set bit 0} {$bit < 16} {incr bit} {
-    dict set ports access_address\[$bit\] [pin_net [register $host.access_address\[$bit\]] Q]
+    dict set ports access_address\[$bit\] [register_output $host.access_address\[$bit\]]
 }
 set read_data {}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -226,11 +252,6 @@ puts "ECO: [llength $new_insts] cells added, [llength $new_flops] of them scan f
 # ------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Each new cell starts at its channel's counters and moves to the mean
 # of the cells that its nets reach; the start cells stay where they are
@@ -300,8 +321,14 @@ foreach inst $locked {
 # Clock, reset and scan enable leaves
 # ------------------------------------------------------------------
 
-proc is_buffer {inst} {
-    return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+proc tree_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+        return X
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+        return Y
+    }
+    return ""
 }
 
 proc driver {net} {
@@ -313,91 +340,169 @@ proc driver {net} {
     return NULL
 }
 
-# Root of a net's buffer tree, then every net below it that reaches a
-# pin of the given name
-proc tree_leaves {net pin} {
+proc fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A buffer or inverter tree from its root: each net with its depth and
+# polarity below the root
+proc tree_nets {net} {
     while {1} {
         set source [driver $net]
-        if {$source eq "NULL" || ![is_buffer [$source getInst]]} {
+        if {$source eq "NULL" || [tree_output [$source getInst]] eq ""} {
             break
         }
         set net [[[$source getInst] findITerm A] getNet]
     }
-    set leaves {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        set leaf 0
+    set found [dict create]
+    set pending [list [list $net 0 0]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending entry]
+        lassign $entry net depth polarity
+        dict set found [$net getName] [list $net $depth $polarity]
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
+            set inst [$iterm getInst]
+            set output [tree_output $inst]
+            if {[$iterm getIoType] eq "OUTPUT" || $output eq "" || [[$iterm getMTerm] getName] ne "A"} {
                 continue
             }
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq $pin} {
-                set leaf 1
+            set next [[$inst findITerm $output] getNet]
+            if {$next ne "NULL"} {
+                lappend pending [list $next [expr {$depth + 1}] [expr {$output eq "Y" ? 1 - $polarity : $polarity}]]
             }
         }
-        if {$leaf} {
-            lappend leaves $net
-        }
     }
-    return $leaves
+    return $found
 }
 
-set tree_cache [dict create]
-set leaf_loads [dict create]
-set clock_nets [dict create]
-foreach entry $tree_pins {
-    lassign $entry iterm tree
-    lassign $tree pin net
-    set key [$net getName]
-    if {![dict exists $tree_cache $key]} {
-        set leaves {}
-        foreach leaf [tree_leaves $net $pin] {
-            set source [driver $leaf]
-            lappend leaves [list $leaf [center [$source getInst]]]
-        }
-        if {[llength $leaves] == 0} {
-            error "ECO: no leaf below [$net getName]"
-        }
-        dict set tree_cache $key $leaves
+# Pins in groups of at most the fanout limit, by place: rows of the
+# pins' bounding box in x order, then runs along each row
+proc pin_groups {iterms size} {
+    set placed {}
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] x y
+        lappend placed [list $iterm $x $y]
     }
-    lassign [center [$iterm getInst]] x y
-    set best ""
-    set best_distance 0
-    foreach leaf [dict get $tree_cache $key] {
-        lassign $leaf leaf_net leaf_center
-        set loads [expr {[dict exists $leaf_loads [$leaf_net getName]] ? [dict get $leaf_loads [$leaf_net getName]] : 0}]
-        if {$loads >= $leaf_new_loads} {
-            continue
-        }
-        lassign $leaf_center leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf_net
-            set best_distance $distance
+    set count [expr {int(ceil([llength $placed] / double($size)))}]
+    set rows [expr {max(1, int(round(sqrt($count))))}]
+    set placed [lsort -real -index 2 $placed]
+    set per_row [expr {int(ceil([llength $placed] / double($rows)))}]
+    set groups {}
+    for {set row 0} {$row < $rows} {incr row} {
+        set members [lsort -real -index 1 [lrange $placed [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
+        for {set index 0} {$index < [llength $members]} {incr index $size} {
+            lappend groups [lmap entry [lrange $members $index [expr {$index + $size - 1}]] { lindex $entry 0 }]
         }
     }
-    if {$best eq ""} {
-        foreach leaf [dict get $tree_cache $key] {
-            lassign $leaf leaf_net leaf_center
-            lassign $leaf_center leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    return $groups
+}
+
+# Each group gets a new driver, fed from the nearest net of the tree
+# that has room
+set new_drivers 0
+proc attach_pins {iterms reference label} {
+    global block db tree_fanout new_insts new_drivers
+    set nets [tree_nets $reference]
+    lassign [dict get $nets [$reference getName]] - depth polarity
+    set source [driver $reference]
+    set output [tree_output [$source getInst]]
+    if {$label eq "clk" && $output ne ""} {
+        set master [[$source getInst] getMaster]
+        set parent_depth [expr {$depth - 1}]
+        set parent_polarity [expr {$output eq "Y" ? 1 - $polarity : $polarity}]
+    } elseif {$label eq "clk"} {
+        error "ECO: clock net [$reference getName] is not driven by a buffer or inverter"
+    } else {
+        set master [$db findMaster $::tree_buffer]
+        set output X
+        set parent_depth any
+        set parent_polarity $polarity
+    }
+
+    # Clock sinks hang as deep as the reference's; reset and scan enable
+    # trees are not balanced, so any net of the right polarity will do
+    set parents {}
+    dict for {name entry} $nets {
+        lassign $entry net net_depth net_polarity
+        if {($parent_depth eq "any" || $net_depth == $parent_depth) && $net_polarity == $parent_polarity} {
+            set parent_driver [driver $net]
+            lappend parents [list $net [center [$parent_driver getInst]]]
+        }
+    }
+    if {[llength $parents] == 0} {
+        error "ECO: $label: no net above [$reference getName]"
+    }
+    foreach group [pin_groups $iterms $tree_fanout] {
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [center [$iterm getInst]] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $group]}]
+            set y [expr {$y + $pin_y / [llength $group]}]
+        }
+        set best ""
+        foreach parent $parents {
+            lassign $parent net parent_center
+            if {[fanout $net] >= $tree_fanout} {
+                continue
+            }
+            lassign $parent_center parent_x parent_y
+            set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf_net
+                set best $net
                 set best_distance $distance
             }
         }
-    }
-    $iterm connect $best
-    dict incr leaf_loads [$best getName]
-    if {$pin eq "CLK"} {
-        dict set clock_nets [$best getName] $best
+        if {$best eq ""} {
+            error "ECO: $label: every net above [$reference getName] is full"
+        }
+        incr new_drivers
+        set name "time_base_${label}_$new_drivers"
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        lappend new_insts $inst
+        [$inst findITerm A] connect $best
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$inst findITerm $output] connect $net
+        foreach iterm $group {
+            $iterm connect $net
+        }
     }
 }
-puts "ECO: [llength $tree_pins] clock, reset and scan enable pins on [dict size $leaf_loads] leaf nets, [dict size $clock_nets] of them clocks"
+
+# Pins of one tree, one channel and one kind go in together
+set tree_groups [dict create]
+foreach entry $tree_pins {
+    lassign $entry iterm tree
+    lassign $tree pin net
+    dict lappend tree_groups [$net getName] $iterm
+    dict set tree_references [$net getName] [list $pin $net]
+}
+dict for {name iterms} $tree_groups {
+    lassign [dict get $tree_references $name] pin net
+    attach_pins $iterms $net [string tolower $pin]
+}
+puts "ECO: [llength $tree_pins] clock, reset and scan enable pins behind $new_drivers new tree drivers"
+
+# New drivers next to their pins, in free sites
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # ------------------------------------------------------------------
 # Scan stitching
@@ -411,11 +516,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Flops of one tree go in as one run after the nearest chain flop on the
-# same clock net set, so that no run crosses trees
-proc clock_tree_net {inst} {
-    return [[$inst findITerm CLK] getNet]
-}
+# Flops of one tree go in as one run after the nearest chain flop of the
+# same channel and clock, so that no run crosses trees
 
 set insts_by_name [dict create]
 foreach inst [$block getInsts] {
@@ -427,7 +529,6 @@ set runs [dict create]
 foreach flop $new_flops {
     set name [string map {\\ {}} [$flop getName]]
     regexp {gen_channel\[(\d)\]} $name -> channel
-    set clock_pins [[$flop findITerm CLK] getNet]
     set domain [expr {[string match *source_gray* $name] ? "adc" : "core"}]
     dict lappend runs "$channel $domain" $flop
 }
@@ -435,10 +536,6 @@ foreach flop $new_flops {
 set inserted [dict create]
 dict for {run flops} $runs {
     lassign $run channel domain
-    set leaves [dict create]
-    foreach flop $flops {
-        dict set leaves [[clock_tree_net $flop] getName] 1
-    }
     set tree_key [expr {$domain eq "adc" ? "adc_dco rise" : "core_clk rise"}]
 
     # Anchor: a chain flop of this channel and tree whose next element
@@ -467,10 +564,6 @@ dict for {run flops} $runs {
             continue
         }
         set inst [dict get $insts_by_name $name]
-        set next_inst [dict get $insts_by_name $next_name]
-        if {![dict exists $leaves [[clock_tree_net $inst] getName]] && $domain eq "adc"} {
-            continue
-        }
         lassign [center $inst] inst_x inst_y
         set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
         if {$anchor eq "" || $distance < $anchor_distance} {
