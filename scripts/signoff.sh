@@ -54,6 +54,10 @@ needs() {
 step layout      make final
 step eco-layout  make eco-final
 
+# The frozen release 1.1 layout must come out as signed off: its
+# netlist, scan chains and DEF against the sums of Run signoff-ports
+needs layout same-layout sha256sum --check runs/release-1.1.sha256
+
 # ------------------------------------------------------------------
 # Sign-off command, both configurations side by side
 # ------------------------------------------------------------------

@@ -22,6 +22,11 @@ set scan_twins {
 set tree_fanout 8
 set tree_buffer sg13g2_buf_4
 
+# New clock leaves take fewer flops than the limit, because the new flops
+# lie further apart than a tree's own clusters (157 ps of clock slew at 8
+# against the specification's 150 ps)
+set clock_group_size 6
+
 # Rounds of the connectivity-driven placement of the new cells before
 # they are legalized, and the pin count above which a net does not pull
 set placement_rounds 30

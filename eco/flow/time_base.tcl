@@ -72,7 +72,7 @@ proc register_output {name} {
     if {![regexp {_[PN][PN]1[PN]?_$} $suffix] || ![regexp {dfrbpq} [[$inst getMaster] getName]]} {
         return $net
     }
-    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] [escaped "$name.value"]]
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] [escaped "$name.invert"]]
     lappend new_insts $inverter
     lassign [center $inst] x y
     $inverter setLocation $x $y
@@ -404,7 +404,8 @@ proc pin_groups {iterms size} {
 }
 
 # Each group gets a new driver, fed from the nearest net of the tree
-# that has room
+# that has room. A clock group's driver is the tree's most common leaf
+# driver, at the leaves' depth.
 set new_drivers 0
 proc attach_pins {iterms reference label} {
     global block db tree_fanout new_insts new_drivers
@@ -413,13 +414,22 @@ proc attach_pins {iterms reference label} {
     set source [driver $reference]
     set output [tree_output [$source getInst]]
     if {$label eq "clk" && $output ne ""} {
-        set master [[$source getInst] getMaster]
+        set masters [dict create]
+        dict for {name entry} $nets {
+            lassign $entry net net_depth net_polarity
+            if {$net_depth == $depth && $net_polarity == $polarity} {
+                dict incr masters [[[[driver $net] getInst] getMaster] getName]
+            }
+        }
+        set master [$db findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $masters] 0]]
+        set group_size $::clock_group_size
         set parent_depth [expr {$depth - 1}]
         set parent_polarity [expr {$output eq "Y" ? 1 - $polarity : $polarity}]
     } elseif {$label eq "clk"} {
         error "ECO: clock net [$reference getName] is not driven by a buffer or inverter"
     } else {
         set master [$db findMaster $::tree_buffer]
+        set group_size $tree_fanout
         set output X
         set parent_depth any
         set parent_polarity $polarity
@@ -438,7 +448,7 @@ proc attach_pins {iterms reference label} {
     if {[llength $parents] == 0} {
         error "ECO: $label: no net above [$reference getName]"
     }
-    foreach group [pin_groups $iterms $tree_fanout] {
+    foreach group [pin_groups $iterms $group_size] {
         set x 0.0
         set y 0.0
         foreach iterm $group {
@@ -533,6 +543,12 @@ foreach flop $new_flops {
     dict lappend runs "$channel $domain" $flop
 }
 
+set chain_lengths [dict create]
+foreach line $chain_lines {
+    if {[regexp {^# chain (\d+) .* flops (\d+) lockups} $line -> chain flops]} {
+        dict set chain_lengths $chain $flops
+    }
+}
 set inserted [dict create]
 dict for {run flops} $runs {
     lassign $run channel domain
@@ -547,8 +563,7 @@ dict for {run flops} $runs {
         set x [expr {$x + $flop_x / [llength $flops]}]
         set y [expr {$y + $flop_y / [llength $flops]}]
     }
-    set anchor ""
-    set anchor_distance 0
+    set candidates {}
     for {set index 0} {$index < [llength $chain_lines] - 1} {incr index} {
         set line [lindex $chain_lines $index]
         set next [lindex $chain_lines [expr {$index + 1}]]
@@ -565,15 +580,26 @@ dict for {run flops} $runs {
         }
         set inst [dict get $insts_by_name $name]
         lassign [center $inst] inst_x inst_y
-        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-        if {$anchor eq "" || $distance < $anchor_distance} {
-            set anchor $index
-            set anchor_distance $distance
-        }
+        lappend candidates [list $index $chain [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
     }
-    if {$anchor eq ""} {
+    if {[llength $candidates] == 0} {
         error "ECO: no chain flop for channel $channel, $domain"
     }
+
+    # The shortest chain that holds flops of this channel's tree takes
+    # the run, at its flop nearest the run
+    set anchor ""
+    foreach candidate $candidates {
+        lassign $candidate index chain distance
+        set length [dict get $chain_lengths $chain]
+        if {$anchor eq "" || $length < $anchor_length || ($length == $anchor_length && $distance < $anchor_distance)} {
+            set anchor $index
+            set anchor_length $length
+            set anchor_distance $distance
+            set anchor_chain $chain
+        }
+    }
+    dict incr chain_lengths $anchor_chain [llength $flops]
 
     # Order from the anchor by nearest neighbour
     set anchor_inst [dict get $insts_by_name [lindex [lindex $chain_lines $anchor] 2]]
