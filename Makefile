@@ -288,51 +288,77 @@ congestion-map: $(FLOW_DIR)/5_route.odb scripts/congestion_map.py scripts/png_pi
 # Hand-off views
 # ------------------------------------------------------------------
 
-HANDOFF_DIR     := build/handoff
+# The views are of the release layout unless told otherwise. Another
+# layout is named by its folder (6_final.odb, 6_final.def, 6_final.gds)
+# and needs a HANDOFF_DIR of its own. HANDOFF_SIGNOFF is the sign-off
+# output of the same layout, whose netlist and parasitics the views are
+# compared with where the folder exists.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_LAYOUT  ?= $(FLOW_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/chukar
 HANDOFF_CORNERS := slow typ fast
 PORT_CORNERS    := slow fast
 
+ifneq ($(abspath $(HANDOFF_LAYOUT)),$(abspath $(FLOW_DIR)))
+ifeq ($(abspath $(HANDOFF_DIR)),$(abspath build/handoff))
+$(error HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) needs a HANDOFF_DIR other than build/handoff)
+endif
+endif
+
+HANDOFF_DB      := $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_TOOL     = FLOW_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR)
 HANDOFF_SPEF    := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/chukar_%.spef)
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/chukar.gds $(HANDOFF_DIR)/chukar.lef $(HANDOFF_DIR)/chukar.v \
                    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/chukar_%.lib) $(HANDOFF_SPEF) \
                    $(MODES:%=$(HANDOFF_DIR)/chukar_%.sdc)
 
-.PHONY: handoff check-port-timing
+.PHONY: handoff handoff-views eco-handoff check-port-timing check-views
 
-# Every view, then the timing models' ports against the flat layout
-handoff: $(HANDOFF_VIEWS) check-port-timing
+# Both layouts: every view, the timing models' ports against the flat
+# layout, and the LEF, netlist and SPEF against the layout and sign-off
+handoff: handoff-views
+ifeq ($(abspath $(HANDOFF_LAYOUT)),$(abspath $(FLOW_DIR)))
+handoff: eco-handoff
+endif
+
+handoff-views: $(HANDOFF_VIEWS) check-port-timing check-views
+
+ECO_HANDOFF_SIGNOFF ?= build/signoff/chukar-eco
+eco-handoff:
+	$(MAKE) handoff-views HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_LAYOUT=$(ECO_FLOW) \
+	    HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF)
 
 # The GDS that sign-off reads: fill, seal ring and bond pads
-$(HANDOFF_DIR)/chukar.gds: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/chukar.gds: $(HANDOFF_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)/logs
 	cp $< $@
 
-$(HANDOFF_DIR)/chukar.lef: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+$(HANDOFF_DIR)/chukar.lef: $(HANDOFF_DB) flow/handoff.tcl
 	@mkdir -p $(@D)/logs
-	HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl > $(@D)/logs/lef.log 2>&1
+	HANDOFF_VIEW=lef $(HANDOFF_TOOL) flow/handoff.tcl > $(@D)/logs/lef.log 2>&1
 
 # Logical netlist, and the physical one with every cell and supply
-$(HANDOFF_DIR)/chukar.v $(HANDOFF_DIR)/chukar_physical.v &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl
+$(HANDOFF_DIR)/chukar.v $(HANDOFF_DIR)/chukar_physical.v &: $(HANDOFF_DB) flow/handoff.tcl
 	@mkdir -p $(@D)/logs
-	HANDOFF_VIEW=netlist $(PNR) flow/handoff.tcl > $(@D)/logs/netlist.log 2>&1
+	HANDOFF_VIEW=netlist $(HANDOFF_TOOL) flow/handoff.tcl > $(@D)/logs/netlist.log 2>&1
 
 # One extraction gives the SPEF of every corner
-$(HANDOFF_SPEF) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/settings/route.tcl
+$(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/handoff.tcl flow/settings/route.tcl
 	@mkdir -p $(@D)/logs
-	HANDOFF_VIEW=spef $(PNR) flow/handoff.tcl > $(@D)/logs/spef.log 2>&1
+	HANDOFF_VIEW=spef $(HANDOFF_TOOL) flow/handoff.tcl > $(@D)/logs/spef.log 2>&1
 
 # Each corner's timing model in a session of its own
-$(HANDOFF_DIR)/chukar_%.lib: $(HANDOFF_DIR)/chukar_%.spef $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(SETUP)
-	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(@D)/logs/liberty_$*.log 2>&1
+$(HANDOFF_DIR)/chukar_%.lib: $(HANDOFF_DIR)/chukar_%.spef $(HANDOFF_DB) flow/handoff.tcl $(SETUP)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(HANDOFF_TOOL) flow/handoff.tcl > $(@D)/logs/liberty_$*.log 2>&1
 
-$(HANDOFF_DIR)/chukar_%.sdc: $(FLOW_DIR)/6_final.odb flow/handoff.tcl $(SETUP)
+$(HANDOFF_DIR)/chukar_%.sdc: $(HANDOFF_DB) flow/handoff.tcl $(SETUP)
 	@mkdir -p $(@D)/logs
-	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(@D)/logs/sdc_$*.log 2>&1
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(HANDOFF_TOOL) flow/handoff.tcl > $(@D)/logs/sdc_$*.log 2>&1
 
 # Worst paths at the board ports of the flat layout, with the same SPEF
-$(HANDOFF_DIR)/ports/paths_%.txt: $(HANDOFF_DIR)/chukar_%.spef $(FLOW_DIR)/6_final.odb scripts/port_paths.tcl $(SETUP)
+$(HANDOFF_DIR)/ports/paths_%.txt: $(HANDOFF_DIR)/chukar_%.spef $(HANDOFF_DB) scripts/port_paths.tcl $(SETUP)
 	@mkdir -p $(@D)
-	PORT_CORNER=$* PORT_SPEF=$< PORT_REPORT=$@ $(PNR) scripts/port_paths.tcl > $(@D)/paths_$*.log 2>&1
+	PORT_CORNER=$* PORT_SPEF=$< PORT_REPORT=$@ FLOW_DB=$(HANDOFF_DB) $(PNR) scripts/port_paths.tcl > $(@D)/paths_$*.log 2>&1
 
 # PORT_TIMING_FAULT may name a sed script that edits a copy of each
 # model first, so that the check is seen to fail
@@ -348,6 +374,32 @@ endif
 	python3 scripts/port_timing.py \
 	    $(foreach corner,$(PORT_CORNERS),--corner $(call port_model,$(corner)) $(HANDOFF_DIR)/ports/paths_$(corner).txt) \
 	    | tee $(HANDOFF_DIR)/ports/port_timing.txt
+
+# Sign-off's parasitics of each hand-off corner
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+# Views of the masters, to tell the physical-only cells
+VIEW_CELLS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+              $(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef) \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+# VIEWS_FAULT may name a sed script, and VIEWS_FAULT_FILE the view that
+# it edits (chukar.lef, chukar.v or chukar_typ.spef), so that the check
+# is seen to fail on a copy
+view_file = $(if $(filter $(1),$(VIEWS_FAULT_FILE)),$(HANDOFF_DIR)/views/$(1),$(HANDOFF_DIR)/$(1))
+check-views: $(HANDOFF_DIR)/chukar.lef $(HANDOFF_DIR)/chukar.v $(HANDOFF_SPEF) $(HANDOFF_DB) scripts/compare_views.py
+	@mkdir -p $(HANDOFF_DIR)/views
+ifdef VIEWS_FAULT
+	sed -f $(VIEWS_FAULT) $(HANDOFF_DIR)/$(VIEWS_FAULT_FILE) > $(HANDOFF_DIR)/views/$(VIEWS_FAULT_FILE)
+	! cmp -s $(HANDOFF_DIR)/$(VIEWS_FAULT_FILE) $(HANDOFF_DIR)/views/$(VIEWS_FAULT_FILE)
+endif
+	python3 scripts/compare_views.py --def $(HANDOFF_LAYOUT)/6_final.def --lef $(call view_file,chukar.lef) \
+	    --netlist $(call view_file,chukar.v) --cells $(VIEW_CELLS) --signoff "$(HANDOFF_SIGNOFF)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner) $(call view_file,chukar_$(corner).spef) \
+	        $(SIGNOFF_CORNER_$(corner)).spef) \
+	    | tee $(HANDOFF_DIR)/views/compare_views.txt
 
 # ------------------------------------------------------------------
 # Equivalence

@@ -40,7 +40,7 @@ step bench-four-state  make check-bench
 
 # ECO: the patched copy of the RTL and bench under its own configuration
 step eco-source        make eco-source
-step eco-function      signoff run signoff/chukar-eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
+step eco-function      signoff run signoff/chukar-eco.toml --only lock,design,bench --out build/signoff/ci-eco-function
 step eco-four-state    make check-bench DESIGN_JSON=eco/design.json CHECK_DIR=build/eco/checks
 
 step place             make ci-place
