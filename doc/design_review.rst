@@ -10,8 +10,10 @@ The plan was reviewed against the requirements before design work began, by revi
 worked concrete cases through the plan, recomputed its budgets and reported only faults that they could show with a
 failing case. The plan was then changed as the table states. Rows R1 to R11 come from the first review, rows R12 to
 R14 from a second review of the changed plan, and rows R15 to R21 from a third review of the split ADC port, the
-capture band's clock branch and the early SRAM clocks. Every row except R20 is covered by the bench run (named by its
-+test argument), assertion or sign-off check in its last column. The findings are listed below.
+capture band's clock branch and the early SRAM clocks, and rows R22 to R29 from the time base ECO (specification,
+section 10, and interface datasheet, section 3.4), R28 found while its definition was written and the others by a
+review of it. Every row except R20, R24, R25 and R27 is covered by the bench
+run (named by its +test argument), model test, assertion or sign-off check in its last column. The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -139,4 +141,44 @@ capture band's clock branch and the early SRAM clocks. Every row except R20 is c
 |     | fast SRAM view's temperature is not      |          | and the shift wording.                   |                                |
 |     | named, and shift mode is said to time    |          |                                          |                                |
 |     | capture paths.                           |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R22 | A run's last samples are decided up to 7 | medium   | None in the logic: the gates stay open   | bench run time_base            |
+|     | periods after the stop, and section 5    |          | 15 adc_dco periods after the shaper's    | (+test=time_base): REAL_TIME   |
+|     | closed the core gate with acquisition,   |          | last sample. Section 5 now says so.      | grows by F-E-2 at every stop   |
+|     | so REAL_TIME would read 6 or 7 short 1   |          |                                          |                                |
+|     | us after the stop.                       |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R23 | The counters wrap after 85.9 s, so a 100 | medium   | Section 3.4 of the datasheet gives the   | model tests of the wrap at     |
+|     | s run at 1 Mcps gives LIVE_TIME / S =    |          | wrap period and has the host read at     | 2^32                           |
+|     | 4.39 and a negative rate.                |          | shorter intervals and add the            |                                |
+|     |                                          |          | differences modulo 2^32.                 |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R24 | A clear during a channel's soft reset    | low      | The clear acts on a channel in soft      | specification text; not        |
+|     | had two outcomes in the datasheet's      |          | reset, and the soft reset row says so.   | simulated                      |
+|     | section 9.                               |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R25 | The clear row left out OUT_OF_RANGE,     | low      | Listed, with their clear one core cycle  | specification text             |
+|     | SKIPPED, EVENTS_COUNTED and              |          | earlier.                                 |                                |
+|     | EVENTS_DROPPED.                          |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R26 | TRIGGERS and REAL_TIME cross through     | low      | The clear row no longer promises an      | bench run time_base, exact in  |
+|     | synchronizers of their own, so on        |          | exact split on silicon; simulation stays | simulation                     |
+|     | silicon a sample near a clear edge can   |          | exact.                                   |                                |
+|     | land on either side in one and not the   |          |                                          |                                |
+|     | other.                                   |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R27 | A restart or a new run within 7 periods  | low      | Section 3.3 states that a restart        | specification text; not        |
+|     | of a stop met the draining samples with  |          | discards the draining samples and that   | simulated for the time base    |
+|     | no stated outcome, and so did the end of |          | the end of BIST restarts an acquiring    |                                |
+|     | BIST while acquiring.                    |          | channel.                                 |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R28 | TRIGGERS / LIVE_TIME, as the change      | medium   | Section 3.4 gives the rate from the live | calculation in section 3.4;    |
+|     | request has the host use it, reads r     |          | fraction and states the short-run bias.  | the model tests cover the      |
+|     | e^(r(k+m)), 60% high at 1 Mcps and k+m = |          |                                          | counts, not the estimator      |
+|     | 24.                                      |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R29 | Section 10 gave the cell target as 2,051 | low      | Section 10 words the target as a bound,  | sign-off frozen, goals and     |
+|     | plus about 950 against at most 3,000,    |          | states the 16-bit decode and the proof   | equiv checks                   |
+|     | and did not say how the read cone        |          | against the patched RTL.                 |                                |
+|     | decodes or what equivalence proves.      |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

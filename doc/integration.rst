@@ -490,26 +490,28 @@ outputs' pads take about 3.6 ns into the tester's 2 pF at the slow corner (secti
 cycle. In sign-off's timing reports of Run signoff-ports the shift mode met setup with 3.81 ns of slack (slow corner)
 and hold with 0.034 ns (fast corner).
 
-The eight chains of Run signoff-ports are listed below. A bit that the tester applies to scan_in[i] in cycle k is
-strobed on scan_out[i] in cycle k + L, where L is the chain's shift length. The falling-edge capture flip-flops at
-the head of chains 0 to 3 take the bit at the falling edge of the next cycle, and the lockup latch between the
-spi_sck and core_clk parts of chains 6 and 7 is transparent while the clock of the spi_sck part is low, so neither
-adds a cycle.
+The eight chains of release 1.2, the time base ECO of Run time-base, are listed below. A bit that the tester applies
+to scan_in[i] in cycle k is strobed on scan_out[i] in cycle k + L, where L is the chain's shift length. The
+falling-edge capture flip-flops at the head of chains 0 to 3 take the bit at the falling edge of the next cycle, and
+the lockup latch between the spi_sck and core_clk parts of chains 6 and 7 is transparent while the clock of the
+spi_sck part is low, so neither adds a cycle. The ECO added 8 flip-flops to each of chains 0 to 3 and 96 to each of
+chains 4 to 7 (specification, section 10.2). Release 1.1 had 724 flip-flops in each of chains 0 to 3, 1,148 in
+chains 4 to 6 and 1,149 in chain 7.
 
 ===== ================ ================== ===== ============ ================= ============
 Chain scan_in          scan_out           Flops Lockup latch Head              Shift length
 ===== ================ ================== ===== ============ ================= ============
-0     adc_data_in[0]   adc_data_io[0]     724   --           adc_dco, falling  724
-1     adc_data_in[1]   adc_data_io[1]     724   --           adc_dco, falling  724
-2     adc_data_in[2]   adc_data_io[2]     724   --           adc_dco, falling  724
-3     adc_data_in[3]   adc_data_io[3]     724   --           adc_dco, falling  724
-4     adc_data_in[4]   adc_data_io[4]     1,148 --           core_clk, rising  1,148
-5     adc_data_in[5]   adc_data_io[5]     1,148 --           core_clk, rising  1,148
-6     adc_data_in[6]   adc_data_io[6]     1,148 1            spi_sck, rising   1,148
-7     adc_data_in[7]   adc_data_io[7]     1,149 1            spi_sck, rising   1,149
+0     adc_data_in[0]   adc_data_io[0]     732   --           adc_dco, falling  732
+1     adc_data_in[1]   adc_data_io[1]     732   --           adc_dco, falling  732
+2     adc_data_in[2]   adc_data_io[2]     732   --           adc_dco, falling  732
+3     adc_data_in[3]   adc_data_io[3]     732   --           adc_dco, falling  732
+4     adc_data_in[4]   adc_data_io[4]     1,244 --           core_clk, rising  1,244
+5     adc_data_in[5]   adc_data_io[5]     1,244 --           core_clk, rising  1,244
+6     adc_data_in[6]   adc_data_io[6]     1,244 1            spi_sck, rising   1,244
+7     adc_data_in[7]   adc_data_io[7]     1,245 1            spi_sck, rising   1,245
 ===== ================ ================== ===== ============ ================= ============
 
-The chains hold 7,489 flip-flops, and a full load of all chains takes 1,149 shift cycles (45.96 us). Chains 0 to 3
+The chains hold 7,905 flip-flops, and a full load of all chains takes 1,245 shift cycles (49.80 us). Chains 0 to 3
 each hold one channel's adc_dco flip-flops, and chains 4 to 7 share the core_clk flip-flops. The 146 spi_sck
 flip-flops lead chains 6 (31 of them) and 7 (115), each ahead of its lockup latch (specification, section 9).
 

@@ -140,8 +140,9 @@ sample is quiet, else Q[n] = Q[n-1]. Sample n is quiet when n >= 2k+m and no tri
 n-2k-m+1 to n. Q is 0 at a restart.
 
 The channel restarts, with n = 0 at its next sample, when acquisition starts (the channel becomes enabled while
-acq_gate is high, or acq_gate rises while it is enabled), when its soft reset ends, when rst_n is released, and when
-SHAPE is written with an accepted value (a refused write changes nothing and does not restart). After a restart the
+acq_gate is high, or acq_gate rises while it is enabled), when its soft reset ends, when rst_n is released, when
+memory BIST ends while it acquires, and when SHAPE is written with an accepted value (a refused write changes nothing
+and does not restart). After a restart the
 delay lines read as 0 exactly as the table of section 3.1 says (line 1 for k samples, line 2 for k+m samples), and
 no trigger and no baseline update occurs before sample 2k+m, when s has settled. While a channel does not acquire,
 it takes no samples and produces no events.
@@ -150,7 +151,9 @@ Each sample reaches the channel's trigger decision, where TRIGGERS and PILEUPS c
 is taken. When acquisition stops, the samples still in this pipeline are decided and counted. A restart while the
 channel acquires (an accepted SHAPE write) takes no sample in its own period and discards the 6 samples taken before
 it, which are never decided, so a trigger among them is not counted. Sample n = 0 is the one after the skipped
-sample. A soft reset and rst_n discard the samples in the pipeline in the same way, up to 7.
+sample. A soft reset and rst_n discard the samples in the pipeline in the same way, up to 7. A restart discards the
+samples of the pipeline also when acquisition has just stopped and they are still draining, for example a SHAPE write
+within 7 periods after the stop, or acq_gate low for fewer than 7 periods between two runs.
 
 The start and stop of acquisition at the pins are timed as follows, with the channel enabled and its settings
 loaded well before. acq_gate is sampled on the rising edge of the ungated adc_dco. Let E be the first rising edge
@@ -183,9 +186,11 @@ Trigger samples      REAL_TIME LIVE_TIME Dead samples
 200, 225             400       305       0 to 44, 200 to 249 (two spans, no pile-up)
 ==================== ========= ========= ================================================
 
-A read returns the count held in the core domain in the core cycle in which the register file decodes the read. A
-decided sample reaches that count 4 to 6 core cycles after its decision, so final values are read once acquisition
-has stopped and 1 us has passed. After rst_n both registers read 0, and a frame that starts while the core is in
+Both registers wrap after 2^32 samples, which is 85.9 s at 50 MHz, so a host that measures longer reads them at
+shorter intervals and adds the differences modulo 2^32. A read returns the count held in the core domain in the core
+cycle in which the register file decodes the read. A decided sample reaches that count 4 to 6 core cycles after its
+decision, and the channel's gates stay open until the last sample of a run is counted (specification, section 5), so
+final values are read once acquisition has stopped and 1 us has passed. After rst_n both registers read 0, and a frame that starts while the core is in
 reset is ignored (section 6.2). CMD.clear_counters, a soft reset and a read that meets either of them act as
 section 9 gives.
 
@@ -203,7 +208,9 @@ per adc_dco period from the live fraction:
     r = -ln(LIVE_TIME / S) / (k+m),  S = REAL_TIME - (2k+m) N
 
 where N is the number of runs since the counters were cleared, each at least 2k+m samples long, all with one SHAPE
-setting. TRIGGERS / S also estimates 1 - e^(-r), but it misses an arrival that comes within the fast length L of an
+setting, and the counters were cleared with acquisition stopped. REAL_TIME and LIVE_TIME are the sums since the
+clear, with their wraps added back. The first k+m-1 settled samples of a run hold no earlier trigger to make them
+dead, so a short run reads r low, and runs should be long against k+m (thousands of samples). TRIGGERS / S also estimates 1 - e^(-r), but it misses an arrival that comes within the fast length L of an
 earlier one. The live fraction is nearly unaffected by such an arrival, because it lies inside the span of the
 earlier trigger.
 
@@ -433,7 +440,9 @@ BIST against functional access                While BIST is active, events leavi
 Counter clear against acquisition             CMD.clear_counters clears REAL_TIME, LIVE_TIME, TRIGGERS, PILEUPS,
                                               EVENTS, LOST and OVER_RANGE of every channel at one core clock edge,
                                               in the third core cycle after the write is decoded, also while the
-                                              channels acquire. The samples that have reached the counts by that
+                                              channels acquire or a channel is in soft reset. OUT_OF_RANGE,
+                                              SKIPPED, EVENTS_COUNTED and EVENTS_DROPPED clear one core cycle
+                                              earlier. The samples that have reached the counts by that
                                               edge are cleared, and every later sample is counted. The first sample
                                               counted after the clear is decided between 6 core cycles before and
                                               20 core cycles after the rising edge of spi_sck that samples bit 0 of
@@ -441,7 +450,9 @@ Counter clear against acquisition             CMD.clear_counters clears REAL_TIM
                                               counted after it. The span of a trigger decided before the clear
                                               keeps its samples dead after it. The first sample counted can be
                                               found from REAL_TIME read after acquisition stops, which then sets
-                                              LIVE_TIME and TRIGGERS exactly.
+                                              LIVE_TIME and TRIGGERS. Each count crosses through synchronizers of
+                                              its own, so on silicon the three can split one sample near the clear
+                                              edge by one core cycle.
 Read against a counter clear                  The register file serves one SPI word at a time, so no read is decoded
                                               in the cycle of a clear. A read decoded before the clear edge returns
                                               the old count.
@@ -453,8 +464,9 @@ Channel soft reset in mid-traffic             The channel stops sampling and its
                                               it restarts as section 3.3 says, so its next 2k+m samples are dead.
 Read against a channel soft reset             A read decoded in the cycle in which the soft reset is asserted, or
                                               while the channel is in reset, returns the count as it stands. The
-                                              channel's counts do not change while it is in reset, and they continue
-                                              from the kept values after it.
+                                              channel's counts do not change while it is in reset, except that
+                                              CMD.clear_counters clears them, and they continue from the kept or
+                                              cleared values after it.
 Write to SHAPE during acquisition             The channel restarts, and the sample of the restart and the 6 samples
                                               before it are never decided (section 3.3).
 ============================================= ======================================================================

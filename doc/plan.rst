@@ -300,10 +300,12 @@ for a clock gate. The two netlists are joined for the flat layout.
 
 The enables are as follows:
 
-* A channel's adc_dco gate is open while the channel acquires. acq_gate is synchronized on the ungated root, where
-  it can open a closed gate.
-* A channel's core gate is open while the channel acquires, while its FIFO is not empty, while its histogram is busy,
-  and while its counters are cleared.
+* A channel's adc_dco gate is open while the channel acquires, while its shaper holds samples or builds an event,
+  and for 15 adc_dco periods after that, which cover the last sample's decision, its counter steps and two baseline
+  handshakes. acq_gate is synchronized on the ungated root, where it can open a closed gate.
+* A channel's core gate is open while its adc_dco gate is open (synchronized into the core domain), while its FIFO is
+  not empty, while its histogram is busy, and while its counters are cleared. The counts of the last samples of a
+  run therefore reach the core domain before the gate closes.
 * A bank gate's enable is loaded one cycle ahead of use: from the lanes' bank bits in stage D, a lane that holds an
   event for the bank, the bank's queue or pipeline not empty, a readout waiting for the bank, and a clear from its
   acceptance to its end. A gate closed between events then costs no cycle, and the last event of a run, a readout
@@ -749,3 +751,89 @@ ties it. A second check proves the synthesized chip, pad ring included, against 
 compared at its pins. The pad cells' own function and the three-state behaviour of adc_data_io and jtag_tdo are not
 proved. Test mode of the placed chip is not proved, and scan is covered by a shift simulation through all eight chains
 on the final netlist.
+
+10 Time base ECO
+================
+
+Release 1.2 adds the time base of each channel (interface datasheet, section 3.4) as a functional ECO on the routed
+and signed-off layout of release 1.1. The RTL, bench, constraints and flow scripts of release 1.1 stay as they are, so
+the build still gives that layout. The RTL and bench change is a patch (eco/rtl.patch, eco/bench.patch) that the build
+applies to a copy, and the ECO script (eco/flow/time_base.tcl) makes the same change in the routed database.
+
+10.1 Added logic
+----------------
+
+The added logic is synthesized alone in two cones. Each channel's cone holds the live-time decision on the event
+builder's registers and the two Gray count crossings, and the read cone selects a time base word in the register
+read's decode cycle. The register read returns 0 at 0x70 to 0x77 before the ECO, so the read cone ORs the selected
+word into the read data one gate ahead of the read data register, behind the read mux's own late path. The cones read
+only registers of the start layout, which keep their names. The event builder's age register resets to 1 in a flop
+that resets to 0, so its flops hold the complement, and the cone takes each bit through a new inverter.
+
+The read cone decodes all 16 address bits (0x0070 to 0x0077) and acts only in the decode cycle of a register read,
+so every other address, 0x1070, 0x2070 and 0x0170 among them, keeps its value and latency. The ECO's sign-off
+configuration proves the ECO layout's netlist equal to the patched RTL as synthesized anew.
+
+The cells that the ECO adds are listed below by kind, from the ECO script's log of the build of release 1.2.
+
+============================================= =====
+Kind                                          Cells
+============================================= =====
+Time base cones, 447 for each channel         1,788
+Read cone                                     263
+Inverters of the age register                 36
+Clock leaf drivers                            72
+Reset and scan enable buffers                 120
+Repair buffers (electrical, setup and hold)   340
+Total                                         2,619
+============================================= =====
+
+10.2 Placement, clocks and scan
+-------------------------------
+
+Every start cell is locked, and the new cells start at the mean place of the pins that they connect to, are spread
+by global placement at a target density of 70% over the free sites, and are legalized. No start cell moves. A new
+flop is clocked from its channel's gated tree. Its flops go in groups of six behind a new driver of the tree's most
+common leaf master (sg13g2_buf_8 in the core_clk trees, sg13g2_buf_4 in the adc_dco trees), fed from a net at the
+depth and polarity of the leaves' parents, so that the new sinks sit as deep in the tree as the old ones. Groups of
+eight, the fanout limit of every net, left 157 ps of clock slew at spread-out flops against the limit of 150 ps, so a
+group takes six. Reset and scan enable pins go in groups of eight behind a new sg13g2_buf_4 on the nearest net of
+their tree that has room. The root gates are unchanged, and the share of flops behind clock gates rises from 95.7% to
+95.9%.
+
+The new flops are scan flops. The eight adc_dco flops of a channel join that channel's chain, and its 96 core_clk
+flops join the shortest core chain that holds flops of the channel's core tree, after the chain flop nearest them,
+so a run never crosses a tree or a lockup latch. The chains after the ECO are listed below.
+
+===== ========================= ===== ===== ===============
+Chain Holds                     1.1   1.2   Added
+===== ========================= ===== ===== ===============
+0     channel 0, adc_dco        724   732   channel 0, 8
+1     channel 1, adc_dco        724   732   channel 1, 8
+2     channel 2, adc_dco        724   732   channel 2, 8
+3     channel 3, adc_dco        724   732   channel 3, 8
+4     core_clk                  1,148 1,244 channel 0, 96
+5     core_clk                  1,148 1,244 channel 1, 96
+6     spi_sck, core_clk         1,148 1,244 channel 3, 96
+7     spi_sck, core_clk         1,149 1,245 channel 2, 96
+===== ========================= ===== ===== ===============
+
+10.3 Repairs and routing
+------------------------
+
+The electrical and setup repairs may size and buffer only the new cells and the nets that the ECO changed. The hold
+repair may also pad a start net, where the new leaves and their loads cost a path of the start layout its margin. No
+start cell is sized. The repairs' legalizer shifts neighbours of a new buffer by a site or two, and those start cells
+are put back and the new cells legalized around them. The setup repair aims at 0.3 ns, because on global routes it
+read the SPI read path about 0.25 ns faster than extraction did. Global routing is incremental, the wires of every
+changed net are removed, and the detailed router wires those nets again. The ECO script states the cells added,
+removed, resized and moved, the fillers changed and the nets routed again.
+
+10.4 Kept against the start
+---------------------------
+
+The ECO's sign-off configuration compares the final layout with the release 1.1 DEF. Ports, pin shapes, pin order,
+the outline and every start cell's place are kept. The netlist and its logic change by the added function, and the
+clock trees gain sinks and drivers, so those three are not kept. Fillers give way to the new cells and are not
+counted. Its targets, set from this plan before its first run, are at most 3,000 cells added (2,051 in the cones,
+the rest for inverters, tree drivers and repair buffers), no start cell moved, and at most 6,000 nets routed again.

@@ -12,7 +12,7 @@ ECO_RTL     := $(RTL:%=$(ECO_SRC)/%)
 ECO_BENCH   := $(wildcard tb/*.sv)
 ECO_BENCH   := $(ECO_BENCH:%=$(ECO_SRC)/%)
 
-.PHONY: eco-source eco-synth eco-cones eco-final eco-reports
+.PHONY: eco-source eco-synth eco-cones eco-final eco-reports eco-map
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_SYNTH)/chukar.v
@@ -84,3 +84,12 @@ $(ECO_FLOW)/reports/6_final_%.rpt: $(ECO_FLOW)/6_final.odb flow/report.tcl flow/
 	FLOW_MODE=$* FLOW_DB=$< FLOW_TREE=1 FLOW_PARASITICS=extraction $(PNR) flow/report.tcl > $@ 2>&1
 
 eco-reports: $(MODES:%=$(ECO_FLOW)/reports/6_final_%.rpt)
+
+# The added cells in red over the start layout
+$(ECO_DIR)/eco_cells.png: $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def scripts/eco_map.py scripts/png_picture.py
+	python3 scripts/eco_map.py $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+	    $(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	    --out $@
+
+eco-map: $(ECO_DIR)/eco_cells.png
