@@ -12,7 +12,7 @@ ECO_RTL     := $(RTL:%=$(ECO_SRC)/%)
 ECO_BENCH   := $(wildcard tb/*.sv)
 ECO_BENCH   := $(ECO_BENCH:%=$(ECO_SRC)/%)
 
-.PHONY: eco-source eco-synth eco-cones eco-final eco-reports eco-map
+.PHONY: eco-source eco-synth eco-cones eco-final eco-reports eco-map eco-picture
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_SYNTH)/chukar.v
@@ -93,3 +93,9 @@ $(ECO_DIR)/eco_cells.png: $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def script
 	    --out $@
 
 eco-map: $(ECO_DIR)/eco_cells.png
+
+# Picture of the ECO layout
+$(ECO_FLOW)/6_final.png: $(ECO_FLOW)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_PNG=$@ $(VIEW) flow/picture.tcl > $(ECO_FLOW)/logs/6_final_picture.log 2>&1
+
+eco-picture: $(ECO_FLOW)/6_final.png
