@@ -17,7 +17,7 @@ ECO_BENCH   := $(ECO_BENCH:%=$(ECO_SRC)/%)
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_SYNTH)/chukar.v
 eco-cones: $(ECO_CONES)/time_base_cone.v $(ECO_CONES)/read_cone.v
-eco-final: $(ECO_FLOW)/6_final.gds
+eco-final: $(ECO_FLOW)/6_final.gds $(ECO_SYNTH)/chukar.v
 
 # ------------------------------------------------------------------
 # Patched copy of the RTL and bench
