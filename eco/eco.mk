@@ -75,9 +75,14 @@ $(ECO_FLOW)/eco.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt $(ECO_C
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/eco.sum
 	$(ROUTE) eco/flow/time_base.tcl 2>&1 | tee $(ECO_FLOW)/logs/time_base.log
 
-$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb flow/gds.py
+$(ECO_FLOW)/6_merged.gds: $(ECO_FLOW)/6_final.odb flow/gds.py
 	$(GDS_MERGE) -r flow/gds.py -rd def_file=$(ECO_FLOW)/6_final.def -rd output=$@ \
-	    2>&1 | tee $(ECO_FLOW)/logs/6_final_gds.log
+	    2>&1 | tee $(ECO_FLOW)/logs/6_merged_gds.log
+
+# A second, denser metal fill in the windows that the ECO's routes left
+# short of the kit's minimum coverage
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_merged.gds eco/flow/fill.py
+	$(GDS_MERGE) -r eco/flow/fill.py -rd input_file=$< -rd output=$@ 2>&1 | tee $(ECO_FLOW)/logs/6_final_fill.log
 
 # Timing of the ECO layout by mode, as the flow reports its own
 $(ECO_FLOW)/reports/6_final_%.rpt: $(ECO_FLOW)/6_final.odb flow/report.tcl flow/parasitics.tcl flow/settings/route.tcl
