@@ -516,10 +516,11 @@ each hold one channel's adc_dco flip-flops, and chains 4 to 7 share the core_clk
 flip-flops lead chains 6 (31 of them) and 7 (115), each ahead of its lockup latch (specification, section 9).
 
 The flush test (make check-scan-flush) shifts an independent random bit into every chain in every cycle, from the
-simulator's seed 1, for 1,349 cycles, the longest chain plus 200. It compares scan_out with the bit applied one shift
-length earlier, from cycle L on, and the earlier cycles, which show the chain's previous contents, are not compared.
-On the final netlist of Run signoff-ports every chain passed, with 625 bits compared on each of chains 0 to 3, 201
-on chains 4 to 6 and 200 on chain 7, and no mismatch. The simulation is functional, without delays. No capture cycle
+simulator's seed 1, for the longest chain plus 200 cycles (1,445 on release 1.2). It compares scan_out with the bit
+applied one shift length earlier, from cycle L on, and the earlier cycles, which show the chain's previous contents,
+are not compared. On the final netlist of the ECO layout of Run time-base every chain passed, with 713 bits compared
+on each of chains 0 to 3, 201 on chains 4 to 6 and 200 on chain 7, and no mismatch, as did release 1.1's chains in
+the same run. The simulation is functional, without delays. No capture cycle
 and no ATPG pattern has been simulated.
 
 7 Hand-off views
@@ -604,22 +605,29 @@ own library.
 7.3 Checks of the views
 -----------------------
 
-The views were made on the final layout of Run signoff-ports, and the Liberty models were checked against it (section
-7.4). The other checks below were made on the views of Run signoff-closure and were not repeated on this layout.
+make handoff builds the views of both layouts, release 1.1 in build/handoff and the time base ECO (release 1.2) in
+build/eco/handoff, and checks each set against its layout and sign-off's output of the same DEF
+(scripts/compare_views.py, make check-views). Outline, pins, instances and nets must match exactly, and the SPEF's
+total and median capacitance per net must lie within 5% of sign-off's. The check fails on a missing view, an
+unreadable line or a sign-off folder of another layout, and it was seen to fail on nine bad views
+(tests/cases/views_*.sed). The results are given below. Release 1.1's come from the build of Run time-base. The ECO's
+come from the same ECO DEF (sha256 bf0ccfb8) with the parasitics and netlist of an earlier sign-off run of it, before
+the second Metal2 fill, which adds fill to the GDS only.
 
-================ ====================================================== =============================================
-View             Checked against                                        Result
-================ ====================================================== =============================================
-LEF abstract     DEF of the final layout                                outline equal to DIEAREA, 50 pins
-Liberty          flat layout with the same SPEF (section 7.4)           within 2.2 ps at slow and fast
-Netlist          netlist written by sign-off                            46,449 of its 46,518 instances with the same
-                                                                        masters, less 64 bond pads and 5 antenna
-                                                                        diodes
-SPEF             sign-off's parasitics of the same layout (section 7.5) same 46,738 nets, capacitance 2.7% higher
-================ ====================================================== =============================================
+================ ========================================= =========================== ===========================
+View             Checked against                           Release 1.1                 Release 1.2 (ECO)
+================ ========================================= =========================== ===========================
+LEF abstract     DEF of the final layout                   outline equal to DIEAREA,   outline equal to DIEAREA,
+                                                           50 pins                     50 pins
+Liberty          flat layout with the same SPEF (7.4)      within 2.2 ps               within 2.3 ps
+Netlist          the layout's instances                    47,016, masters equal       49,635, masters equal
+Netlist          netlist written by sign-off               47,091, less 64 bond pads   49,710, less 64 bond pads
+                                                           and 11 antenna diodes       and 11 antenna diodes
+SPEF             sign-off's parasitics of the same layout  47,305 nets, typical        49,924 nets, typical
+                 (section 7.5)                             capacitance 2.57% higher    capacitance 2.46% higher
+================ ========================================= =========================== ===========================
 
-The GDS is the file that sign-off read, and its contents and the SDC views were not checked again on this layout
-(section 7.6).
+The GDS is the file that sign-off read, and its contents and the SDC views were not checked again (section 7.6).
 
 7.4 Timing model against the flat layout
 ----------------------------------------
@@ -704,25 +712,19 @@ this layout.
 
 The hand-off SPEF is extracted by the layout tool with the flow's rules, which are the same file as sign-off's, while
 sign-off extracts with OpenROAD. Both leave out the port nets, and both scale one extraction to the three corners by
-the same factors. On the layout of Run signoff-closure the two differed as given below; this comparison was not
-repeated on the layout of Run signoff-ports.
+the same factors. The two differ as given below at the typical corner, from make check-views (section 7.3).
 
-========================================== ===================== =====================
-Figure                                     Hand-off SPEF         Sign-off SPEF
-========================================== ===================== =====================
-Nets                                       46,738                46,738
-Capacitance, typical, all nets             485.0 pF              472.3 pF
-Capacitance per net over 5 fF (median)     1.029 of sign-off's   1.000
-Resistance per net over 100 ohm (median)   0.19 of sign-off's    1.00
-========================================== ===================== =====================
+========================================== ============== ============== ============== ==============
+Figure                                     1.1 hand-off   1.1 sign-off   1.2 hand-off   1.2 sign-off
+========================================== ============== ============== ============== ==============
+Nets                                       47,305         47,305         49,924         49,924
+Capacitance, typical, all nets             467.4 pF       455.7 pF       516.2 pF       503.8 pF
+Capacitance per net over 5 fF (median)     1.027          1.000          1.027          1.000
+========================================== ============== ============== ============== ==============
 
-The flow's extraction gives a fifth of sign-off's wire resistance, mostly because it counts far less for the vias. With
-sign-off's SPEF the figures at the SPI and JTAG pins move by at most 0.041 ns from those of section 7.4 (spi_miso,
-output max, fast corner). Sign-off's own timer gave a worst setup slack of +0.886 ns (slow corner) and a worst hold
-slack of +0.040 ns (fast corner) in mode func on that layout, and +1.084 ns and +0.034 ns on that of Run
-signoff-ports. The slack of the whole layout was not timed with the hand-off SPEF.
-
-The flow's timing reports extract with the same rules and scale the capacitance by corner in the same way. Since Run
+The flow's extraction gives about a fifth of sign-off's wire resistance (median 0.19 of sign-off's per net), mostly
+because it counts far less for the vias. The slack of the whole layout was not timed with the hand-off SPEF. The flow's
+timing reports extract with the same rules and scale the capacitance by corner in the same way. Since Run
 signoff-ports they leave out the bond pads and the port pins over them, as sign-off does (specification, section 8.2).
 
 7.6 Not checked

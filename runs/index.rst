@@ -24,6 +24,7 @@ signoff-second              GDS          +0.928   0         +0.039    149 tracks
 signoff-closure             GDS          +0.726   0         +0.051    38 tracks  0         55.6% 871,269
 routing-overflow            global route +1.086   --        --        0 tracks   --        --    --
 signoff-ports               GDS          +0.994   0         +0.051    0 tracks   0         55.3% 875,556
+time-base                   GDS (ECO)    +0.337   0         +0.033    31 tracks  0; 1      56.9% 925,235
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -43,3 +44,8 @@ Records:
 - signoff-ports: the full sign-off run on the corrected port limits, with the bond pads counted in the repairs and no
   global-route overflow; SIGNOFF PASS. It wrote runs/signoff.csv and is the layout of release 1.1.
 - release-1.1: the release, its sign-off verdicts and figures.
+- time-base: the time base ECO on the release 1.1 layout, how the ECO script came to its form, both sign-off
+  configurations from a clean checkout, and the second Metal2 fill that the ECO's GDS needed. Its overflow is that of
+  the ECO's incremental global route over the adjusted capacity (every edge kept free tracks), and its DRC count is
+  the router's, then the kit's deck on the GDS before the second fill.
+- release-1.2: the release of the ECO layout, its verdicts, figures and open items.

@@ -15,3 +15,19 @@ chukar,setup_slack_ns,1.08383
 chukar,synth_cells,37028
 chukar,timed_endpoints,69246
 chukar,wire_length_um,3.15019e+06
+chukar-eco,bench_window_end_ns,559014
+chukar-eco,bench_window_start_ns,211214
+chukar-eco,bench_workload_kcps,3996
+chukar-eco,cell_area_um2,925235
+chukar-eco,core_area_um2,3.28367e+06
+chukar-eco,die_area_um2,6.79547e+06
+chukar-eco,excepted_endpoints,3304
+chukar-eco,exceptions,26
+chukar-eco,hold_slack_ns,0.039169
+chukar-eco,max_delays_ns,28.695
+chukar-eco,period_ns,8.695
+chukar-eco,power_mw,49.1834
+chukar-eco,setup_slack_ns,0.560282
+chukar-eco,synth_cells,39209
+chukar-eco,timed_endpoints,72990
+chukar-eco,wire_length_um,3.35088e+06

@@ -11,63 +11,72 @@ accumulates them into a 2,048-bin sum spectrum that a host reads over SPI. It re
 existing four-element spectrometer boards and keeps their ADC pinout: 64 pads, 14 SRAM macros and about 37,000
 synthesized cells.
 
-![Routed chip](runs/layout.png)
+![Routed chip after the time base ECO](runs/layout_eco.png)
 
-This is release 1.1 of the chip ([release record](runs/release-1.1.rst)). It is signed off: the full sign-off run
-from a clean checkout gave SIGNOFF PASS, with every check passed or not applicable, and the release run on the same
-build and checkout, which allows nothing to be open, gave SIGNOFF PASS as well, with the record of the full run's figures matched. The targets of the specification are listed
-below against the results of Run signoff-ports, which built the chip from a clean checkout of commit 57b436f to GDS
-(later commits change documents, records and the tools' notes, and add the four-state bench check to CI) and ran the sign-off command and the project's
-own checks on it. Each run is described in [runs/](runs/index.rst).
+This is release 1.2 of the chip ([run record](runs/time-base.rst), [release record](runs/release-1.2.rst)): the
+release 1.1 layout with the time base ECO, which adds REAL_TIME and LIVE_TIME to each channel (interface datasheet,
+section 3.4) on the routed and signed-off database (specification, section 10). Release 1.2 is not signed off yet.
+In Run time-base, make signoff from a clean checkout of commit 09e9f37 rebuilt the release 1.1 layout unchanged and
+gave SIGNOFF PASS on it, and the ECO's configuration failed one DRC rule (Metal2 coverage of 24.74% in one window
+against 25%), with every other check passed. The ECO's GDS now gets a second Metal2 fill (commit df6db90), and the
+sign-off of the ECO layout with it is recorded in the release record. The targets of the specification are listed
+below for the ECO layout of Run time-base, with release 1.1 ([Run signoff-ports](runs/signoff-ports.rst), commit
+57b436f) beside them. Each run is described in [runs/](runs/index.rst).
 
-| Item | Target | Measured | Run, commit |
+| Item | Target | Release 1.2 (time-base, 09e9f37) | Release 1.1 (signoff-ports, 57b436f) |
 |---|---|---|---|
-| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +1.084 ns (func, slow), hold +0.034 ns (func, fast); met in func, shift and bist at every corner | signoff-ports, 57b436f |
-| Cells | about 37,000 planned (specification, section 1) | 37,028 synthesized at N_LANES = 2, 46,967 placed | signoff-ports, 57b436f |
-| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | signoff-ports, 57b436f (bench run workload) |
-| Idle standard-cell power | at most 15% of full load | 11.1% (2.52 of 22.81 mW) | signoff-ports, 57b436f |
-| One channel acquiring | at most 40% of full load | 34.1% | signoff-ports, 57b436f |
-| Flops behind clock gates | at least 92% | 95.7% | signoff-ports, 57b436f |
-| SRAM enables in idle | none in any cycle | none, on all 14 macros | signoff-ports, 57b436f |
-| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | VDD 0.47%, VSS 0.34% at full load; 0.55% on VDD and 0.41% on VSS at 1.25 times full load ([maps](runs/ir_vdd_1p25.png)) | signoff-ports, 57b436f |
-| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 90% and 85% (control) | signoff-ports, 57b436f |
-| LVS | clean | clean, 28 of 28 items | signoff-ports, 57b436f |
-| DRC | clean | no marker, 863 rules of the kit's decks | signoff-ports, 57b436f |
-| Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2 | signoff-ports, 57b436f |
-| Starting utilization | 52% | 51.9% on the fixed outline, 55.3% final | signoff-ports, 57b436f |
+| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +0.560 ns (func, slow), hold +0.039 ns (func, fast); shift +3.819 / +0.039 ns; met in func, shift and bist at every corner | setup +1.084 ns, hold +0.034 ns |
+| Cells | about 37,000 planned (specification, section 1) | 39,209 synthesized from the patched RTL; 49,586 placed, 2,619 of them added by the ECO | 37,028 synthesized, 46,967 placed |
+| ECO goals | cells added at most 3,000, none moved, nets routed again at most 6,000 (specification, section 10.4) | 2,619 added, 0 moved, 0 removed, 0 resized, 4,761 nets routed again | -- |
+| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | 3,996 kcps |
+| Idle standard-cell power | at most 15% of full load | 9.9% (2.53 of 25.52 mW) | 11.1% (2.52 of 22.81 mW) |
+| One channel acquiring | at most 40% of full load | 33.3% | 34.1% |
+| Flops behind clock gates | at least 92% | 95.9% | 95.7% |
+| SRAM enables in idle | none in any cycle | none, on all 14 macros | none, on all 14 macros |
+| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; 0.59% on VDD and 0.43% on VSS at 1.25 times full load | VDD 0.47%, VSS 0.34%; 0.55% and 0.41% at 1.25 times |
+| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 93.3% and 85% (control) | 99.2% and 98.7%; mutants 90% and 85% |
+| LVS | clean | clean, 28 of 28 items | clean |
+| DRC | clean | one marker, rule M2Fil.h (Metal2 coverage 24.737% in the window at 1,600, 400 um); see the release record for the GDS with the second fill | no marker, 863 rules |
+| Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2, unchanged | same |
+| Starting utilization | 52% | 51.9% on the fixed outline, 56.9% final | 51.9%, 55.3% final |
 
 ## Status
 
-The RTL is frozen (specification, section 7.4), and the outline is fixed from the frozen netlist: die 3,790 x 1,793
-um, core 3,069.6 x 1,069.74 um (283 rows), starting utilization 51.9% (specification, section 7.1). Since the freeze
-the RTL changed once, at the chip top: the ADC data port was split by direction into adc_data_in[19:0] and
-adc_data_io[7:0], on a sign-off report that counted the input-only pins as outputs, and the bidirectional part is
-numbered from 0 because the two-state simulator misread it otherwise ([Run
-signoff-closure](runs/signoff-closure.rst)). Release 1.1 changes no RTL.
+The RTL of release 1.1 is frozen (specification, section 7.4) and stays as it is: rtl/, tb/, constraints/ and flow/
+are those of release 1.1, so make rebuilds its layout, and make signoff checks the rebuilt netlist, scan chains and
+DEF against the sums of Run signoff-ports (runs/release-1.1.sha256). The time base is a patch in eco/ (eco/rtl.patch,
+eco/bench.patch) that make applies to a copy in build/eco/src, and the ECO script eco/flow/time_base.tcl makes the
+same change on the routed release 1.1 database. Its sign-off configuration is signoff/chukar-eco.toml, with the same
+locked limits and a [frozen] table that keeps ports, pins, pin order, outline and every start cell's place.
 
-Closed in this release:
+Done in this release:
 
-- The constraints follow the corrected port limits by mode: the board's drivers and loads in func and bist (10 pF on
-  spi_miso, the JTAG probe's 5 pF on jtag_tdo, the ADC's 0.5 pF trace and an output delay of 0 ns on adc_data_io,
-  whose pads do not drive there), and the tester's drive-8 channels and 2 pF in shift (specification, section 6).
-  Every row of signoff/pending is gone.
-- The testbench runs in the project's four-state simulator at the specified clock periods, with its resets asserted
-  from time zero, and passes there in all eleven runs as in the sign-off command's two-state simulator (make
-  check-bench, in CI); the BIST run of the final netlist now runs core_clk at 8.695 ns, where it ran at 8.000 ns
-  before.
-- The bond pad (about 0.17 pF, specification, section 8.2) is counted in the flow's repairs, so the ADC window keeps
-  +0.078 ns of slow-corner hold with it, and the flow's timing report leaves it out as sign-off does; the two agree
-  within 0.03 ns on the ADC pins.
-- Global routing ends with no overflow, where Run signoff-closure had 38 tracks at the register file's hub ([Run
-  routing-overflow](runs/routing-overflow.rst), [congestion map](runs/congestion.png)).
+- The datasheet defines REAL_TIME (0x70 + 2c) and LIVE_TIME (0x71 + 2c), the dead span of k+m samples from each
+  trigger with extending chains, the settle span, the decision pipeline and the exact pin timing of acquisition start
+  and stop, and the outcome of clears, soft resets and reads against them. It also shows that TRIGGERS / LIVE_TIME
+  reads the input rate 60% high at 1 Mcps and gives the rate from the live fraction instead (interface datasheet,
+  section 3.4). The model counts both, with 38 new tests.
+- The patched testbench checks both counters against its model to the sample at six (k, m) settings with pile-up
+  chains, a counter clear in mid-acquisition, rst_n and a soft reset in mid-traffic, reads right after each reset,
+  and acquisition start and stop (bench run time_base), in the sign-off command's simulator and the project's own.
+- The ECO adds 2,619 cells and moves, removes or resizes none: the cones of the time base, clock leaves in groups of
+  six at the depth of their channel's leaves, reset and scan enable buffers, and repairs held to the new cells and
+  changed nets; the 416 new flops are scan flops in their channel's chains ([map of the added cells](runs/eco_cells.png)).
+- make signoff builds both layouts, runs both configurations side by side and the project's checks on both, and fails
+  unless each verdict is SIGNOFF PASS; a recorded OPEN output was seen to fail it. make handoff builds the views of
+  both layouts and compares the LEF, netlist and SPEF with the layout and with sign-off's parasitics.
 
-CI checks every landing with `make ci` in about 4 minutes, coverage and mutants included. `make signoff RECORD=1` took
-58 minutes from a clean checkout in Run signoff-ports: the layout to GDS 6.6, the sign-off command 47.7 (most of it
-DRC) and the project's own checks 3.9. All 12 of the project's checks passed.
+Open in this release:
 
-Not checked, in this release as before: insertion delays in shift mode, dynamic IR drop, electromigration, power at
-the slow and fast corners, ATPG patterns, and equivalence in test mode and of the three-state pads (integration notes,
-section 8). The bond pad's capacitance is a hand calculation from the kit's layer figures.
+- Release 1.2 has no SIGNOFF PASS from a make signoff of a clean checkout, and no --release run of the ECO
+  configuration with it: the clean run failed on the Metal2 coverage of one window, and the fix came after it (release
+  record, section 1).
+- The ECO widened the slow-corner clock skew (core_clk trees 0.40 to 0.54 ns, adc_dco trees 0.39 to 0.56 ns), within
+  the timing that sign-off checks but against the figures of specification section 8.7, which describe release 1.1.
+
+CI checks every landing with `make ci` in about 6 minutes on an idle machine. Not checked, as in release 1.1:
+insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow and fast corners, ATPG patterns,
+and equivalence in test mode and of the three-state pads (integration notes, section 8).
 
 ## Documents
 
@@ -89,10 +98,12 @@ where that command judges.
 |---|---|
 | `make ci` | the test command: model tests, bench with mutants, every bench run in the four-state simulator, flow through placement, floorplan and scan check, equivalence of the placed core and of the synthesized chip, early sign-off |
 | `make synth place cts route eco final` | the flow by stage, each restarting from the stage whose inputs changed; `eco` is the hold repair on the routed layout |
-| `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
+| `make signoff` | both layouts from a clean checkout to GDS, then the sign-off command on both configurations and the project's own checks on both layouts; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
 | `make check-bench check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
 | `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
-| `make handoff` | the hand-off views in build/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, and the check of the models' port timing (integration notes, section 7) |
+| `make eco-final` | the time base ECO: the patched copy, the patched RTL's synthesis, the added cones, the ECO on the release 1.1 database and its GDS, in build/eco/ |
+| `make eco-reports eco-picture eco-map` | the ECO layout's timing reports by mode, its picture, and a map of the cells that the ECO added |
+| `make handoff` | the hand-off views of both layouts in build/handoff/ and build/eco/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
 
 Built files go to `build/`, which may be a link to a cache folder.
 
@@ -106,6 +117,7 @@ Built files go to `build/`, which may be a link to a cache folder.
 | `constraints/` | SDC by mode (func, shift, bist), split by clock and interface |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, settings by stage |
 | `scripts/`, `tests/` | the project's own checks, their harnesses and bad inputs |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | the time base ECO: RTL and bench patches, the added cones, the ECO script, its settings and second fill |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits and open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records, layout pictures and report excerpts |
