@@ -15,13 +15,15 @@ synthesized cells.
 
 This is release 1.2 of the chip ([run record](runs/time-base.rst), [release record](runs/release-1.2.rst)): the
 release 1.1 layout with the time base ECO, which adds REAL_TIME and LIVE_TIME to each channel (interface datasheet,
-section 3.4) on the routed and signed-off database (specification, section 10). Release 1.2 is not signed off yet.
-In Run time-base, make signoff from a clean checkout of commit 09e9f37 rebuilt the release 1.1 layout unchanged and
-gave SIGNOFF PASS on it, and the ECO's configuration failed one DRC rule (Metal2 coverage of 24.74% in one window
-against 25%), with every other check passed. The ECO's GDS now gets a second Metal2 fill (commit df6db90), and the
-sign-off of the ECO layout with it is recorded in the release record. The targets of the specification are listed
-below for the ECO layout of Run time-base, with release 1.1 ([Run signoff-ports](runs/signoff-ports.rst), commit
-57b436f) beside them. Each run is described in [runs/](runs/index.rst).
+section 3.4) on the routed and signed-off database (specification, section 10). In Run time-base, make signoff from a
+clean checkout of commit 09e9f37 rebuilt the release 1.1 layout unchanged and gave SIGNOFF PASS on it, and the
+ECO's configuration failed one DRC rule (Metal2 coverage of 24.74% in one window against 25%), with every other check
+and all 24 own checks passed. The ECO's GDS then got a second Metal2 fill (commit df6db90), and on the same build
+the release runs gave SIGNOFF PASS for both configurations (release record, section 1). Release 1.2 is not signed
+off by the specification's rule, because no make signoff of a clean checkout has yet given SIGNOFF PASS on both
+configurations with the fill. The targets of the specification are listed below for the ECO layout of Run
+time-base, with release 1.1 ([Run signoff-ports](runs/signoff-ports.rst), commit 57b436f) beside them. Each run is
+described in [runs/](runs/index.rst).
 
 | Item | Target | Release 1.2 (time-base, 09e9f37) | Release 1.1 (signoff-ports, 57b436f) |
 |---|---|---|---|
@@ -36,7 +38,7 @@ below for the ECO layout of Run time-base, with release 1.1 ([Run signoff-ports]
 | Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; 0.59% on VDD and 0.43% on VSS at 1.25 times full load | VDD 0.47%, VSS 0.34%; 0.55% and 0.41% at 1.25 times |
 | Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 93.3% and 85% (control) | 99.2% and 98.7%; mutants 90% and 85% |
 | LVS | clean | clean, 28 of 28 items | clean |
-| DRC | clean | one marker, rule M2Fil.h (Metal2 coverage 24.737% in the window at 1,600, 400 um); see the release record for the GDS with the second fill | no marker, 863 rules |
+| DRC | clean | with the second fill: no marker (release run, 591 rules); without it: one marker of rule M2Fil.h, 24.737% Metal2 coverage in the window at 1,600, 400 um (863 rules) | no marker, 863 rules |
 | Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2, unchanged | same |
 | Starting utilization | 52% | 51.9% on the fixed outline, 56.9% final | 51.9%, 55.3% final |
 
@@ -68,9 +70,9 @@ Done in this release:
 
 Open in this release:
 
-- Release 1.2 has no SIGNOFF PASS from a make signoff of a clean checkout, and no --release run of the ECO
-  configuration with it: the clean run failed on the Metal2 coverage of one window, and the fix came after it (release
-  record, section 1).
+- Release 1.2 has no SIGNOFF PASS from a make signoff of a clean checkout: that run failed on the Metal2 coverage of
+  one window, and the second fill came after it. With the fill, the ECO configuration passed its release run on the
+  same build, and its full run with all 863 DRC rules did not finish (release record, section 1).
 - The ECO widened the slow-corner clock skew (core_clk trees 0.40 to 0.54 ns, adc_dco trees 0.39 to 0.56 ns), within
   the timing that sign-off checks but against the figures of specification section 8.7, which describe release 1.1.
 
