@@ -34,11 +34,14 @@ gds: $(FLOW_DIR)/6_final.gds
 # ------------------------------------------------------------------
 
 # A stamp is rewritten only when the sums of its inputs change, so a
-# stage reruns for new content and never for a newer date alone.
+# stage reruns for new content and never for a newer date alone. Each
+# make writes the sums to a file of its own and renames it into place,
+# so that two makes in one tree never read each other's half-written
+# sums.
 define stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@; fi
 endef
 
 # ------------------------------------------------------------------
@@ -175,10 +178,13 @@ check-gating: $(CHECK_NETLIST) scripts/gate_share.tcl
 	@mkdir -p $(CHECK_DIR)
 	GATE_NETLIST=$< $(PNR) scripts/gate_share.tcl 2>&1 | tee $(CHECK_DIR)/gate_share.log
 
-# Starting and final utilization
+# Starting and final utilization. The starting figure must lie in the
+# band of the specification's outline rule, 52% within 50% to 54%
+# (section 7.4); the final one is reported, against no limit.
+UTIL_START_BAND ?= 50 54
 utilization: $(CHECK_START) $(CHECK_LAYOUT)/6_final.odb scripts/utilization.tcl
 	@mkdir -p $(CHECK_DIR)
-	UTIL_LAYOUT=$< $(PNR) scripts/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
+	UTIL_LAYOUT=$< UTIL_BAND="$(UTIL_START_BAND)" $(PNR) scripts/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
 	UTIL_LAYOUT=$(CHECK_LAYOUT)/6_final.odb $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
 
 # No unknown control output after reset, on RTL and netlist
@@ -191,8 +197,8 @@ check-reset-x: $(CHECK_SYNTHESIS) scripts/reset_x.sh $(wildcard tests/reset_x/*.
 # kept beside it, so that a netlist of another layout is never reused.
 $(CHECK_DIR)/final_layout.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(abspath $(CHECK_LAYOUT)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && echo $(abspath $(CHECK_LAYOUT)) > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@; fi
 
 $(CHECK_DIR)/chukar_final.v: $(CHECK_LAYOUT)/6_final.odb $(CHECK_DIR)/final_layout.txt flow/netlist.tcl
 	@mkdir -p $(CHECK_DIR)
@@ -200,12 +206,17 @@ $(CHECK_DIR)/chukar_final.v: $(CHECK_LAYOUT)/6_final.odb $(CHECK_DIR)/final_layo
 
 # Power ratios of the idle and one-channel runs, and SRAM enables in idle.
 # POWER_SPEF takes sign-off's typical parasitics once they exist.
+# POWER_REUSE may name the output folder of an earlier run, whose dumps
+# are then priced again without simulating, so that the check is seen
+# to fail on a faulted dump (tests/cases/power_idle_enable.py).
 POWER_LAYOUT ?= $(CHECK_LAYOUT)/6_final.odb
 POWER_SPEF   ?=
+POWER_REUSE  ?=
 check-power: $(POWER_LAYOUT) scripts/power.py scripts/power.tcl tests/power/power_dump.sv $(CHECK_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/power.py --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --pnr "$(PNR)" --design $(DESIGN_JSON) \
-	    --threads $(THREADS) --out $(CHECK_DIR)/power 2>&1 | tee $(CHECK_DIR)/power.log
+	    --threads $(THREADS) $(if $(POWER_REUSE),--reuse $(POWER_REUSE)) --out $(CHECK_DIR)/power 2>&1 \
+	    | tee $(CHECK_DIR)/power.log
 
 # Flush of every scan chain on the final netlist
 check-scan-flush: $(CHECK_DIR)/chukar_final.v $(CHECK_LAYOUT)/scan_chains.txt scripts/scan_flush.sh
@@ -219,17 +230,22 @@ check-bist: $(CHECK_DIR)/chukar_final.v scripts/bist_run.sh $(CHECK_SOURCES) $(D
 
 # Insertion delay and skew of every clock and root gate, one corner a
 # session. CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST take sign-off's
-# parasitics; left empty, the routed metal is extracted.
+# parasitics; left empty, the routed metal is extracted. CLOCK_GROUPS
+# may name the leaf nets that a change added, whose flops' worst paths
+# are listed too. The tables are a report against no limit: sign-off's
+# clocks and slack checks judge the trees. The check fails only where
+# it cannot measure, such as a clock that reaches no flop.
 CLOCK_LAYOUT    ?= $(CHECK_LAYOUT)/6_final.odb
 CLOCK_SDC       ?= constraints/func.sdc
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
+CLOCK_GROUPS    ?=
 clock-trees: $(CLOCK_LAYOUT) scripts/clock_tree.tcl
 	@mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/clock_tree_slow.txt $(CHECK_DIR)/clock_tree_fast.txt
-	FLOW_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_SLOW) \
+	FLOW_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_SLOW) CLOCK_GROUPS='$(CLOCK_GROUPS)' \
 	    CLOCK_TABLE=$(CHECK_DIR)/clock_tree_slow.txt $(PNR) scripts/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_slow.log
-	FLOW_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_SPEF_FAST) \
+	FLOW_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_GROUPS='$(CLOCK_GROUPS)' \
 	    CLOCK_TABLE=$(CHECK_DIR)/clock_tree_fast.txt $(PNR) scripts/clock_tree.tcl 2>&1 | tee $(CHECK_DIR)/clock_tree_fast.log
 
 # ADC pin timing and the delay cells at each pin, one corner a session,
@@ -252,22 +268,29 @@ adc-window: $(CHECK_LAYOUT)/6_final.odb scripts/adc_window.tcl
 	cat $(CHECK_DIR)/adc_window_slow.txt $(CHECK_DIR)/adc_window_fast.txt
 	cat $(CHECK_DIR)/adc_window_slow_bond_pad.txt $(CHECK_DIR)/adc_window_fast_bond_pad.txt
 
-# IR drop of both rails at full load and at 1.25 times it, the
-# specification's case, from the full-load instance powers that
-# check-power lists. Run check-power first.
+# IR drop of both rails at full load and at 1.25 times it, from the
+# full-load instance powers that check-power lists; run check-power
+# first. Each rail fails above IR_LIMIT_PCT at every scale: 2% is the
+# specification's limit at 1.25 times full load (section 7.3), and is
+# met at full load when it is met at 1.25 times it.
 IR_INSTANCES ?= $(CHECK_DIR)/power/workload_instances.txt
 IR_SCALES    ?= 1.00 1.25
+IR_LIMIT_PCT ?= 2.0
 ir-scaled: scripts/ir_drop.tcl scripts/ir_map.py
+	failed=""; \
 	for scale in $(IR_SCALES); do \
 	    mkdir -p $(CHECK_DIR)/ir_scaled/$$scale; \
 	    for net in VDD VSS; do \
-	        IR_DB=$(POWER_LAYOUT) IR_INSTANCES=$(IR_INSTANCES) IR_SCALE=$$scale IR_NET=$$net \
-	            IR_OUT=$(CHECK_DIR)/ir_scaled/$$scale $(PNR) scripts/ir_drop.tcl 2>&1 \
-	            | tee $(CHECK_DIR)/ir_scaled/$$scale/$$net.log | grep '^IR'; \
+	        IR_DB=$(POWER_LAYOUT) IR_INSTANCES=$(IR_INSTANCES) IR_SCALE=$$scale IR_NET=$$net IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+	            IR_OUT=$(CHECK_DIR)/ir_scaled/$$scale $(PNR) scripts/ir_drop.tcl > $(CHECK_DIR)/ir_scaled/$$scale/$$net.log 2>&1 \
+	            || failed="$$failed $$net@$$scale"; \
+	        grep '^IR' $(CHECK_DIR)/ir_scaled/$$scale/$$net.log; \
 	    done; \
-	    python3 scripts/ir_map.py $(CHECK_DIR)/ir_scaled/$$scale/*.voltage.csv --limit-pct 2.0 \
+	    python3 scripts/ir_map.py $(CHECK_DIR)/ir_scaled/$$scale/*.voltage.csv --limit-pct $(IR_LIMIT_PCT) \
 	        --out $(CHECK_DIR)/ir_scaled/$$scale; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "IR FAIL:$$failed"; exit 1; fi; \
+	echo "IR PASS: both rails within $(IR_LIMIT_PCT)% at scales $(IR_SCALES)"
 
 # IR drop pictures from sign-off's voltages
 ir-maps: scripts/ir_map.py
@@ -445,7 +468,7 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-release
 
 # Both layouts, release and ECO, from the RTL to GDS, the sign-off
 # command on each configuration and the project's own checks on each
@@ -456,6 +479,11 @@ ci:
 RECORD ?= 0
 signoff:
 	SIGNOFF_RECORD=$(RECORD) scripts/signoff.sh
+
+# The release bars on both configurations, on the build and figures that
+# make signoff left; each run writes to a folder of its own
+signoff-release:
+	scripts/signoff.sh release
 
 # ------------------------------------------------------------------
 # ECO

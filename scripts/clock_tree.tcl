@@ -358,6 +358,62 @@ foreach gate $gates {
 }
 
 # ------------------------------------------------------------------
+# Added clock groups
+# ------------------------------------------------------------------
+
+# CLOCK_GROUPS, a net pattern, names leaf nets that a change added to
+# the trees. Their flops' arrival, and the worst setup and hold paths
+# that end at them and start from them, are listed.
+set group_pattern [setting CLOCK_GROUPS none]
+set group_lines {}
+proc worst_path {kind direction insts} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    with_output_to_variable text { report_checks -path_delay $delay -$direction $insts -group_path_count 1 }
+    if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end] ||
+        ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+        error "no $kind path $direction the added groups' flops"
+    }
+    return [format "%-5s %-4s %8.3f  %s -> %s" $kind $direction $slack $start $end]
+}
+if {$group_pattern ne "none"} {
+    set group_nets [lsort [lmap net [$block getNets] {
+        expr {[string match $group_pattern [$net getName]] ? $net : [continue]}
+    }]]
+    if {![llength $group_nets]} {
+        error "no net matches CLOCK_GROUPS $group_pattern"
+    }
+    set group_insts {}
+    set group_arrivals [dict create]
+    foreach net $group_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+                continue
+            }
+            set name [plain [[$iterm getInst] getName]]
+            lappend group_insts [get_cells $name]
+            foreach clock $clock_names {
+                if {[dict exists $flops $clock $name/[[$iterm getMTerm] getName]]} {
+                    dict set group_arrivals $name/[[$iterm getMTerm] getName] \
+                        [dict get $flops $clock $name/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    }
+    if {![llength $group_insts]} {
+        error "the CLOCK_GROUPS nets drive no flop"
+    }
+    lassign [spread $group_arrivals] count least greatest mean
+    lappend group_lines [format "Added clock groups: %d nets (%s), %d flops, arrival %.3f to %.3f ns, mean %.3f" \
+        [llength $group_nets] $group_pattern $count $least $greatest $mean]
+    lappend group_lines [format "%-5s %-4s %8s  %s" check side slack "start -> end"]
+    foreach kind {setup hold} {
+        foreach direction {to from} {
+            lappend group_lines [worst_path $kind $direction $group_insts]
+        }
+    }
+}
+
+# ------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------
 
@@ -407,6 +463,11 @@ lappend lines "Root gate pins"
 foreach row $gate_rows {
     lassign $row name clock gate_latency behind slack start
     lappend lines "$name: least [lindex $behind 4], greatest [lindex $behind 5], enable from $start"
+}
+
+if {[llength $group_lines]} {
+    lappend lines ""
+    lappend lines {*}$group_lines
 }
 
 set file [open $table_file w]

@@ -117,3 +117,19 @@ foreach kind {node cell} {
     puts [format "IR %s worst %-4s %.2f mV (%.2f%% of %.1f V) at (%.1f, %.1f) um on %s, %s (%s)" $net $kind \
         [expr {1e3 * $worst($kind)}] [expr {100 * $worst($kind) / $supply}] $supply $x $y $layer $name $master]
 }
+
+# IR_LIMIT_PCT, where given, is the limit on the worst node in percent
+# of the supply
+if {[info exists ::env(IR_LIMIT_PCT)] && $::env(IR_LIMIT_PCT) ne ""} {
+    set limit $::env(IR_LIMIT_PCT)
+    if {![string is double -strict $limit] || $limit <= 0} {
+        puts "IR FAIL limit '$limit' is not a percentage"
+        exit 1
+    }
+    set percent [expr {100 * $worst(node) / $supply}]
+    set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
+    puts [format "IR %s %s: %.2f%% at %.2f times the full-load list, limit %.2f%%" $verdict $net $percent $scale $limit]
+    if {$verdict eq "FAIL"} {
+        exit 1
+    }
+}

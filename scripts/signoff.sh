@@ -48,6 +48,74 @@ needs() {
 }
 
 # ------------------------------------------------------------------
+# Sign-off command, every configuration side by side
+# ------------------------------------------------------------------
+
+# Configuration, output folder, step name and layout step of each run
+configurations=(
+  "signoff/chukar.toml      build/signoff/chukar      signoff      layout"
+  "signoff/chukar-eco.toml  build/signoff/chukar-eco  eco-signoff  eco-layout"
+)
+
+# Runs the command on every configuration with the given options. A
+# release run writes to a folder of its own, so that the parasitics of
+# the full run stay for the checks and views that read them.
+# SIGNOFF_OUTPUT names a recorded output of the command, which then
+# stands for every configuration's run, so that the verdict is seen to
+# fail on an OPEN run without an hour of sign-off.
+run_configurations() {
+  local suffix=$1
+  shift
+  local pids=() entry config out name layout
+  for entry in "${configurations[@]}"; do
+    read -r config out name layout <<< "$entry"
+    out=$out$suffix
+    name=$name$suffix
+    rm -f "$log_dir/$name.status"
+    if [[ " $failures " == *" $layout "* ]]; then
+      echo "not run: the $layout step failed" > "$log_dir/$name.log"
+      continue
+    fi
+    (
+      start=$SECONDS
+      status=0
+      if [ -n "${SIGNOFF_OUTPUT:-}" ]; then
+        cat "$SIGNOFF_OUTPUT" > "$log_dir/$name.log" 2>&1 || status=$?
+      else
+        signoff run "$config" --out "$out" "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+      fi
+      echo "$status $((SECONDS - start))" > "$log_dir/$name.status"
+    ) &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+
+  # OPEN and PARTIAL exit 0 as well, so only the last verdict line counts
+  local status seconds verdict
+  for entry in "${configurations[@]}"; do
+    read -r config out name layout <<< "$entry"
+    name=$name$suffix
+    { read -r status seconds < "$log_dir/$name.status"; } 2> /dev/null || { status=1; seconds=0; }
+    verdict=$(grep '^SIGNOFF ' "$log_dir/$name.log" | tail -n 1)
+    if [[ $verdict != "SIGNOFF PASS"* ]]; then
+      status=1
+    fi
+    tally "$name" "$status" "$seconds"
+    echo "$config: ${verdict:-no verdict, $(tail -n 1 "$log_dir/$name.log")}"
+  done
+}
+
+# With the argument release, only the release bars are run, on the
+# build that a full run left
+if [ "${1:-}" = release ]; then
+  run_configurations -release --release
+  echo "signoff release: failed:${failures:- none}"
+  echo "$passed passed, $failed failed"
+  test "$failed" -eq 0
+  exit
+fi
+
+# ------------------------------------------------------------------
 # Layouts to GDS
 # ------------------------------------------------------------------
 
@@ -58,57 +126,11 @@ step eco-layout  make eco-final
 # netlist, scan chains and DEF against the sums of Run signoff-ports
 needs layout same-layout sha256sum --check runs/release-1.1.sha256
 
-# ------------------------------------------------------------------
-# Sign-off command, both configurations side by side
-# ------------------------------------------------------------------
-
-# Configuration, output folder, step name and layout step of each run
-configurations=(
-  "signoff/chukar.toml      build/signoff/chukar      signoff      layout"
-  "signoff/chukar-eco.toml  build/signoff/chukar-eco  eco-signoff  eco-layout"
-)
-
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-
-# SIGNOFF_OUTPUT names a recorded output of the command, which then
-# stands for every configuration's run, so that the verdict is seen to
-# fail on an OPEN run without an hour of sign-off
-pids=()
-for entry in "${configurations[@]}"; do
-  read -r config out name layout <<< "$entry"
-  rm -f "$log_dir/$name.status"
-  if [[ " $failures " == *" $layout "* ]]; then
-    echo "not run: the $layout step failed" > "$log_dir/$name.log"
-    continue
-  fi
-  (
-    start=$SECONDS
-    status=0
-    if [ -n "${SIGNOFF_OUTPUT:-}" ]; then
-      cat "$SIGNOFF_OUTPUT" > "$log_dir/$name.log" 2>&1 || status=$?
-    else
-      signoff run "$config" --out "$out" "${record[@]}" > "$log_dir/$name.log" 2>&1 || status=$?
-    fi
-    echo "$status $((SECONDS - start))" > "$log_dir/$name.status"
-  ) &
-  pids+=($!)
-done
-wait "${pids[@]}"
-
-# OPEN and PARTIAL exit 0 as well, so only the last verdict line counts
-for entry in "${configurations[@]}"; do
-  read -r config out name layout <<< "$entry"
-  { read -r status seconds < "$log_dir/$name.status"; } 2> /dev/null || { status=1; seconds=0; }
-  verdict=$(grep '^SIGNOFF ' "$log_dir/$name.log" | tail -n 1)
-  if [[ $verdict != "SIGNOFF PASS"* ]]; then
-    status=1
-  fi
-  tally "$name" "$status" "$seconds"
-  echo "$config: ${verdict:-no verdict, $(tail -n 1 "$log_dir/$name.log")}"
-done
+run_configurations "" "${record[@]}"
 
 # Two recording runs write one figures file; neither may lose its rows
 if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ -z "${SIGNOFF_OUTPUT:-}" ]; then
@@ -153,8 +175,16 @@ eco_checks=(
   CHECK_NETLIST=build/eco/checks/chukar_final.v
   CHECK_SIGNOFF=build/signoff/chukar-eco
   DESIGN_JSON=eco/design.json
+  "CLOCK_GROUPS=time_base_clk_*_net"
 )
 checks eco- eco-layout build/signoff/chukar-eco/parasitics "${eco_checks[@]}"
+
+# ------------------------------------------------------------------
+# Hand-off views of both layouts, against this run's parasitics
+# ------------------------------------------------------------------
+
+needs layout handoff make handoff-views
+needs eco-layout eco-handoff make eco-handoff
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -51,4 +51,20 @@ puts [format "%-28s %12.0f" "Core area (um2)" $core_area]
 puts [format "%-28s %12.0f (%d cells)" "Standard cells (um2)" $cell_area $cells]
 puts [format "%-28s %12.0f" "Macros (um2)" $macro_area]
 puts [format "%-28s %12d" "Fill and other left out" $left_out]
-puts [format "%-28s %11.2f%%" Utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+puts [format "%-28s %11.2f%%" Utilization $utilization]
+
+# UTIL_BAND, where given, is the band in percent that the figure must
+# lie in
+if {[info exists ::env(UTIL_BAND)] && $::env(UTIL_BAND) ne ""} {
+    lassign $::env(UTIL_BAND) low high
+    if {![string is double -strict $low] || ![string is double -strict $high] || $low >= $high} {
+        puts "UTILIZATION FAIL band '$::env(UTIL_BAND)' is not two percentages"
+        exit 1
+    }
+    if {$utilization < $low || $utilization > $high} {
+        puts [format "UTILIZATION FAIL %.2f%% outside %s%% to %s%%" $utilization $low $high]
+        exit 1
+    }
+    puts [format "UTILIZATION PASS %.2f%% within %s%% to %s%%" $utilization $low $high]
+}
