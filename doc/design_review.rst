@@ -10,10 +10,11 @@ The plan was reviewed against the requirements before design work began, by revi
 worked concrete cases through the plan, recomputed its budgets and reported only faults that they could show with a
 failing case. The plan was then changed as the table states. Rows R1 to R11 come from the first review, rows R12 to
 R14 from a second review of the changed plan, and rows R15 to R21 from a third review of the split ADC port, the
-capture band's clock branch and the early SRAM clocks, and rows R22 to R29 from the time base ECO (specification,
-section 10, and interface datasheet, section 3.4), R28 found while its definition was written and the others by a
-review of it. Every row except R20, R24, R25 and R27 is covered by the bench
-run (named by its +test argument), model test, assertion or sign-off check in its last column. The findings are listed below.
+capture band's clock branch and the early SRAM clocks, and rows R22 to R30 from the time base ECO (specification,
+section 10, and interface datasheet, section 3.4), R28 found while its definition was written, R30 by the bench run
+time_base_restart and the others by a review of it. Every row except R20 is covered by the bench run (named by its
++test argument, or by its part of a combined argument), model test, assertion or sign-off check in its last column.
+The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -153,13 +154,18 @@ run (named by its +test argument), model test, assertion or sign-off check in it
 |     | 4.39 and a negative rate.                |          | shorter intervals and add the            |                                |
 |     |                                          |          | differences modulo 2^32.                 |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R24 | A clear during a channel's soft reset    | low      | The clear acts on a channel in soft      | specification text; not        |
-|     | had two outcomes in the datasheet's      |          | reset, and the soft reset row says so.   | simulated                      |
-|     | section 9.                               |          |                                          |                                |
+| R24 | A clear during a channel's soft reset    | low      | The clear acts on a channel in soft      | bench run                      |
+|     | had two outcomes in the datasheet's      |          | reset, and the soft reset row says so.   | time_base_soft_clear: the      |
+|     | section 9.                               |          |                                          | channel's nine counts before,  |
+|     |                                          |          |                                          | during and after its soft      |
+|     |                                          |          |                                          | reset, and the others from the |
+|     |                                          |          |                                          | clear, exact                   |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R25 | The clear row left out OUT_OF_RANGE,     | low      | Listed, with their clear one core cycle  | specification text             |
-|     | SKIPPED, EVENTS_COUNTED and              |          | earlier.                                 |                                |
-|     | EVENTS_DROPPED.                          |          |                                          |                                |
+| R25 | The clear row left out OUT_OF_RANGE,     | low      | Listed, with their clear one core cycle  | bench run clear_row: every     |
+|     | SKIPPED, EVENTS_COUNTED and              |          | earlier.                                 | count of the row nonzero, 0    |
+|     | EVENTS_DROPPED.                          |          |                                          | after a clear, exact after a   |
+|     |                                          |          |                                          | clear in acquisition; the one  |
+|     |                                          |          |                                          | cycle is not seen at the pins  |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R26 | TRIGGERS and REAL_TIME cross through     | low      | The clear row no longer promises an      | bench run time_base, exact in  |
 |     | synchronizers of their own, so on        |          | exact split on silicon; simulation stays | simulation                     |
@@ -167,10 +173,10 @@ run (named by its +test argument), model test, assertion or sign-off check in it
 |     | land on either side in one and not the   |          |                                          |                                |
 |     | other.                                   |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R27 | A restart or a new run within 7 periods  | low      | Section 3.3 states that a restart        | specification text; not        |
-|     | of a stop met the draining samples with  |          | discards the draining samples and that   | simulated for the time base    |
-|     | no stated outcome, and so did the end of |          | the end of BIST restarts an acquiring    |                                |
-|     | BIST while acquiring.                    |          | channel.                                 |                                |
+| R27 | A restart or a new run within 7 periods  | low      | Section 3.3 states that a restart        | bench run time_base_restart:   |
+|     | of a stop met the draining samples with  |          | discards the draining samples and that   | gaps of 1 to 30 periods, a     |
+|     | no stated outcome, and so did the end of |          | the end of BIST restarts an acquiring    | SHAPE write after the stop and |
+|     | BIST while acquiring.                    |          | channel.                                 | the end of BIST                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R28 | TRIGGERS / LIVE_TIME, as the change      | medium   | Section 3.4 gives the rate from the live | calculation in section 3.4;    |
 |     | request has the host use it, reads r     |          | fraction and states the short-run bias.  | the model tests cover the      |
@@ -181,4 +187,10 @@ run (named by its +test argument), model test, assertion or sign-off check in it
 |     | plus about 950 against at most 3,000,    |          | states the 16-bit decode and the proof   | equiv checks                   |
 |     | and did not say how the read cone        |          | against the patched RTL.                 |                                |
 |     | decodes or what equivalence proves.      |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R30 | A new run that starts within 22 periods  | low      | None in the logic (release 1.1           | bench run time_base_restart:   |
+|     | of a stop takes x[0] at E+3, one sample  |          | behaviour). Section 3.3 states the start | exact counts on both sides of  |
+|     | early, because the channel's clock still |          | for each gap: E+3 up to 22 periods,      | each boundary                  |
+|     | runs; section 3.3 gave E+4 for every     |          | either at 23, E+4 from 24.               |                                |
+|     | start.                                   |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

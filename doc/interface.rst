@@ -152,8 +152,9 @@ is taken. When acquisition stops, the samples still in this pipeline are decided
 channel acquires (an accepted SHAPE write) takes no sample in its own period and discards the 6 samples taken before
 it, which are never decided, so a trigger among them is not counted. Sample n = 0 is the one after the skipped
 sample. A soft reset and rst_n discard the samples in the pipeline in the same way, up to 7. A restart discards the
-samples of the pipeline also when acquisition has just stopped and they are still draining, for example a SHAPE write
-within 7 periods after the stop, or acq_gate low for fewer than 7 periods between two runs.
+samples of the pipeline also when acquisition has just stopped and they are still draining. An accepted SHAPE write
+within 7 periods after the stop is one such case. A new run is another. When acq_gate is low for g rising edges
+between two runs and g is at most 5, the last 6-g samples of the first run are never decided.
 
 The start and stop of acquisition at the pins are timed as follows, with the channel enabled and its settings
 loaded well before. acq_gate is sampled on the rising edge of the ungated adc_dco. Let E be the first rising edge
@@ -161,6 +162,14 @@ that finds acq_gate high and F the first rising edge that then finds it low. Sam
 rising edge E+4 (section 2), and the last sample taken is the one completed at edge F+1, so an acquisition takes
 F-E-2 samples. When acq_gate changes close to a rising edge, E or F can be either of the two edges around the
 change.
+
+This start timing holds when acquisition has been stopped for at least 24 periods, as it is for the first run after
+rst_n. After a shorter stop the channel's clock is still running, because it runs on for 15 periods after the last
+sample is decided, and the channel then starts one period earlier. Let g be the number of rising edges that find
+acq_gate low between two runs, which is E of the second run minus F of the first. For g up to 22, x[0] of the second
+run is the sample completed at edge E+3, and the run takes F-E-1 samples. For g = 23 it can be either edge, because a
+pile-up at the last sample of the first run keeps the clock running one period longer. From g = 24 on, x[0] is
+completed at edge E+4.
 
 3.4 Time base
 -------------

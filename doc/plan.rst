@@ -752,6 +752,39 @@ compared at its pins. The pad cells' own function and the three-state behaviour 
 proved. Test mode of the placed chip is not proved, and scan is covered by a shift simulation through all eight chains
 on the final netlist.
 
+9.1 Project checks of a layout
+------------------------------
+
+make signoff runs the checks below on each layout after the sign-off command, with that run's parasitics. Each one
+fails when it cannot run or cannot read its input, and each was seen to fail on the bad input named in the last
+column. Two only report: make clock-trees measures every tree against no limit of its own, since the sign-off
+command's clocks and slack checks judge the trees, and make ir-maps draws sign-off's drop.
+
+============= ============================================ ================================ ==========================
+Check         Judges                                       Limit                            Seen to fail on
+============= ============================================ ================================ ==========================
+check-gating  flops behind clock gates                     at least 92% (section 5)         a netlist with 9 of 12
+                                                                                            flops gated
+check-power   idle and one-channel standard-cell power     15% and 40% (section 8.8), no    a layout without one SRAM;
+              against full load; SRAM enables in idle;     enable, 14 SRAMs                 an idle dump with one
+              the power split adds up                                                       A_MEN set
+check-reset-x no unknown control output after reset, RTL   none unknown (section 4)         a delay-line read enable
+              and netlist                                                                   from unreset data
+check-scan-   every chain shifts a random stream through   exact, every bit                 one broken scan link
+flush         at its length
+check-bist    memory BIST through the TAP ends with all    done 0b11111, fail 0b00000       one stuck macro data bit
+              engines done and none failed
+ir-scaled     static drop of each rail at 1.00 and 1.25    2% per rail (section 7.3)        a scale of 4.5 (VDD 2.11%)
+              times full load
+utilization   starting utilization; the final figure is    50% to 54% (section 7.4)         a floorplan without its
+              reported against no limit                                                     macros (23.25%)
+clock-trees   insertion delay and skew of every clock,     none: reported only              jtag_tck held low, so a
+              sink group and root gate; with CLOCK_GROUPS                                   clock reaches no flop
+              the worst paths at a change's added leaves
+adc-window    setup and hold at every ADC pin, with and    no negative slack (section 8.2)  a port that reaches no
+              without bond pad                                                              capture register
+============= ============================================ ================================ ==========================
+
 10 Time base ECO
 ================
 
@@ -837,3 +870,17 @@ the outline and every start cell's place are kept. The netlist and its logic cha
 clock trees gain sinks and drivers, so those three are not kept. Fillers give way to the new cells and are not
 counted. Its targets, set from this plan before its first run, are at most 3,000 cells added (2,051 in the cones,
 the rest for inverters, tree drivers and repair buffers), no start cell moved, and at most 6,000 nets routed again.
+
+10.5 Bench of the time base
+---------------------------
+
+The bench run time_base checks REAL_TIME and LIVE_TIME against the bench's model to the sample at six (k, m) settings,
+with pile-up chains, a counter clear in mid-acquisition, rst_n and a soft reset in mid-traffic, reads right after each
+reset, and acquisition start and stop. Three more runs share its simulation, because the sign-off command takes at
+most twelve bench runs, and each starts from rst_n. clear_row loads every counter of the clear row and checks it at 0
+after a clear with acquisition stopped, and exact after a clear placed between pulses. time_base_soft_clear clears the
+counters while channel 2 is in soft reset and checks its counts before, during and after the reset.
+time_base_restart starts a new run 1 to 30 periods after a stop, writes SHAPE while the last samples drain and ends
+memory BIST during acquisition, and checks every count against the model to the sample. Where the datasheet gives a
+window rather than a sample (the core cycle of a clear, the sample at which a soft reset or the end of BIST acts),
+the runs find the sample from REAL_TIME, check that it lies in the window, and are exact from it on.

@@ -90,7 +90,7 @@
       "+test=bist",
       "+test=registers",
       "+test=calibration",
-      "+test=time_base"
+      "+test=time_base,time_base_soft_clear,clear_row,time_base_restart"
     ]
   },
   "spec": "doc/plan.rst",
