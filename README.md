@@ -76,7 +76,9 @@ Open in this release:
 - The ECO widened the slow-corner clock skew (core_clk trees 0.40 to 0.54 ns, adc_dco trees 0.39 to 0.56 ns), within
   the timing that sign-off checks but against the figures of specification section 8.7, which describe release 1.1.
 
-CI checks every landing with `make ci` in about 6 minutes on an idle machine. Not checked, as in release 1.1:
+CI checks every landing with `make ci`: the release design's function with coverage and mutants, the ECO design's
+function with coverage and mutants, and the flow through placement with its checks, as three groups of four cores
+side by side; one run on an idle machine took 5 minutes 44 seconds (commit 59762cf). Not checked, as in release 1.1:
 insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow and fast corners, ATPG patterns,
 and equivalence in test mode and of the three-state pads (integration notes, section 8).
 
@@ -100,14 +102,16 @@ where that command judges.
 |---|---|
 | `make ci` | the test command: model tests, bench with mutants, every bench run in the four-state simulator, flow through placement, floorplan and scan check, equivalence of the placed core and of the synthesized chip, early sign-off |
 | `make synth place cts route eco final` | the flow by stage, each restarting from the stage whose inputs changed; `eco` is the hold repair on the routed layout |
-| `make signoff` | both layouts from a clean checkout to GDS, then the sign-off command on both configurations and the project's own checks on both layouts; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
+| `make signoff` | both layouts from a clean checkout to GDS, then the sign-off command on both configurations, the project's own checks on both layouts (specification, section 9.1) and their hand-off views against that run's parasitics; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
+| `make signoff-release` | the sign-off command's release bars on both configurations, on the build and figures that make signoff left |
 | `make check-bench check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
 | `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
 | `make eco-final` | the time base ECO: the patched copy, the patched RTL's synthesis, the added cones, the ECO on the release 1.1 database and its GDS, in build/eco/ |
 | `make eco-reports eco-picture eco-map` | the ECO layout's timing reports by mode, its picture, and a map of the cells that the ECO added |
 | `make handoff` | the hand-off views of both layouts in build/handoff/ and build/eco/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
 
-Built files go to `build/`, which may be a link to a cache folder.
+Built files go to `build/`, which may be a link to a cache folder. Stamps are written race-free, but two makes in one
+tree that need the same stage both run it over the same files, so build a stage with one make at a time.
 
 ## Layout of the repository
 
