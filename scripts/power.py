@@ -187,9 +187,11 @@ def power(name):
             fail(f"{name}: no {group} row in the power report (log {log_file})")
         groups[group] = float(match.group(4))
     classes = {kind: (int(count), float(watts))
-               for kind, count, watts in re.findall(r"^CLASS (sram|pad)\s+(\d+) (\S+)$", log, re.M)}
-    if len(classes) != 2:
-        fail(f"{name}: no SRAM or pad class in the power report (log {log_file})")
+               for kind, count, watts in re.findall(r"^CLASS (sram|pad|spare)\s+(\d+) (\S+)$", log, re.M)}
+    leakage = re.search(r"^LEAKAGE spare (\S+)$", log, re.M)
+    if len(classes) != 3 or not leakage:
+        fail(f"{name}: no SRAM, pad or spare class in the power report (log {log_file})")
+    classes["spare_leakage"] = (classes["spare"][0], float(leakage.group(1)))
     annotated = re.search(r"Annotated (\d+) pin activities", log)
     if not annotated:
         fail(f"{name}: no activity annotated (log {log_file})")
@@ -312,10 +314,19 @@ table = [ruler, " ".join(f"{title:<{width}}" for title, width in zip(["Run"] + [
 table += [" ".join(f"{cell:<{widths[0]}}" if i == 0 else f"{cell:>{widths[i]}}" for i, cell in enumerate(row))
           for row in rows]
 table.append(ruler)
+
+# Spare cells are standard cells; their share is listed below the table
+spares = []
+for name in RUNS:
+    _, _, classes = results[name]
+    count, watts = classes["spare"]
+    spares.append(f"{name}: {count} spare cells and ties, {1e6 * watts:.4f} uW, of it {1e6 * classes['spare_leakage'][1]:.4f} uW leakage")
 print("Power by class in mW, typical corner; SRAM power is an estimate, because the kit's SRAM Liberty gives one "
       "fixed energy per clock edge for each enable state and a fixed leakage")
 print("\n".join(table))
-(out / "power_split.rst").write_text("\n".join(table) + "\n")
+print("Spare cells, within the standard cells: " + "; ".join(spares))
+(out / "power_split.rst").write_text("\n".join(table) + "\n\nSpare cells, within the standard cells:\n\n"
+                                     + "\n".join(f"* {line}" for line in spares) + "\n")
 
 # A dump that misses the core clock would price the idle trunks at nothing
 print(f"Idle window: {len(macros)} macros with enable pins in the dump, {edges} core_clk edges at its pad")

@@ -35,26 +35,35 @@ report_power -corner typ -digits 6
 # ------------------------------------------------------------------
 
 # Classes come from the layout's masters, not from Liberty, so that the
-# script can hold the report's groups to the instances they should cover
+# script can hold the report's groups to the instances they should cover.
+# Spare cells and their ties (spare_*) are standard cells, listed apart.
 set corner [sta::find_corner typ]
-set class_count [dict create sram 0 pad 0]
-set class_power [dict create sram 0.0 pad 0.0]
+set class_count [dict create sram 0 pad 0 spare 0]
+set class_power [dict create sram 0.0 pad 0.0 spare 0.0]
+set class_leakage 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    set name [string map {\\ {}} [$inst getName]]
     if {[$master isBlock]} {
         set class sram
     } elseif {[string match sg13g2_IOPad* [$master getName]] || [string match bondpad* [$master getName]]} {
         set class pad
+    } elseif {[string match spare_* $name] && [$master getType] eq "CORE"} {
+        set class spare
     } else {
         continue
     }
-    set power [lindex [sta::instance_power [sta::find_instance [string map {\\ {}} [$inst getName]]] $corner] 3]
+    set powers [sta::instance_power [sta::find_instance $name] $corner]
     dict incr class_count $class
-    dict set class_power $class [expr {[dict get $class_power $class] + $power}]
+    dict set class_power $class [expr {[dict get $class_power $class] + [lindex $powers 3]}]
+    if {$class eq "spare"} {
+        set class_leakage [expr {$class_leakage + [lindex $powers 2]}]
+    }
 }
-foreach class {sram pad} {
+foreach class {sram pad spare} {
     puts [format "CLASS %-5s %4d %.6e" $class [dict get $class_count $class] [dict get $class_power $class]]
 }
+puts [format "LEAKAGE spare %.6e" $class_leakage]
 
 # Power of every instance, for the drop analysis of the power grid
 if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {

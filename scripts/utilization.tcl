@@ -27,6 +27,8 @@ set cell_area  0.0
 set macro_area 0.0
 set cells 0
 set left_out 0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -35,6 +37,10 @@ foreach inst [$block getInsts] {
     } elseif {[$master getType] eq "CORE"} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match spare_* [string map {\\ {}} [$inst getName]]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
     } elseif {[string match CORE_* [$master getType]]} {
         incr left_out
     }
@@ -49,6 +55,7 @@ if {$cells == 0 || $core_area <= 0} {
 puts [format "%-28s %s" Layout $layout]
 puts [format "%-28s %12.0f" "Core area (um2)" $core_area]
 puts [format "%-28s %12.0f (%d cells)" "Standard cells (um2)" $cell_area $cells]
+puts [format "%-28s %12.0f (%d cells)" "  of them spares (um2)" $spare_area $spares]
 puts [format "%-28s %12.0f" "Macros (um2)" $macro_area]
 puts [format "%-28s %12d" "Fill and other left out" $left_out]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
