@@ -337,11 +337,11 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/chukar.gds $(HANDOFF_DIR)/chukar.lef $(HANDOFF
 
 .PHONY: handoff handoff-views eco-handoff check-port-timing check-views
 
-# Both layouts: every view, the timing models' ports against the flat
+# Every layout: every view, the timing models' ports against the flat
 # layout, and the LEF, netlist and SPEF against the layout and sign-off
 handoff: handoff-views
 ifeq ($(abspath $(HANDOFF_LAYOUT)),$(abspath $(FLOW_DIR)))
-handoff: eco-handoff
+handoff: eco-handoff spare-handoff
 endif
 
 handoff-views: $(HANDOFF_VIEWS) check-port-timing check-views
@@ -490,3 +490,9 @@ signoff-release:
 # ------------------------------------------------------------------
 
 include eco/eco.mk
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+include spare/spare.mk
