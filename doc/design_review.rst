@@ -12,9 +12,12 @@ failing case. The plan was then changed as the table states. Rows R1 to R11 come
 R14 from a second review of the changed plan, and rows R15 to R21 from a third review of the split ADC port, the
 capture band's clock branch and the early SRAM clocks, and rows R22 to R30 from the time base ECO (specification,
 section 10, and interface datasheet, section 3.4), R28 found while its definition was written, R30 by the bench run
-time_base_restart and the others by a review of it. Every row except R20 is covered by the bench run (named by its
-+test argument, or by its part of a combined argument), model test, assertion or sign-off check in its last column.
-The findings are listed below.
+time_base_restart and the others by a review of it. Rows R31 to R38 come from the spare cell plan (specification,
+section 11): R31 to R37 from a review of the plan before the spare stage was written, by the plan's own author and by
+no reviewer independent of it, R32 revised after the first build, and R38 from the first build's sign-off run. Every
+row except R20 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
+test, assertion or sign-off check in its last column; the checks of rows R31 to R38 are those of release 1.3, whose
+sign-off has not yet run in full. The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -193,4 +196,52 @@ The findings are listed below.
 |     | early, because the channel's clock still |          | for each gap: E+3 up to 22 periods,      | each boundary                  |
 |     | runs; section 3.3 gave E+4 for every     |          | either at 23, E+4 from 24.               |                                |
 |     | start.                                   |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R31 | One sg13g2_tielo for a group's 58 low    | medium   | Eight sg13g2_tielo and one sg13g2_tiehi  | spare stage log (tie loads by  |
+|     | inputs drives 58 loads against the kit's |          | a group, none with more than 8 loads.    | group), sign-off fanout check  |
+|     | fanout limit of 8, and the electrical    |          |                                          |                                |
+|     | check fails.                             |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R32 | A group placed in the middle of the      | medium   | Each group moves to the nearest point    | scripts/spare_distance.py on   |
+|     | channel inside a delay-line stack, which |          | with free sites for twice the group in   | the release 1.3 DEF (spread of |
+|     | the delay-line registers fill, spreads   |          | the 100 um square around it, and the     | each group, largest distance   |
+|     | its cells over up to 250 um of the       |          | stack groups sit at an end of the        | at most 450 um)                |
+|     | channel, and a fix there wires across    |          | channel. Every group's cells lie within  |                                |
+|     | that length.                             |          | 156 um of its centre.                    |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R33 | The spare flip-flops' tied clocks count  | low      | Stated in section 11.4. The share stays  | make check-gating on the       |
+|     | as ungated: at four flip-flops in each   |          | above the 92% target, and a fix that     | release 1.3 layout             |
+|     | of 18 groups the share behind clock      |          | clocks a spare from a gated leaf counts  |                                |
+|     | gates falls from 95.9% to 95.1%.         |          | it as gated.                             |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R34 | A fix that hangs a spare flip-flop on a  | medium   | Section 11.3 takes the nearest leaf with | spare stage log (clock leaves  |
+|     | clock leaf with 8 sinks breaks the       |          | fewer than 8 sinks, and the spare stage  | by group); the fix's own       |
+|     | fanout limit, and a new leaf driver from |          | logs that leaf and its distance for each | timing run                     |
+|     | a spare buffer adds skew to its          |          | group and clock.                         |                                |
+|     | neighbours.                              |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R35 | A later ECO's repair_design removes or   | medium   | Every spare cell and tie net is marked   | spare stage log (dont_touch    |
+|     | buffers spare cells whose outputs are    |          | dont_touch once its pins are joined, and | counts); sign-off frozen check |
+|     | open, and its hold repair pads the tie   |          | section 11.3 has a fix clear the mark on | of the next fix                |
+|     | nets. Marked dont_touch, on the other    |          | what it changes and set it again.        |                                |
+|     | hand, a spare takes no new connection,   |          |                                          |                                |
+|     | so a fix that does not clear the mark    |          |                                          |                                |
+|     | stops.                                   |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R36 | The detailed router rips up and wires    | low      | The goal allows 500 nets routed again,   | sign-off goals; spare stage    |
+|     | again neighbouring nets beside new pins, |          | and the stage logs the tie nets that it  | log                            |
+|     | so a goal of exactly the 162 tie nets    |          | routed.                                  |                                |
+|     | fails a correct layout.                  |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R37 | Spare flip-flops with SCE tied low in a  | high     | The spare flip-flops stay out of the     | make check-scan-flush on the   |
+|     | scan chain would capture 0 on every      |          | chains, and the stage copies the chain   | release 1.3 layout             |
+|     | shift and break every chain that holds   |          | list of release 1.2 unchanged.           |                                |
+|     | one.                                     |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R38 | The first build of the stage rewired 389 | low      | The groups take only sites clear of the  | sign-off goals                 |
+|     | neighbouring nets beside the new pins,   |          | start layout's Metal1 signal wires and   | (nets_rerouted); the two DEF   |
+|     | mostly by a few Metal2 and Metal1        |          | vias, with a halo of 0.24 um (section    | files: 257 nets routed again,  |
+|     | segments, and routed 551 nets again      |          | 11.2). The goal stays at 500, as set     | 95 of them neighbours          |
+|     | against the bound of 500, which allowed  |          | before the first run.                    |                                |
+|     | 338 neighbours.                          |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

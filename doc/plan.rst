@@ -884,3 +884,157 @@ time_base_restart starts a new run 1 to 30 periods after a stop, writes SHAPE wh
 memory BIST during acquisition, and checks every count against the model to the sample. Where the datasheet gives a
 window rather than a sample (the core cycle of a clear, the sample at which a soft reset or the end of BIST acts),
 the runs find the sample from REAL_TIME, check that it lies in the window, and are exact from it on.
+
+11 Spare cells
+==============
+
+Release 1.3 is the routed layout of release 1.2 with groups of spare cells added in its free sites, so that a late
+fix can be made in the metal and via layers alone. The spares change no function. The RTL, the bench and the builds
+of releases 1.1 and 1.2 stay as they are, and the spare stage (spare/flow/spares.tcl) is a script on the final
+database of release 1.2. Every spare cell, tie cell and tie net carries the prefix ``spare_`` and its group's name
+(``spare_bank0_mux2_1_0``, ``spare_bank0_tielow_3_net``), so a fix finds them by query.
+
+11.1 Group mix
+--------------
+
+Every group holds the same cells. The mix is chosen for the three fixes that this design is most likely to need: a
+changed control term (a gate enable, a decode or a valid condition), a counter bit (a flip-flop with an XOR and a
+carry term) and a register bit (a flip-flop with a hold multiplexer, because the kit's scan flip-flop has no enable).
+Each of these takes one or two flip-flops and three to six gates, and a group covers two such fixes at once. The
+cells of one group are listed below.
+
+================== ===== ========== ================================================================
+Cell               Count Width (um) Use
+================== ===== ========== ================================================================
+sg13g2_inv_1       4     1.44       polarity of a term or an enable
+sg13g2_nand2_1     4     1.92       control terms, with the NOR gates any two-input function
+sg13g2_nor2_1      4     1.92       control terms
+sg13g2_a21oi_1     2     2.40       AND-OR terms, a counter's carry
+sg13g2_a22oi_1     1     2.88       a two-way select built from gates
+sg13g2_xor2_1      2     3.84       counter bits, compares
+sg13g2_mux2_1      2     4.80       hold multiplexer of a register bit, a changed select
+sg13g2_buf_4       2     3.84       a long wire to a fix, or a new clock or reset leaf
+sg13g2_sdfrbpq_1   4     16.80      register or counter bits, in any clock domain
+sg13g2_tielo       8     1.92       ties of the inputs tied low
+sg13g2_tiehi       1     1.92       tie of the reset inputs
+================== ===== ========== ================================================================
+
+The spare flip-flop is the design's own scan flip-flop with an asynchronous reset, so a fixed register matches its
+neighbours in timing and in its reset, and it can join a scan chain without a cell change. Every input is tied
+through a tie cell of its own group. D, SCD, SCE and CLK are tied low and RESET_B high, so the flip-flop holds 0.
+Every gate input is tied low. No tie net carries more than the kit's fanout limit of 8, so the 58 low inputs of a
+group take eight sg13g2_tielo cells (seven with 8 loads, one with 2) and the four reset inputs one sg13g2_tiehi.
+Each tie cell is placed at the middle of its loads. Every spare output is left open. A group holds 25 spare cells
+and 9 tie cells in 288 sites (138.24 um of row, 522.55 um^2).
+
+11.2 Number and places
+----------------------
+
+The design has 18 groups, one in each part of the core where the registers of one unit are packed. The places were
+set from the release 1.2 layout so that no flip-flop lies much more than 400 um from a group. The groups, their
+places and the units whose flip-flops lie nearest to them are listed below, with places in um on the die.
+
+================= ============ ================================================================================
+Group             Place (um)   Nearest units
+================= ============ ================================================================================
+channel0_stack    470, 660     channel 0 shaper, at the west end of its delay-line stack
+channel01_gap     1008, 462    shapers of channels 0 and 1 between their stacks
+channel1_north    1042, 970    channel 1 shaper, histogram 0
+channel1_stack    1470, 660    channel 1 shaper, in the channel of its stack
+channel2_stack    2600, 660    channel 2 shaper, at the east end of its stack
+channel2_north    2753, 993    channel 2 shaper, lane 1, histogram 2
+channel23_gap     2840, 430    shapers of channels 2 and 3 between their stacks
+channel3_stack    3330, 660    channel 3 shaper, at the east end of its stack
+counters_west     1718, 508    core_clk counters of channels 0, 1 and 3
+counters_east     2123, 479    core_clk counters of channels 1 and 2
+fifo01            645, 1069    event FIFOs of channels 0 and 1
+fifo23            3098, 1031   event FIFOs of channels 2 and 3, histogram 3
+bank0             1455, 1150   lane 0, the pipeline of bank 0, histogram 1
+bank1             2334, 1150   the pipeline of bank 1, lane 1
+fitter            1796, 1039   peak fitter, register file
+regfile           1871, 883    register file hub
+spi               2398, 952    SPI slave, register file
+tap               548, 945     TAP and memory BIST control at the west edge
+================= ============ ================================================================================
+
+Only sites clear of the start layout's Metal1 signal wires and vias, with a halo of 0.24 um, are used, so that a new
+cell's pins meet no wire of another net. With every free site open, the first build's detailed router moved 389
+neighbouring nets to make room; with the wires kept clear it moved 95. Each group is moved to the nearest point on a
+20 um grid whose surrounding 100 um square holds such sites for twice the group, and its cells then take the sites
+nearest to that point, widest first. The delay-line registers fill the channel inside each stack, so a group placed
+in the middle of a channel spread its cells over 250 um. The stack groups therefore lie at an end of the channel,
+and the cells of every group lie within 156 um of its centre (the register file hub, the densest group) and mostly
+within 75 um.
+
+The largest Manhattan distance from a flip-flop of the release 1.3 layout to the centre of the nearest group is
+437 um, from a pulse-step register of channel 1's event builder to group channel1_stack. Half of the flip-flops lie
+within 185 um of a group, and 95% within 326 um. The figure is measured by scripts/spare_distance.py, which fails
+above 450 um.
+
+The release 1.2 layout has 49,586 standard cells, fillers aside. The 18 groups add 450 spare cells (0.91%) and 162
+tie cells, 612 cells in all (1.23%), among them 72 spare flip-flops against the design's 8,006.
+
+11.3 Metal-only changes
+-----------------------
+
+A fix changes only the connections of spare cells and of the start cells whose logic it changes. Every spare cell
+and tie net is marked dont_touch, and a dont_touch cell takes no new connection, so the fix clears the mark on the
+cells and nets that it changes and sets it again on the spares that it leaves. Each spare input that the fix uses is
+taken off its tie net and joined to its new net, and a tie net left without loads keeps its tie cell. A clock, a
+reset and a scan enable reach a spare flip-flop as follows:
+
+* Clock. CLK joins the nearest leaf net of the gated tree that clocks the registers of the fixed logic, one that
+  carries fewer than 8 sinks, so that the new register is gated and balanced with them. The spare stage's log gives,
+  for every group, the nearest such net of core_clk, adc_dco, spi_sck and jtag_tck and its distance from the
+  group's centre. An adc_dco leaf with room lies within 30 um of every channel, FIFO and gap group, a core_clk leaf
+  within 120 um of every counter, FIFO, bank, fitter, register file and SPI group, and a spi_sck and a jtag_tck leaf
+  within 5 um of the spi and tap groups. Where no net with room lies close enough, a spare sg13g2_buf_4 of the group
+  becomes a new leaf driver fed from the parent net of a nearby leaf, and the fix's timing run must then show the
+  skew to the registers that it talks to.
+* Reset. RESET_B leaves the tiehi cell and joins the nearest net with fewer than 8 loads of the reset tree that the
+  fixed registers use, behind that domain's reset synchronizer. The log lists the nearest reset net with room for
+  each group, within 35 um of every group.
+* Scan enable. A spare flip-flop that holds a functional register should join the scan chain of its clock tree. SCE
+  then joins the nearest scan_en net with room (within 76 um of every group), and SCD takes the output of a chain
+  flip-flop of the same tree next to it, whose former successor takes the spare's Q. The fix writes the changed
+  chain into scan_chains.txt. A fix may leave its flip-flop out of the chains instead, and its record then states
+  the register as unscanned.
+
+11.4 Scan, gating and cost
+--------------------------
+
+The spare flip-flops are in no scan chain, and the stage writes the chain list of release 1.2 unchanged. Their SCE
+is tied low, so they hold their value in shift mode too, and the shift simulation and the chain flush run through
+the same eight chains as in release 1.2. The share of flip-flops behind clock gates counts the spare flip-flops as
+ungated, because their clock pins are tied. It falls from 95.9% (7,681 of 8,006) to 95.1% (7,681 of 8,078), above
+the target of 92%. A fix that clocks a spare flip-flop from a gated leaf counts it as gated again.
+
+The spares draw no dynamic power, because every input is tied. Their leakage at the typical corner, from the kit's
+typical Liberty (cell_leakage_power), is 6.22 nW a group, of which 2.88 nW is the four flip-flops, and 0.112 uW for
+all 18 groups. That is 0.02% of the standard cells' idle power (section 8.8), and the power figures of section 8.8
+stand. The groups take 5,184 of the 420,235 free sites of release 1.2 (1.23%), and the utilization (standard cells
+and macros over the core) rises from 56.85% to 57.14%.
+
+11.5 Spare stage
+----------------
+
+The spare stage starts from the final database of release 1.2 and removes its fillers. Every start cell is locked.
+The free sites are found by a query of the rows against the placed cells and the Metal1 wires, and the groups are placed as section 11.2
+describes. The stage then ties the inputs, marks every spare cell and tie net dont_touch, so that no later repair or
+ECO step sizes, buffers or removes them, and routes the 162 tie nets alone, by incremental global routing and the
+detailed router. It restores the fillers with the flow's filler cells and writes the database, the DEF and the GDS,
+with the same metal fill as release 1.2. Its log states the cells added by type and group, the tie loads, the start
+cells moved and removed (the stage stops if any is), the tie nets routed and the nearest clock, reset and scan enable
+nets with room.
+
+11.6 Kept against the start
+---------------------------
+
+The spare stage's sign-off configuration compares the final layout with the release 1.2 DEF. Ports, pin shapes, pin
+order, the outline, every start cell's place and the logic are kept, and the spare cells are the one exception. The
+netlist of release 1.2 as synthesized is the reference for equivalence, because the function does not change. Its
+targets, set from this plan before its first run, are at most 612 cells added, no start cell moved, and at most 500
+nets routed again: the 162 tie nets, and the neighbouring nets that the detailed router may rip up and wire again
+beside the new pins. The first build routed 551 nets again, 389 of them neighbours moved by a few segments, which
+missed the last target (design review, row R38). The stage now keeps the groups clear of the Metal1 wires (section
+11.2), and its build routes 257 nets again: the 162 tie nets and 95 neighbours, counted from the two DEF files.
