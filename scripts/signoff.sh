@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff.sh   Sign-off of the release and ECO layouts
+# signoff.sh   Sign-off of the release, ECO and spare layouts
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -53,8 +53,9 @@ needs() {
 
 # Configuration, output folder, step name and layout step of each run
 configurations=(
-  "signoff/chukar.toml      build/signoff/chukar      signoff      layout"
-  "signoff/chukar-eco.toml  build/signoff/chukar-eco  eco-signoff  eco-layout"
+  "signoff/chukar.toml        build/signoff/chukar        signoff        layout"
+  "signoff/chukar-eco.toml    build/signoff/chukar-eco    eco-signoff    eco-layout"
+  "signoff/chukar-spare.toml  build/signoff/chukar-spare  spare-signoff  spare-layout"
 )
 
 # Runs the command on every configuration with the given options. A
@@ -119,12 +120,14 @@ fi
 # Layouts to GDS
 # ------------------------------------------------------------------
 
-step layout      make final
-step eco-layout  make eco-final
+step layout        make final
+step eco-layout    make eco-final
+needs eco-layout spare-layout  make spare-final
 
-# The frozen release 1.1 layout must come out as signed off: its
-# netlist, scan chains and DEF against the sums of Run signoff-ports
+# The frozen release 1.1 and 1.2 layouts must come out as signed off:
+# their netlists, scan chains and DEF against the sums of their records
 needs layout same-layout sha256sum --check runs/release-1.1.sha256
+needs eco-layout same-eco-layout sha256sum --check runs/release-1.2.sha256
 
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
@@ -179,12 +182,27 @@ eco_checks=(
 )
 checks eco- eco-layout build/signoff/chukar-eco/parasitics "${eco_checks[@]}"
 
+# The spare layout: the same checks, and the distance from every flop
+# to its nearest spare group
+spare_checks=(
+  CHECK_DIR=build/spare/checks
+  CHECK_LAYOUT=build/spare/flow
+  CHECK_SYNTHESIS=build/spare/checks/chukar_final.v
+  CHECK_NETLIST=build/spare/checks/chukar_final.v
+  CHECK_SIGNOFF=build/signoff/chukar-spare
+  DESIGN_JSON=eco/design.json
+  "CLOCK_GROUPS=time_base_clk_*_net"
+)
+checks spare- spare-layout build/signoff/chukar-spare/parasitics "${spare_checks[@]}"
+needs spare-layout spare-distance make spare-distance
+
 # ------------------------------------------------------------------
-# Hand-off views of both layouts, against this run's parasitics
+# Hand-off views of every layout, against this run's parasitics
 # ------------------------------------------------------------------
 
 needs layout handoff make handoff-views
 needs eco-layout eco-handoff make eco-handoff
+needs spare-layout spare-handoff make spare-handoff
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
