@@ -14,10 +14,12 @@ capture band's clock branch and the early SRAM clocks, and rows R22 to R30 from 
 section 10, and interface datasheet, section 3.4), R28 found while its definition was written, R30 by the bench run
 time_base_restart and the others by a review of it. Rows R31 to R38 come from the spare cell plan (specification,
 section 11): R31 to R37 from a review of the plan before the spare stage was written, by the plan's own author and by
-no reviewer independent of it, R32 revised after the first build, and R38 from the first build's sign-off run. Every
-row except R20 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
-test, assertion or sign-off check in its last column; the checks of rows R31 to R38 are those of release 1.3, whose
-sign-off has not yet run in full. The findings are listed below.
+no reviewer independent of it, R32 revised after the first build, and R38 from the first build's sign-off run. Rows
+R39 to R46 come from a review of section 11 by a reviewer who had no part in the plan and read only the requirements
+and the specification, after the first build. Every row except R20 is covered by the bench run (named by its +test
+argument, or by its part of a combined argument), model test, assertion or sign-off check in its last column; the
+checks of rows R31 to R46 are those of release 1.3 and of a rehearsal fix on it, which have not yet run in full. The
+findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -244,4 +246,49 @@ sign-off has not yet run in full. The findings are listed below.
 |     | segments, and routed 551 nets again      |          | 11.2). The goal stays at 500, as set     | 95 of them neighbours          |
 |     | against the bound of 500, which allowed  |          | before the first run.                    |                                |
 |     | 338 neighbours.                          |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R39 | A fix's clock leaf is chosen by distance | high     | Open: section 11.3 now requires the leaf | rehearsal fix on a copy of     |
+|     | and room alone, so a host-written        |          | to sit under the gate of the registers   | release 1.3 (not yet run)      |
+|     | register bit can land behind the status  |          | that the fix works with; the stage's log |                                |
+|     | side's gate, or a channel 1 counter bit  |          | does not yet list leaves by gate.        |                                |
+|     | behind channel 0's adc_dco gate, and     |          |                                          |                                |
+|     | never load.                              |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R40 | Joining a leaf with 7 sinks and a spare  | medium   | Section 11.3 now joins only leaves with  | sign-off slew and hold of the  |
+|     | up to 120 um away repeats the 157 ps     |          | at most 5 sinks and feeds a spare buffer | rehearsal fix; make clock-     |
+|     | clock slew of eight spread-out sinks     |          | only from a parent net with fewer than 8 | trees with CLOCK_GROUPS        |
+|     | seen in the ECO, and the spare buffer's  |          | loads.                                   |                                |
+|     | parent net has no rule for room.         |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R41 | One reset net per group serves several   | medium   | Section 11.3 now names the SPI framing   | rehearsal fix with bench runs  |
+|     | domains, and spi_sck and jtag_tck have   |          | reset and jtag_trst_n; the stage's log   | resets and                     |
+|     | no reset synchronizer: a new SPI framing |          | does not yet list a net of each reset    | time_base_soft_clear           |
+|     | flop on the core reset is not cleared by |          | tree per group (open).                   |                                |
+|     | spi_cs_n.                                |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R42 | A new readable register bit ORed into    | medium   | Open: section 11.3 states the read       | sign-off setup of a rehearsal  |
+|     | the SPI read data adds about 0.5 ns on   |          | path's budget; spares beside the read    | fix that adds a readable bit   |
+|     | the chip's worst path (+0.56 ns at sign- |          | data register are not yet placed.        |                                |
+|     | off).                                    |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R43 | Nothing holds the next fix to metal      | medium   | Section 11.3 now gives the fix's frozen  | sign-off frozen and goals of   |
+|     | only: a repair that sizes or buffers, or |          | targets against the release 1.3 DEF: no  | the rehearsal fix              |
+|     | an antenna diode, adds cells and needs   |          | cell added, removed, resized or moved,   |                                |
+|     | new base masks.                          |          | fillers included.                        |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R44 | With CLK tied low and RESET_B tied high, | low      | Section 11.1 now says so. Tying RESET_B  | four-state netlist simulation  |
+|     | a spare flip-flop keeps its power-up     |          | low instead is left for the next build   | reading a spare Q              |
+|     | value, so it does not hold 0.            |          | of the stage (open).                     |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R45 | The rule that a functional spare flip-   | low      | Section 11.3 now takes both out, as      | make check-scan-flush on the   |
+|     | flop joins its tree's chain has no       |          | section 9 does.                          | rehearsal fix                  |
+|     | exception for the TAP or for             |          |                                          |                                |
+|     | synchronizer stages, which section 9     |          |                                          |                                |
+|     | keeps out.                               |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R46 | The window rule counts free sites, not   | low      | Open: stated in section 11.2; the rule   | spare_distance.py with a       |
+|     | runs as wide as the widest cell, so the  |          | is not yet changed.                      | spread per group               |
+|     | register file group spreads to 156 um;   |          |                                          |                                |
+|     | and sections 7.2 and 11.2 disagree on    |          |                                          |                                |
+|     | where the core_clk counters lie.         |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

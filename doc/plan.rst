@@ -921,7 +921,8 @@ sg13g2_tiehi       1     1.92       tie of the reset inputs
 
 The spare flip-flop is the design's own scan flip-flop with an asynchronous reset, so a fixed register matches its
 neighbours in timing and in its reset, and it can join a scan chain without a cell change. Every input is tied
-through a tie cell of its own group. D, SCD, SCE and CLK are tied low and RESET_B high, so the flip-flop holds 0.
+through a tie cell of its own group. D, SCD, SCE and CLK are tied low and RESET_B high, so the flip-flop is never clocked or reset and keeps its
+power-up value, which nothing reads (design review, row R44).
 Every gate input is tied low. No tie net carries more than the kit's fanout limit of 8, so the 58 low inputs of a
 group take eight sg13g2_tielo cells (seven with 8 loads, one with 2) and the four reset inputs one sg13g2_tiehi.
 Each tie cell is placed at the middle of its loads. Every spare output is left open. A group holds 25 spare cells
@@ -964,7 +965,8 @@ neighbouring nets to make room; with the wires kept clear it moved 95. Each grou
 nearest to that point, widest first. The delay-line registers fill the channel inside each stack, so a group placed
 in the middle of a channel spread its cells over 250 um. The stack groups therefore lie at an end of the channel,
 and the cells of every group lie within 156 um of its centre (the register file hub, the densest group) and mostly
-within 75 um.
+within 75 um. The window counts free sites rather than runs as wide as the widest cell, which is why the densest
+group spreads beyond its window (design review, row R46).
 
 The largest Manhattan distance from a flip-flop of the release 1.3 layout to the centre of the nearest group is
 437 um, from a pulse-step register of channel 1's event builder to group channel1_stack. Half of the flip-flops lie
@@ -983,22 +985,36 @@ cells and nets that it changes and sets it again on the spares that it leaves. E
 taken off its tie net and joined to its new net, and a tie net left without loads keeps its tie cell. A clock, a
 reset and a scan enable reach a spare flip-flop as follows:
 
-* Clock. CLK joins the nearest leaf net of the gated tree that clocks the registers of the fixed logic, one that
-  carries fewer than 8 sinks, so that the new register is gated and balanced with them. The spare stage's log gives,
+* Clock. CLK joins the nearest leaf net under the same clock gate as the registers that the fix works with, so that
+  the new register is gated and balanced with them; a bit with an enable of its own takes a leaf directly under its
+  domain's root gate and uses the hold multiplexer. The leaf carries at most 5 sinks before the join, since eight
+  spread-out sinks gave 157 ps of clock slew in the time base ECO (section 10.2). The spare stage's log gives,
   for every group, the nearest such net of core_clk, adc_dco, spi_sck and jtag_tck and its distance from the
   group's centre. An adc_dco leaf with room lies within 30 um of every channel, FIFO and gap group, a core_clk leaf
   within 120 um of every counter, FIFO, bank, fitter, register file and SPI group, and a spi_sck and a jtag_tck leaf
-  within 5 um of the spi and tap groups. Where no net with room lies close enough, a spare sg13g2_buf_4 of the group
-  becomes a new leaf driver fed from the parent net of a nearby leaf, and the fix's timing run must then show the
-  skew to the registers that it talks to.
+  within 5 um of the spi and tap groups. These are nearest by distance and room only; the log does not yet name the
+  gate above each leaf (design review, row R39). Where no net with room lies close enough, a spare sg13g2_buf_4 of
+  the group becomes a new leaf driver fed from a parent net with fewer than 8 loads, and the fix's timing run must
+  then show the clock slew, and the skew and hold to the registers that it talks to.
 * Reset. RESET_B leaves the tiehi cell and joins the nearest net with fewer than 8 loads of the reset tree that the
-  fixed registers use, behind that domain's reset synchronizer. The log lists the nearest reset net with room for
-  each group, within 35 um of every group.
+  fixed registers use: behind that domain's reset synchronizer for core_clk and adc_dco (a channel's soft reset
+  included), the framing reset that spi_cs_n and rst_n drive for spi_sck, and jtag_trst_n for the TAP. The log
+  lists the nearest reset net with room for each group, within 35 um of every group, but not yet one of each reset
+  tree (design review, row R41).
 * Scan enable. A spare flip-flop that holds a functional register should join the scan chain of its clock tree. SCE
   then joins the nearest scan_en net with room (within 76 um of every group), and SCD takes the output of a chain
   flip-flop of the same tree next to it, whose former successor takes the spare's Q. The fix writes the changed
   chain into scan_chains.txt. A fix may leave its flip-flop out of the chains instead, and its record then states
-  the register as unscanned.
+  the register as unscanned. TAP flip-flops and synchronizer stages stay out of the chains, as section 9 keeps them.
+
+A readable register bit joins the SPI read data, whose path is the chip's worst at the slow corner (+0.56 ns at
+sign-off in release 1.2). Two spare gate levels and the detour to the register file group cost about 0.5 ns there,
+so such a fix must show its setup slack, and spares beside the read data register are not yet placed (design
+review, row R42).
+
+A fix is held to metal only against the release 1.3 DEF: no cell added, removed, resized or moved, fillers
+included. Its repairs only rewire spare cells: hold delay comes from spare buffers and inverter pairs, and an
+antenna is mended by a change of layer, never by a diode (design review, row R43).
 
 11.4 Scan, gating and cost
 --------------------------
