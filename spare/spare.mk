@@ -65,3 +65,13 @@ SPARE_HANDOFF_SIGNOFF ?= build/signoff/chukar-spare
 spare-handoff:
 	$(MAKE) handoff-views HANDOFF_DIR=$(SPARE_DIR)/handoff HANDOFF_LAYOUT=$(SPARE_FLOW) \
 	    HANDOFF_SIGNOFF=$(SPARE_HANDOFF_SIGNOFF)
+
+# The spare cells in red over the release 1.2 layout
+$(SPARE_DIR)/spare_cells.png: $(ECO_FLOW)/6_final.def $(SPARE_FLOW)/6_final.def scripts/eco_map.py scripts/png_picture.py
+	python3 scripts/eco_map.py $(ECO_FLOW)/6_final.def $(SPARE_FLOW)/6_final.def \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+	    $(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	    --out $@
+
+.PHONY: spare-map
+spare-map: $(SPARE_DIR)/spare_cells.png
