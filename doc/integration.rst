@@ -605,14 +605,17 @@ own library.
 7.3 Checks of the views
 -----------------------
 
-make handoff builds the views of both layouts, release 1.1 in build/handoff and the time base ECO (release 1.2) in
-build/eco/handoff, and checks each set against its layout and sign-off's output of the same DEF
+make handoff builds the views of every layout, release 1.1 in build/handoff, the time base ECO (release 1.2) in
+build/eco/handoff and the spare layout (release 1.3) in build/spare/handoff, and checks each set against its layout
+and sign-off's output of the same DEF
 (scripts/compare_views.py, make check-views). Outline, pins, instances and nets must match exactly, and the SPEF's
 total and median capacitance per net must lie within 5% of sign-off's. The check fails on a missing view, an
 unreadable line or a sign-off folder of another layout, and it was seen to fail on nine bad views
-(tests/cases/views_*.sed). The results are given below. Release 1.1's come from the build of Run time-base. The ECO's
-come from the same ECO DEF (sha256 bf0ccfb8) with the parasitics and netlist of an earlier sign-off run of it, before
-the second Metal2 fill, which adds fill to the GDS only.
+(tests/cases/views_*.sed). The results are given below for releases 1.1 and 1.2, from make signoff of Run record-1.2,
+which builds the views of each layout after its sign-off run and compares them with that run's parasitics and
+netlist; the ECO's sign-off run read the GDS with the second Metal2 fill. The figures equal those of the earlier
+comparison of Run time-base, made on the same DEF (sha256 bf0ccfb8) with the parasitics of a sign-off run before the
+fill.
 
 ================ ========================================= =========================== ===========================
 View             Checked against                           Release 1.1                 Release 1.2 (ECO)

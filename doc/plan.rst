@@ -885,6 +885,45 @@ memory BIST during acquisition, and checks every count against the model to the 
 window rather than a sample (the core cycle of a clear, the sample at which a soft reset or the end of BIST acts),
 the runs find the sample from REAL_TIME, check that it lies in the window, and are exact from it on.
 
+10.6 Clock trees after the ECO
+------------------------------
+
+The insertion delays of the ECO layout are given below, from each clock's pin to the clock pins of its flip-flops and
+SRAMs in mode func, with sign-off's parasitics of Run record-1.2 (make clock-trees with CLOCK_GROUPS naming the ECO's
+72 clock leaf nets). The last row is the 416 flip-flops behind those leaves, which the rows above also count.
+
+============================ ========== =========== =========== =========== ============
+Clock and sinks              Sinks      Slow (ns)   Slow skew   Fast (ns)   Fast skew
+============================ ========== =========== =========== =========== ============
+core_clk flops               4,849      4.30 - 4.85 0.54        1.72 - 1.99 0.26
+core_clk SRAMs               6          3.56 - 3.75 0.18        1.47 - 1.53 0.06
+adc_dco capture band         60         1.62 - 2.86 1.25        0.68 - 1.19 0.51
+adc_dco flops off the band   2,884      3.76 - 4.32 0.56        1.56 - 1.78 0.22
+adc_dco SRAMs                16         3.29 - 3.39 0.10        1.39 - 1.45 0.06
+spi_sck flops                146        1.79 - 1.82 0.03        0.75 - 0.77 0.02
+jtag_tck flops               67         1.15 - 1.65 0.51        0.47 - 0.69 0.22
+ECO leaves, both clocks      416        3.95 - 4.85 --          1.67 - 1.99 --
+============================ ========== =========== =========== =========== ============
+
+Against release 1.1 (section 8.7) the spread of core_clk's flip-flops grew from 0.40 to 0.54 ns at the slow corner,
+and that of adc_dco's off the band from 0.39 to 0.56 ns. The earliest sinks are unchanged; the latest are now ECO
+flip-flops (a REAL_TIME bit of channel 0 at 4.85 ns, a source Gray bit of channel 1's REAL_TIME at 4.32 ns), whose
+leaf drivers, at the depth of the channel's leaves, each reach six flip-flops spread further apart than the tree's
+own clusters (section 10.2). Only paths
+that end at those flip-flops lose hold margin and gain setup margin; paths that start there gain hold margin. The
+worst of each kind, from the same report:
+
+* Hold into an ECO flip-flop: +0.030 ns at the fast corner, the removal check of a LIVE_TIME bit of channel 3 against
+  its channel's core_clk reset synchronizer, through one of the ECO's reset buffers; its capture clock arrives
+  0.42 ns after the launch clock, through an ECO leaf driver. The sign-off command's worst hold of the whole layout,
+  +0.039 ns, is counted with its own settings and is not this path.
+* Hold from an ECO flip-flop: +0.120 ns at the fast corner, between two source Gray bits of channel 1.
+* Setup into an ECO flip-flop: +2.41 ns at the slow corner, the recovery check of a REAL_TIME bit of channel 1.
+* Setup from an ECO flip-flop: +6.81 ns at the slow corner, a source Gray bit into its synchronizer.
+
+The chip's worst setup path (+0.560 ns) runs from the register read into the SPI read data register through the read
+cone (section 10.1), and no ECO leaf clocks it.
+
 11 Spare cells
 ==============
 

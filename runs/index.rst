@@ -25,6 +25,7 @@ signoff-closure             GDS          +0.726   0         +0.051    38 tracks 
 routing-overflow            global route +1.086   --        --        0 tracks   --        --    --
 signoff-ports               GDS          +0.994   0         +0.051    0 tracks   0         55.3% 875,556
 time-base                   GDS (ECO)    +0.337   0         +0.033    31 tracks  0; 1      56.9% 925,235
+record-1.2                  GDS (ECO)    +0.560   0         +0.039    --         0         56.9% 925,235
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -49,3 +50,6 @@ Records:
   the ECO's incremental global route over the adjusted capacity (every edge kept free tracks), and its DRC count is
   the router's, then the kit's deck on the GDS before the second fill.
 - release-1.2: the release of the ECO layout, its verdicts, figures and open items.
+- record-1.2: make signoff RECORD=1 of both layouts from a clean checkout and the release bars on its build, both
+  configurations SIGNOFF PASS; release 1.2 is signed off. Its slack is sign-off's, its DRC count the kit's deck with
+  the second Metal2 fill; it routed nothing new, so it has no overflow of its own.

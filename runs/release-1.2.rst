@@ -6,9 +6,13 @@
 Release 1.2
 ====================
 
-Release 1.2 is the release 1.1 layout with the time base ECO (specification, section 10), as Run time-base built it
-from a clean checkout of commit 09e9f37, with the ECO's GDS given a second Metal2 fill (commit df6db90). Release
-1.1 is kept: make rebuilds its layout unchanged, and its own record (runs/release-1.1.rst) holds its figures.
+Release 1.2 is the release 1.1 layout with the time base ECO (specification, section 10), with the ECO's GDS given a
+second Metal2 fill (commit df6db90). It is signed off by Run record-1.2 (runs/record-1.2.rst): make signoff RECORD=1
+from a clean checkout of commit d73c6ac gave SIGNOFF PASS on both configurations, the ECO's DRC with all 863 rules
+and the second fill, and every project check passed; make signoff-release on the same build gave SIGNOFF PASS on
+both. Its DEF is the one that Run time-base built (sha256 bf0ccfb8). Release 1.1 is kept: make rebuilds its layout
+unchanged, and its own record (runs/release-1.1.rst) holds its figures. Sections 1 and 2 below describe the earlier
+runs of Run time-base, which did not yet sign the release off.
 
 1 Sign-off
 ==========
@@ -56,8 +60,8 @@ parasitics read the ECO's from its sign-off folder while the second ECO run abov
 2 Figures
 =========
 
-The figures of the targets table are given below for the ECO layout, from Run time-base. Release 1.1's are in its
-record.
+The figures of the targets table are given below for the ECO layout, from Run time-base; Run record-1.2 gave the
+same figures. Release 1.1's are in its record.
 
 =============================== ========================================= ==========================================
 Item                            Target                                    Measured
@@ -85,10 +89,11 @@ Utilization                     52% at the start                          51.9% 
 3 Open items
 ============
 
-* Release 1.2 has no make signoff RECORD=1 from a clean checkout with both verdicts SIGNOFF PASS: the fill came
-  after Run time-base, and the ECO's sign-off with it ran on that run's build, not from a new checkout.
 * The ECO widened the slow-corner skew of the core_clk trees from 0.40 to 0.54 ns and of the adc_dco trees from
-  0.39 to 0.56 ns (own clock-tree check); the figures of specification section 8.7 describe release 1.1.
+  0.39 to 0.56 ns. Specification section 10.6 gives the ECO's trees and the paths that pay for it (the worst, a
+  removal check into a LIVE_TIME bit, keeps +0.030 ns at the fast corner in the project's report).
+* A new run within 22 periods of a stop starts one sample early (interface datasheet, section 3.3; review row R30):
+  release 1.1's behaviour, stated in the datasheet, not changed in the logic.
 * SRAM power rests on the kit's fixed energy per access (estimate), and the bond pad's capacitance on a hand
   calculation from the kit's layer figures.
 * Not checked: insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow and fast corners,

@@ -13,19 +13,20 @@ synthesized cells.
 
 ![Routed chip after the time base ECO](runs/layout_eco.png)
 
-This is release 1.2 of the chip ([run record](runs/time-base.rst), [release record](runs/release-1.2.rst)): the
+This is release 1.2 of the chip ([run record](runs/record-1.2.rst), [release record](runs/release-1.2.rst)): the
 release 1.1 layout with the time base ECO, which adds REAL_TIME and LIVE_TIME to each channel (interface datasheet,
-section 3.4) on the routed and signed-off database (specification, section 10). In Run time-base, make signoff from a
-clean checkout of commit 09e9f37 rebuilt the release 1.1 layout unchanged and gave SIGNOFF PASS on it, and the
-ECO's configuration failed one DRC rule (Metal2 coverage of 24.74% in one window against 25%), with every other check
-and all 24 own checks passed. The ECO's GDS then got a second Metal2 fill (commit df6db90), and on the same build
-the release runs gave SIGNOFF PASS for both configurations (release record, section 1). Release 1.2 is not signed
-off by the specification's rule, because no make signoff of a clean checkout has yet given SIGNOFF PASS on both
-configurations with the fill. The targets of the specification are listed below for the ECO layout of Run
-time-base, with release 1.1 ([Run signoff-ports](runs/signoff-ports.rst), commit 57b436f) beside them. Each run is
-described in [runs/](runs/index.rst).
+section 3.4) on the routed and signed-off database (specification, section 10). Release 1.2 is signed off. In Run
+record-1.2, make signoff RECORD=1 from a clean checkout of commit d73c6ac, with build/ linked to an empty cache
+folder, rebuilt the release 1.1 layout unchanged and the ECO layout, and gave SIGNOFF PASS on both configurations,
+the ECO's DRC running all 863 rules with its second Metal2 fill; every one of the project's checks of both layouts
+passed, and the release bars (make signoff-release) on the same build gave SIGNOFF PASS on both. The targets of the
+specification are listed below for the ECO layout of that run, with release 1.1 beside it. Each run is described in
+[runs/](runs/index.rst).
 
-| Item | Target | Release 1.2 (time-base, 09e9f37) | Release 1.1 (signoff-ports, 57b436f) |
+Release 1.3, the release 1.2 layout with spare cells for a metal-only fix (specification, section 11), is in
+progress and not signed off (see Status).
+
+| Item | Target | Release 1.2 (record-1.2, d73c6ac) | Release 1.1 (signoff-ports, 57b436f) |
 |---|---|---|---|
 | Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +0.560 ns (func, slow), hold +0.039 ns (func, fast); shift +3.819 / +0.039 ns; met in func, shift and bist at every corner | setup +1.084 ns, hold +0.034 ns |
 | Cells | about 37,000 planned (specification, section 1) | 39,209 synthesized from the patched RTL; 49,586 placed, 2,619 of them added by the ECO | 37,028 synthesized, 46,967 placed |
@@ -35,10 +36,10 @@ described in [runs/](runs/index.rst).
 | One channel acquiring | at most 40% of full load | 33.3% | 34.1% |
 | Flops behind clock gates | at least 92% | 95.9% | 95.7% |
 | SRAM enables in idle | none in any cycle | none, on all 14 macros | none, on all 14 macros |
-| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; 0.59% on VDD and 0.43% on VSS at 1.25 times full load | VDD 0.47%, VSS 0.34%; 0.55% and 0.41% at 1.25 times |
-| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 93.3% and 85% (control) | 99.2% and 98.7%; mutants 90% and 85% |
+| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; own check 0.59% on VDD and 0.43% on VSS at 1.25 times full load, failing above 2% | VDD 0.47%, VSS 0.34%; 0.55% and 0.41% at 1.25 times |
+| Bench coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches; mutants 93.3% and 85% (control) | 99.2% and 98.7%; mutants 90% and 85% |
 | LVS | clean | clean, 28 of 28 items | clean |
-| DRC | clean | with the second fill: no marker (release run, 591 rules); without it: one marker of rule M2Fil.h, 24.737% Metal2 coverage in the window at 1,600, 400 um (863 rules) | no marker, 863 rules |
+| DRC | clean | no marker, 863 rules, with the second Metal2 fill | no marker, 863 rules |
 | Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2, unchanged | same |
 | Starting utilization | 52% | 51.9% on the fixed outline, 56.9% final | 51.9%, 55.3% final |
 
@@ -46,35 +47,41 @@ described in [runs/](runs/index.rst).
 
 The RTL of release 1.1 is frozen (specification, section 7.4) and stays as it is: rtl/, tb/, constraints/ and flow/
 are those of release 1.1, so make rebuilds its layout, and make signoff checks the rebuilt netlist, scan chains and
-DEF against the sums of Run signoff-ports (runs/release-1.1.sha256). The time base is a patch in eco/ (eco/rtl.patch,
+DEF against the sums of Run signoff-ports (runs/release-1.1.sha256), and the rebuilt ECO layout against those of
+Run record-1.2 (runs/release-1.2.sha256). The time base is a patch in eco/ (eco/rtl.patch,
 eco/bench.patch) that make applies to a copy in build/eco/src, and the ECO script eco/flow/time_base.tcl makes the
 same change on the routed release 1.1 database. Its sign-off configuration is signoff/chukar-eco.toml, with the same
 locked limits and a [frozen] table that keeps ports, pins, pin order, outline and every start cell's place.
 
-Done in this release:
+Release 1.2 holds:
 
 - The datasheet defines REAL_TIME (0x70 + 2c) and LIVE_TIME (0x71 + 2c), the dead span of k+m samples from each
   trigger with extending chains, the settle span, the decision pipeline and the exact pin timing of acquisition start
-  and stop, and the outcome of clears, soft resets and reads against them. It also shows that TRIGGERS / LIVE_TIME
-  reads the input rate 60% high at 1 Mcps and gives the rate from the live fraction instead (interface datasheet,
-  section 3.4). The model counts both, with 38 new tests.
-- The patched testbench checks both counters against its model to the sample at six (k, m) settings with pile-up
-  chains, a counter clear in mid-acquisition, rst_n and a soft reset in mid-traffic, reads right after each reset,
-  and acquisition start and stop (bench run time_base), in the sign-off command's simulator and the project's own.
+  and stop, a start one period early after a stop of under 23 periods, and the outcome of clears, soft resets and
+  reads against them. It also shows that TRIGGERS / LIVE_TIME reads the input rate 60% high at 1 Mcps and gives the
+  rate from the live fraction instead (interface datasheet, sections 3.3 and 3.4). The model counts both.
+- The patched testbench checks both counters against its model to the sample (bench run time_base), and three more
+  runs in its simulation check a clear during a soft reset, every counter of the clear row, and new runs and SHAPE
+  writes soon after a stop (review rows R24, R25, R27 and R30; specification, section 10.5). The start one period
+  early is release 1.1's behaviour, which the datasheet now states; the logic is unchanged.
 - The ECO adds 2,619 cells and moves, removes or resizes none: the cones of the time base, clock leaves in groups of
   six at the depth of their channel's leaves, reset and scan enable buffers, and repairs held to the new cells and
   changed nets; the 416 new flops are scan flops in their channel's chains ([map of the added cells](runs/eco_cells.png)).
-- make signoff builds both layouts, runs both configurations side by side and the project's checks on both, and fails
-  unless each verdict is SIGNOFF PASS; a recorded OPEN output was seen to fail it. make handoff builds the views of
-  both layouts and compares the LEF, netlist and SPEF with the layout and with sign-off's parasitics.
+  Its clock trees and the paths that their wider spread costs are given in specification section 10.6.
+- make signoff builds every layout, runs every configuration side by side, the project's own checks on each layout
+  (specification, section 9.1, with the limit that each check judges) and the hand-off views against that run's
+  parasitics, and fails unless each verdict is SIGNOFF PASS; make signoff-release then runs the release bars. A
+  recorded OPEN output was seen to fail both.
 
-Open in this release:
+Release 1.3, in progress (not signed off):
 
-- Release 1.2 has no SIGNOFF PASS from a make signoff of a clean checkout: that run failed on the Metal2 coverage of
-  one window, and the second fill came after it. With the fill, the ECO configuration passed its release run on the
-  same build, and its full run with all 863 DRC rules did not finish (release record, section 1).
-- The ECO widened the slow-corner clock skew (core_clk trees 0.40 to 0.54 ns, adc_dco trees 0.39 to 0.56 ns), within
-  the timing that sign-off checks but against the figures of specification section 8.7, which describe release 1.1.
+- The spare cell plan (specification, section 11): 18 groups of 25 spare cells with their own ties, 612 cells in
+  all, placed in free sites clear of the Metal1 wires, no flip-flop more than 437 um from a group. Its review has
+  rows R31 to R46 in the design review; rows R39, R41, R42, R44 and R46 are still open.
+- The spare stage (make spare-final, spare/) and its sign-off configuration (signoff/chukar-spare.toml), with the
+  spares as the one exception to the frozen logic. make signoff now builds and signs this third layout too, but no
+  make signoff of a clean checkout has run with it yet; a first full sign-off run of the spare configuration on a
+  working build is described in runs/record-1.2.rst, section 4.
 
 CI checks every landing with `make ci`: the release design's function with coverage and mutants, the ECO design's
 function with coverage and mutants, and the flow through placement with its checks, as three groups of four cores
@@ -107,8 +114,9 @@ where that command judges.
 | `make check-bench check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
 | `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
 | `make eco-final` | the time base ECO: the patched copy, the patched RTL's synthesis, the added cones, the ECO on the release 1.1 database and its GDS, in build/eco/ |
+| `make spare-final spare-distance spare-picture spare-map` | the spare stage on the release 1.2 database and its GDS in build/spare/, the distance from every flop to its nearest spare group, a picture, and a map of the spare cells |
 | `make eco-reports eco-picture eco-map` | the ECO layout's timing reports by mode, its picture, and a map of the cells that the ECO added |
-| `make handoff` | the hand-off views of both layouts in build/handoff/ and build/eco/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
+| `make handoff` | the hand-off views of every layout in build/handoff/, build/eco/handoff/ and build/spare/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
 
 Built files go to `build/`, which may be a link to a cache folder. Stamps are written race-free, but two makes in one
 tree that need the same stage both run it over the same files, so build a stage with one make at a time.
@@ -124,6 +132,7 @@ tree that need the same stage both run it over the same files, so build a stage 
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, settings by stage |
 | `scripts/`, `tests/` | the project's own checks, their harnesses and bad inputs |
 | `eco/` | the time base ECO: RTL and bench patches, the added cones, the ECO script, its settings and second fill |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits and open items |
+| `spare/` | the spare stage: its script and settings (group mix and places) |
+| `signoff/` | sign-off configurations of release 1.1, the ECO and the spare layout, locked limits and open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records, layout pictures and report excerpts |
