@@ -139,6 +139,15 @@ goals 5 of 5: 612 cells added (at most 612), none moved, 257 nets routed again (
 no marker and LVS passed 28 of 28 items. Setup +0.562 ns and hold +0.039 ns (func), shift +3.819 ns and +0.039 ns;
 49.19 mW at full load, leakage 13.86 uW against the ECO's 13.75 uW; static drop 0.54%; utilization 57.14%.
 
+The project's checks of make signoff were then run on that build's spare layout, each as make signoff runs it, with
+the spare run's parasitics, and all passed: gating 95.1% (7,681 of 8,078, the 72 spare flip-flops counted as
+ungated); power with idle 9.9% and one channel 33.3%, no SRAM enable in idle, and the 612 spare cells and ties
+drawing 0.103 uW, all of it leakage; reset-x; the scan flush through the unchanged chains; BIST; static drop 0.59%
+and 0.43% at 1.25 times full load; utilization 51.93% at the start and 57.14% final, 9,406 um2 of it spares; the
+clock trees as in section 3, with the 72 spare flip-flops listed as unclocked; the ADC window, worst hold +0.175 ns
+and +0.078 ns with the bond pads; the largest flop-to-group distance 437 um (make spare-distance, at most 450 um);
+and the hand-off views, SPEF 2.47% above sign-off's.
+
 .. image:: spare_cells.png
    :width: 100%
 
