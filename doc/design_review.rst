@@ -247,12 +247,12 @@ findings are listed below.
 |     | against the bound of 500, which allowed  |          | before the first run.                    |                                |
 |     | 338 neighbours.                          |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R39 | A fix's clock leaf is chosen by distance | high     | Open: section 11.3 now requires the leaf | rehearsal fix on a copy of     |
-|     | and room alone, so a host-written        |          | to sit under the gate of the registers   | release 1.3 (not yet run)      |
-|     | register bit can land behind the status  |          | that the fix works with; the stage's log |                                |
-|     | side's gate, or a channel 1 counter bit  |          | does not yet list leaves by gate.        |                                |
-|     | behind channel 0's adc_dco gate, and     |          |                                          |                                |
-|     | never load.                              |          |                                          |                                |
+| R39 | A fix's clock leaf is chosen by distance | high     | Section 11.3 requires the leaf to sit    | spare stage log; rehearsal fix |
+|     | and room alone, so a host-written        |          | under the gate of the registers that the | on a copy of release 1.3 (not  |
+|     | register bit can land behind the status  |          | fix works with, and the stage's log      | yet run)                       |
+|     | side's gate, or a channel 1 counter bit  |          | lists the nearest leaf with at most 5    |                                |
+|     | behind channel 0's adc_dco gate, and     |          | sinks under each clock gate within 300   |                                |
+|     | never load.                              |          | um of every group.                       |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R40 | Joining a leaf with 7 sinks and a spare  | medium   | Section 11.3 now joins only leaves with  | sign-off slew and hold of the  |
 |     | up to 120 um away repeats the 157 ps     |          | at most 5 sinks and feeds a spare buffer | rehearsal fix; make clock-     |
@@ -260,11 +260,11 @@ findings are listed below.
 |     | seen in the ECO, and the spare buffer's  |          | loads.                                   |                                |
 |     | parent net has no rule for room.         |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R41 | One reset net per group serves several   | medium   | Section 11.3 now names the SPI framing   | rehearsal fix with bench runs  |
-|     | domains, and spi_sck and jtag_tck have   |          | reset and jtag_trst_n; the stage's log   | resets and                     |
-|     | no reset synchronizer: a new SPI framing |          | does not yet list a net of each reset    | time_base_soft_clear           |
-|     | flop on the core reset is not cleared by |          | tree per group (open).                   |                                |
-|     | spi_cs_n.                                |          |                                          |                                |
+| R41 | One reset net per group serves several   | medium   | Section 11.3 names the SPI framing reset | spare stage log; rehearsal fix |
+|     | domains, and spi_sck and jtag_tck have   |          | and jtag_trst_n, and the stage's log     | with bench runs resets and     |
+|     | no reset synchronizer: a new SPI framing |          | lists the nearest reset net with room of | time_base_soft_clear           |
+|     | flop on the core reset is not cleared by |          | each reset tree within 300 um, by the    |                                |
+|     | spi_cs_n.                                |          | synchronizer or port at its top.         |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R42 | A new readable register bit ORed into    | medium   | Open: section 11.3 states the read       | sign-off setup of a rehearsal  |
 |     | the SPI read data adds about 0.5 ns on   |          | path's budget; spares beside the read    | fix that adds a readable bit   |

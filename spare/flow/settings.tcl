@@ -80,8 +80,16 @@ set wire_halo_um 0.24
 # Access report
 # ------------------------------------------------------------------
 
-# Clocks whose nearest leaf with room is logged for every group
+# Clocks whose nearest leaf with room is logged for every group, under
+# each clock gate or other tree source within reach
 set leaf_clocks {core_clk adc_dco spi_sck jtag_tck}
+
+# A fix joins a clock leaf with at most this many sinks, since eight
+# spread-out sinks broke the clock slew limit in the time base ECO
+set leaf_room 5
+
+# Nets further from a group's centre are not logged, in um
+set access_reach 300
 
 # Clocks of flops outside the scan chains, by name
 set unscanned_clocks {

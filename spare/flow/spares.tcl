@@ -464,31 +464,69 @@ proc loads {net} {
     return $count
 }
 
+# The cell at the top of a net's tree, through buffers and inverters: a
+# clock gate for a clock leaf, a synchronizer or a port for a reset
+proc tree_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+            return [expr {[llength $ports] ? "port [lindex $ports 0]" : "undriven"}]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return [string map {\\ {}} [$inst getName]]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "undriven"
+        }
+    }
+    return "too deep"
+}
+
+# Per group, kind and tree source, the nearest net with room within
+# reach: a clock leaf takes at most leaf_room sinks before the join
 set access_lines {}
+set sources [dict create]
 dict for {group center} $group_centers {
     lassign $center px py
     foreach kind [concat $leaf_clocks reset scan_enable] {
-        set best ""
+        set room [expr {$kind in $leaf_clocks ? $leaf_room : $tie_fanout - 1}]
+        set best [dict create]
         foreach net [dict values [dict get $access_nets $kind]] {
             set count [loads $net]
-            if {$count >= $tie_fanout} {
+            if {$count > $room} {
                 continue
             }
+            if {![dict exists $sources [$net getName]]} {
+                dict set sources [$net getName] [tree_source $net]
+            }
+            set source [dict get $sources [$net getName]]
             foreach iterm [$net getITerms] {
                 lassign [center [$iterm getInst]] x y
                 set distance [expr {(abs($x - $px) + abs($y - $py)) / $units}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                    set best_count $count
+                if {$distance > $access_reach} {
+                    continue
+                }
+                if {![dict exists $best $source] || $distance < [lindex [dict get $best $source] 0]} {
+                    dict set best $source [list $distance $count [$net getName]]
                 }
             }
         }
-        if {$best eq ""} {
-            lappend access_lines [format "%-16s %-11s none with room" $group $kind]
-        } else {
-            lappend access_lines [format "%-16s %-11s %6.0f um  %d loads  %s" $group $kind $best_distance \
-                $best_count [$best getName]]
+        if {![dict size $best]} {
+            lappend access_lines [format "%-16s %-11s none with room within %d um" $group $kind $access_reach]
+        }
+        foreach source [lsort [dict keys $best]] {
+            lassign [dict get $best $source] distance count name
+            lappend access_lines [format "%-16s %-11s %6.0f um  %d loads  %-28s under %s" $group $kind $distance \
+                $count $name $source]
         }
     }
 }

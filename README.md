@@ -77,7 +77,7 @@ Release 1.3, in progress (not signed off):
 
 - The spare cell plan (specification, section 11): 18 groups of 25 spare cells with their own ties, 612 cells in
   all, placed in free sites clear of the Metal1 wires, no flip-flop more than 437 um from a group. Its review has
-  rows R31 to R46 in the design review; rows R39, R41, R42, R44 and R46 are still open.
+  rows R31 to R46 in the design review; rows R42, R44 and R46 are still open, and no rehearsal fix has tested the rest.
 - The spare stage (make spare-final, spare/) and its sign-off configuration (signoff/chukar-spare.toml), with the
   spares as the one exception to the frozen logic. make signoff now builds and signs this third layout too, but no
   make signoff of a clean checkout has run with it yet; a first full sign-off run of the spare configuration on a
