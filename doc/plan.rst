@@ -1027,24 +1027,24 @@ reset and a scan enable reach a spare flip-flop as follows:
 * Clock. CLK joins the nearest leaf net under the same clock gate as the registers that the fix works with, so that
   the new register is gated and balanced with them; a bit with an enable of its own takes a leaf directly under its
   domain's root gate and uses the hold multiplexer. The leaf carries at most 5 sinks before the join, since eight
-  spread-out sinks gave 157 ps of clock slew in the time base ECO (section 10.2). The spare stage's log gives,
-  for every group, the nearest such net of core_clk, adc_dco, spi_sck and jtag_tck and its distance from the
-  group's centre. An adc_dco leaf with room lies within 30 um of every channel, FIFO and gap group, a core_clk leaf
-  within 120 um of every counter, FIFO, bank, fitter, register file and SPI group, and a spi_sck and a jtag_tck leaf
-  within 5 um of the spi and tap groups. The log also lists, for every group, the nearest leaf with at most 5 sinks
-  under each clock gate within 300 um, named by the gate (design review, row R39). Where no net with room lies close enough, a spare sg13g2_buf_4 of
-  the group becomes a new leaf driver fed from a parent net with fewer than 8 loads, and the fix's timing run must
-  then show the clock slew, and the skew and hold to the registers that it talks to.
+  spread-out sinks gave 157 ps of clock slew in the time base ECO (section 10.2). The spare stage's log gives, for
+  every group, the nearest such net of core_clk, adc_dco, spi_sck and jtag_tck and its distance from the group's
+  centre. An adc_dco leaf with room lies within 30 um of every channel, FIFO and gap group, a core_clk leaf within 120
+  um of every counter, FIFO, bank, fitter, register file and SPI group, and a spi_sck and a jtag_tck leaf within 5 um
+  of the spi and tap groups. The log also lists, for every group, the nearest leaf with at most 5 sinks under each
+  clock gate within 300 um, named by the gate (design review, row R39). Where no net with room lies close enough, a
+  spare sg13g2_buf_4 of the group becomes a new leaf driver fed from a parent net with fewer than 8 loads, and the
+  fix's timing run must then show the clock slew, and the skew and hold to the registers that it talks to.
 * Reset. RESET_B leaves the tiehi cell and joins the nearest net with fewer than 8 loads of the reset tree that the
   fixed registers use: behind that domain's reset synchronizer for core_clk and adc_dco (a channel's soft reset
-  included), the framing reset that spi_cs_n and rst_n drive for spi_sck, and jtag_trst_n for the TAP. The log
-  lists the nearest reset net with room for each group, within 35 um of every group, and the nearest of each reset
-  tree within 300 um, named by the synchronizer or port at its top (design review, row R41).
+  included), the framing reset that spi_cs_n and rst_n drive for spi_sck, and jtag_trst_n for the TAP. The log lists
+  the nearest reset net with room for each group, within 35 um of every group, and the nearest of each reset tree
+  within 300 um, named by the synchronizer or port at its top (design review, row R41).
 * Scan enable. A spare flip-flop that holds a functional register should join the scan chain of its clock tree. SCE
   then joins the nearest scan_en net with room (within 76 um of every group), and SCD takes the output of a chain
-  flip-flop of the same tree next to it, whose former successor takes the spare's Q. The fix writes the changed
-  chain into scan_chains.txt. A fix may leave its flip-flop out of the chains instead, and its record then states
-  the register as unscanned. TAP flip-flops and synchronizer stages stay out of the chains, as section 9 keeps them.
+  flip-flop of the same tree next to it, whose former successor takes the spare's Q. The fix writes the changed chain
+  into scan_chains.txt. A fix may leave its flip-flop out of the chains instead, and its record then states the
+  register as unscanned. TAP flip-flops and synchronizer stages stay out of the chains, as section 9 keeps them.
 
 A readable register bit joins the SPI read data, whose path is the chip's worst at the slow corner (+0.56 ns at
 sign-off in release 1.2). Two spare gate levels and the detour to the register file group cost about 0.5 ns there,
