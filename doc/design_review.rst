@@ -286,9 +286,11 @@ findings are listed below.
 |     | synchronizer stages, which section 9     |          |                                          |                                |
 |     | keeps out.                               |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R46 | The window rule counts free sites, not   | low      | Open: stated in section 11.2; the rule   | spare_distance.py with a       |
-|     | runs as wide as the widest cell, so the  |          | is not yet changed.                      | spread per group               |
-|     | register file group spreads to 156 um;   |          |                                          |                                |
-|     | and sections 7.2 and 11.2 disagree on    |          |                                          |                                |
-|     | where the core_clk counters lie.         |          |                                          |                                |
+| R46 | The window rule counts free sites, not   | low      | Window rule: open, stated in section     | spare_distance.py with a       |
+|     | runs as wide as the widest cell, so the  |          | 11.2; the rule is not yet changed.       | spread per group               |
+|     | register file group spreads to 156 um;   |          | Counters: section 7.2 now places them    |                                |
+|     | and sections 7.2 and 11.2 disagree on    |          | in the gap between the stacks of         |                                |
+|     | where the core_clk counters lie.         |          | channels 1 and 2, as a one-off query of  |                                |
+|     |                                          |          | the flop places in the first spare       |                                |
+|     |                                          |          | build's DEF found them.                  |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -443,8 +443,11 @@ Vertical tracks in one 80 um channel, Metal2 and Metal4      332
 
 Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, and Metal5 runs horizontally. Long east-west nets
 may cross macros on Metal5, while every north-south net uses a channel. Only the seven signal nets of the north pads
-cross the north row. The 115 MHz logic is kept in the middle band and the north row, and only 50 MHz nets cross the
-delay-line strip. Channels beside the macros carry no placement blockage or density limit beyond the halos.
+cross the north row. The plan keeps the 115 MHz logic in the middle band and the north row, and only 50 MHz nets in
+the delay-line strip. Channels beside the macros carry no placement blockage or density limit beyond the halos, and
+the placer put the core_clk halves of the channels' trigger, event, pile-up, lost and over-range counters into the
+strip's widest gap, between the stacks of channels 1 and 2 and level with their lower delay lines (x 1,610 to 2,180
+um). The spare groups counters_west and counters_east sit there (section 11.2; design review, row R46).
 
 7.3 Power grid
 --------------
