@@ -31,3 +31,19 @@ chukar-eco,setup_slack_ns,0.560282
 chukar-eco,synth_cells,39209
 chukar-eco,timed_endpoints,72990
 chukar-eco,wire_length_um,3.35088e+06
+chukar-spare,bench_window_end_ns,559014
+chukar-spare,bench_window_start_ns,211214
+chukar-spare,bench_workload_kcps,3996
+chukar-spare,cell_area_um2,934641
+chukar-spare,core_area_um2,3.28367e+06
+chukar-spare,die_area_um2,6.79547e+06
+chukar-spare,excepted_endpoints,3304
+chukar-spare,exceptions,26
+chukar-spare,hold_slack_ns,0.039152
+chukar-spare,max_delays_ns,28.695
+chukar-spare,period_ns,8.695
+chukar-spare,power_mw,49.1864
+chukar-spare,setup_slack_ns,0.561524
+chukar-spare,synth_cells,39209
+chukar-spare,timed_endpoints,72990
+chukar-spare,wire_length_um,3.35959e+06

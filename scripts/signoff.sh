@@ -124,10 +124,12 @@ step layout        make final
 step eco-layout    make eco-final
 needs eco-layout spare-layout  make spare-final
 
-# The frozen release 1.1 and 1.2 layouts must come out as signed off:
-# their netlists, scan chains and DEF against the sums of their records
+# The frozen release 1.1, 1.2 and 1.3 layouts must come out as signed
+# off: their netlists, scan chains and DEF against the sums of their
+# records
 needs layout same-layout sha256sum --check runs/release-1.1.sha256
 needs eco-layout same-eco-layout sha256sum --check runs/release-1.2.sha256
+needs spare-layout same-spare-layout sha256sum --check runs/release-1.3.sha256
 
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
