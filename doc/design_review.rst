@@ -17,9 +17,10 @@ section 11): R31 to R37 from a review of the plan before the spare stage was wri
 no reviewer independent of it, R32 revised after the first build, and R38 from the first build's sign-off run. Rows
 R39 to R46 come from a review of section 11 by a reviewer who had no part in the plan and read only the requirements
 and the specification, after the first build. Every row except R20 is covered by the bench run (named by its +test
-argument, or by its part of a combined argument), model test, assertion or sign-off check in its last column; the
-checks of rows R31 to R46 are those of release 1.3 and of a rehearsal fix on it, which have not yet run in full. The
-findings are listed below.
+argument, or by its part of a combined argument), model test, assertion or sign-off check in its last column. For
+rows R31 to R46 these are checks of release 1.3, which Run record-1.3 ran from a clean checkout, and of a rehearsal
+fix on it: the rehearsal fix of rows R34, R35, R39 to R43 and R45 and the four-state simulation of row R44 have not
+run. The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |

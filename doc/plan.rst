@@ -1002,18 +1002,18 @@ tap               548, 945     TAP and memory BIST control at the west edge
 
 Only sites clear of the start layout's Metal1 signal wires and vias, with a halo of 0.24 um, are used, so that a new
 cell's pins meet no wire of another net. With every free site open, the first build's detailed router moved 389
-neighbouring nets to make room; with the wires kept clear it moved 95. Each group is moved to the nearest point on a
-20 um grid whose surrounding 100 um square holds such sites for twice the group, and its cells then take the sites
-nearest to that point, widest first. The delay-line registers fill the channel inside each stack, so a group placed
-in the middle of a channel spread its cells over 250 um. The stack groups therefore lie at an end of the channel,
-and the cells of every group lie within 156 um of its centre (the register file hub, the densest group) and mostly
-within 75 um. The window counts free sites rather than runs as wide as the widest cell, which is why the densest
-group spreads beyond its window (design review, row R46).
+neighbouring nets to make room; with the wires kept clear it moved 95. Each group is moved to the nearest point on a 20
+um grid whose surrounding 100 um square holds such sites for twice the group, and its cells then take the sites nearest
+to that point, widest first. The delay-line registers fill the channel inside each stack, so a group placed in the
+middle of a channel spread its cells over 250 um. The stack groups therefore lie at an end of the channel. make
+spare-distance finds the cells of the register file group, the densest part of the core, within 149.7 um of their
+centre, and those of every other group within 81 um (Run record-1.3). The window counts free sites rather than runs as
+wide as the widest cell, which is why the densest group spreads beyond its window (design review, row R46).
 
-The largest Manhattan distance from a flip-flop of the release 1.3 layout to the centre of the nearest group is
-437 um, from a pulse-step register of channel 1's event builder to group channel1_stack. Half of the flip-flops lie
-within 185 um of a group, and 95% within 326 um. The figure is measured by scripts/spare_distance.py, which fails
-above 450 um.
+The largest Manhattan distance from a flip-flop of the release 1.3 layout to the centre of the nearest group is 437 um,
+from bit 3 of the step register of channel 1's event count crossing (u_events) to group channel1_stack. Half of the
+flip-flops lie within 185 um of a group, and 95% within 326 um. The figure is measured by scripts/spare_distance.py,
+which fails above 450 um.
 
 The release 1.2 layout has 49,586 standard cells, fillers aside. The 18 groups add 450 spare cells (0.91%) and 162
 tie cells, 612 cells in all (1.23%), among them 72 spare flip-flops against the design's 8,006.

@@ -26,6 +26,7 @@ routing-overflow            global route +1.086   --        --        0 tracks  
 signoff-ports               GDS          +0.994   0         +0.051    0 tracks   0         55.3% 875,556
 time-base                   GDS (ECO)    +0.337   0         +0.033    31 tracks  0; 1      56.9% 925,235
 record-1.2                  GDS (ECO)    +0.560   0         +0.039    --         0         56.9% 925,235
+record-1.3                  GDS (spare)  +0.562   0         +0.039    --         0         57.1% 934,641
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -53,3 +54,7 @@ Records:
 - record-1.2: make signoff RECORD=1 of both layouts from a clean checkout and the release bars on its build, both
   configurations SIGNOFF PASS; release 1.2 is signed off. Its slack is sign-off's, its DRC count the kit's deck with
   the second Metal2 fill; it routed nothing new, so it has no overflow of its own.
+- record-1.3: make signoff RECORD=1 of the three layouts from a clean checkout, the spare layout of release 1.3
+  among them, and the release bars on its build, the three configurations SIGNOFF PASS; release 1.3 is signed off.
+  Its slack is sign-off's, its DRC count the kit's deck; the spare stage's incremental global route stored no
+  congestion marker, and its log gives no overflow figure.
