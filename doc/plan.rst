@@ -1068,11 +1068,11 @@ ungated, because their clock pins are tied. It falls from 95.9% (7,681 of 8,006)
 the target of 92%. A fix that clocks a spare flip-flop from a gated leaf counts it as gated again.
 
 The spares draw no dynamic power, because every input is tied. Their leakage at the typical corner, from the kit's
-typical Liberty (cell_leakage_power), is 6.22 nW a group, of which 2.88 nW is the four flip-flops, and 0.112 uW for
-all 18 groups. The power check, which takes each cell's leakage in the state that the simulation gives it, reads 0.103
-uW for the 612 spare and tie cells on the first spare build. That is 0.02% of the standard cells' idle power (section
-8.8), and the power figures of section 8.8 stand. The groups take 5,184 of the 420,235 free sites of release 1.2
-(1.23%), and the utilization (standard cells and macros over the core) rises from 56.85% to 57.14%.
+typical Liberty (cell_leakage_power), is 6.22 nW a group, of which 2.88 nW is the four flip-flops, and 0.112 uW for all
+18 groups. The power check, which takes each cell's leakage in the state that the simulation gives it, reads 0.103 uW
+for the 612 spare and tie cells, on the first spare build and in Run record-1.3. That is 0.02% of the standard cells'
+idle power (section 8.8), and the power figures of section 8.8 stand. The groups take 5,184 of the 420,235 free sites of
+release 1.2 (1.23%), and the utilization (standard cells and macros over the core) rises from 56.85% to 57.14%.
 
 11.5 Spare stage
 ----------------
