@@ -101,7 +101,7 @@ and swap.
 
 CI checks every landing with `make ci`: the release design's function with coverage and mutants, the ECO design's
 function with coverage and mutants, and the flow through placement with its checks, as three groups of four cores
-side by side; one run on an idle machine took 5 minutes 15 seconds (commit 22b9f3b). Not checked, as in release 1.1:
+side by side; one run on an idle machine took 5 minutes 10 seconds (commit c9b82bd). Not checked, as in release 1.1:
 insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow and fast corners, ATPG patterns,
 and equivalence in test mode and of the three-state pads (integration notes, section 8).
 
