@@ -16,11 +16,13 @@ time_base_restart and the others by a review of it. Rows R31 to R38 come from th
 section 11): R31 to R37 from a review of the plan before the spare stage was written, by the plan's own author and by
 no reviewer independent of it, R32 revised after the first build, and R38 from the first build's sign-off run. Rows
 R39 to R46 come from a review of section 11 by a reviewer who had no part in the plan and read only the requirements
-and the specification, after the first build. Every row except R20 is covered by the bench run (named by its +test
-argument, or by its part of a combined argument), model test, assertion or sign-off check in its last column. For
-rows R31 to R46 these are checks of release 1.3, which Run record-1.3 ran from a clean checkout, and of a rehearsal
-fix on it: the rehearsal fix of rows R34, R35, R39 to R43 and R45 and the four-state simulation of row R44 have not
-run. The findings are listed below.
+and the specification, after the first build. Rows R47 to R53 come from a review of the metal revision (specification,
+section 12) by a reviewer who had no part in it and read the requirements, sections 11 and 12 and datasheet section
+3.3, and worked its cases on the RTL and the release 1.3 netlist before the metal stage was written. Every row except
+R20 and R53 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
+test, assertion or sign-off check in its last column. For rows R31 to R46 these are checks of release 1.3, which Run
+record-1.3 ran from a clean checkout, and of a rehearsal fix on it: the rehearsal fix of rows R34, R35, R39 to R43 and
+R45 and the four-state simulation of row R44 have not run. The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -294,4 +296,46 @@ run. The findings are listed below.
 |     | where the core_clk counters lie.         |          | channels 1 and 2, as a one-off query of  |                                |
 |     |                                          |          | the flop places in the first spare       |                                |
 |     |                                          |          | build's DEF found them.                  |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R47 | The ID mux select taken from the decode  | high     | The select is net _28434_, the decode    | sign-off equiv and gatesim of  |
+|     | of address bits 7:0 (_02665_) sets read  |          | ANDed with the DECODE state and with     | the metal layout against the   |
+|     | data bit 1 on every read whose low       |          | address bits 15:8 at 0, high only in the | RTL with all three patches     |
+|     | address byte is 0: sum spectrum bin 0 at |          | cycle that reads address 0 (section      |                                |
+|     | 0x1000 reads its count plus 2, histogram |          | 12.2).                                   |                                |
+|     | bins 0 and 256 likewise, and the         |          |                                          |                                |
+|     | unmapped 0x0100 reads 0x00000002.        |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R48 | The ID bit 1 path keeps about +0.45 ns   | low      | Section 12.5 gives +0.45 ns as the       | sign-off setup, func mode,     |
+|     | (0.851 ns less 0.4 ns), below the chip's |          | estimate and positive setup slack at     | slow corner, at                |
+|     | worst path of +0.562 ns, while section   |          | sign-off as the bar; the record names    | spi_acknowledge_data[1]        |
+|     | 12.5 said it stays above it.             |          | the worst path.                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R49 | A run started by CTRL.enable with        | low      | Datasheet section 3.3 states that the    | datasheet section 3.3; not     |
+|     | acq_gate already high starts one period  |          | E+4 rule holds for starts by acq_gate. A | tested, since no edge is       |
+|     | early after a short stop, since the late |          | start by CTRL.enable crosses from the    | specified                      |
+|     | flip-flops follow acq_gate only (release |          | SPI clock and has no pin edge to be      |                                |
+|     | 1.3 behaves the same).                   |          | timed against; no logic change.          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R50 | The second Metal2 fill pass works on 800 | low      | Section 12.7 allows a fill change in a   | make metal-fill on the metal   |
+|     | um windows, so a changed wire can change |          | tile without a changed wire only in a    | layout                         |
+|     | its fill in tiles that hold no changed   |          | second-pass window that holds one, and   |                                |
+|     | wire, and the fill claim of section 12.7 |          | make metal-fill checks that rule.        |                                |
+|     | fails.                                   |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R51 | Section 12.3 says 14 spare cells, while  | low      | Corrected to 15.                         | metal stage summary (spares    |
+|     | its table lists 15.                      |          |                                          | used)                          |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R52 | Section 12.6 took the later clock of the | medium   | Section 12.6 corrected. The timing run   | sign-off hold, fast corner;    |
+|     | gated shaper registers as hold margin,   |          | reports hold from the second late flip-  | make clock-trees with          |
+|     | while it costs margin: the release 1.3   |          | flop into the take_next registers in     | CLOCK_GROUPS at the new leaves |
+|     | path from the synchronizer into          |          | func and shift mode at the fast corner,  |                                |
+|     | acquiring has +0.111 ns of hold at the   |          | and a miss is mended by spare buffers.   |                                |
+|     | fast corner.                             |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R53 | The unscanned late flip-flops drive the  | low      | Stated in section 12.4 as a known loss.  | none (listed)                  |
+|     | mux select, so the take gate of each     |          | The project sets no coverage target that |                                |
+|     | channel is controlled in scan test only  |          | it misses.                               |                                |
+|     | through two capture cycles from the      |          |                                          |                                |
+|     | synchronizer, and its faults lose        |          |                                          |                                |
+|     | coverage.                                |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

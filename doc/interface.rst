@@ -156,20 +156,24 @@ samples of the pipeline also when acquisition has just stopped and they are stil
 within 7 periods after the stop is one such case. A new run is another. When acq_gate is low for g rising edges
 between two runs and g is at most 5, the last 6-g samples of the first run are never decided.
 
-The start and stop of acquisition at the pins are timed as follows, with the channel enabled and its settings
-loaded well before. acq_gate is sampled on the rising edge of the ungated adc_dco. Let E be the first rising edge
-that finds acq_gate high and F the first rising edge that then finds it low. Sample x[0] is the one completed at
-rising edge E+4 (section 2), and the last sample taken is the one completed at edge F+1, so an acquisition takes
-F-E-2 samples. When acq_gate changes close to a rising edge, E or F can be either of the two edges around the
-change.
+The start and stop of acquisition at the pins are timed as follows, with the channel enabled and its settings loaded
+well before. acq_gate is sampled on the rising edge of the ungated adc_dco. Let E be the first rising edge that finds
+acq_gate high and F the first rising edge that then finds it low. Sample x[0] is the one completed at rising edge E+4
+(section 2), and the last sample taken is the one completed at edge F+1, so an acquisition takes F-E-2 samples. When
+acq_gate changes close to a rising edge, E or F can be either of the two edges around the change. Let g be the number
+of rising edges that find acq_gate low between two runs, which is E of the second run minus F of the first. The start
+timing holds for every g of 1 or more, whether or not a pile-up ended the run before. It is the timing of runs that
+acq_gate starts. A run that a write of CTRL.enable starts while acq_gate is high begins a few periods after the write
+reaches the channel, with no pin edge to time it against.
 
-This start timing holds when acquisition has been stopped for at least 24 periods, as it is for the first run after
+Apart from ID and IDCODE, the chip revisions differ in this start timing only. In release 1.3 (ID 0x43484B01) the
+start timing above holds when acquisition has been stopped for at least 24 periods, as it is for the first run after
 rst_n. After a shorter stop the channel's clock is still running, because it runs on for 15 periods after the last
-sample is decided, and the channel then starts one period earlier. Let g be the number of rising edges that find
-acq_gate low between two runs, which is E of the second run minus F of the first. For g up to 22, x[0] of the second
-run is the sample completed at edge E+3, and the run takes F-E-1 samples. For g = 23 it can be either edge, because a
-pile-up at the last sample of the first run keeps the clock running one period longer. From g = 24 on, x[0] is
-completed at edge E+4.
+sample is decided, and the channel then starts one period earlier. For g up to 22, x[0] of the second run is the
+sample completed at edge E+3, and the run takes F-E-1 samples. For g = 23 it can be either edge, because a pile-up at
+the last sample of the first run keeps the clock running one period longer. From g = 24 on, x[0] is completed at edge
+E+4. Release 1.4 (ID 0x43484B02) holds the first sample of every run back to edge E+4, and its restart, with the
+discarded samples of the run before, falls on the same edge as in release 1.3.
 
 3.4 Time base
 -------------
@@ -343,7 +347,7 @@ the table does not name read 0.
 ======== ================= ====== ==============================================================================
 Address  Name              Access Fields
 ======== ================= ====== ==============================================================================
-0x00     ID                RO     0x43484B01
+0x00     ID                RO     0x43484B02 (release 1.4), 0x43484B01 (release 1.3 and earlier)
 0x01     CTRL              RW     [3:0] enable, [7:4] soft_reset (per channel), [11:8] hist_enable
 0x02     CMD               WO     [0] clear_spectrum, [1] clear_counters (write 1, read as 0)
 0x03     STATUS            RO/W1C [0] acquiring, [1] back_end_empty, [2] clear_busy, [3] clear_refused (W1C),
@@ -395,7 +399,7 @@ write to MBIST_CTRL reaches the BIST run level, at the rising edge that leaves U
 =========== ====== ========== ============================================================================
 Instruction Code   DR length  Function
 =========== ====== ========== ============================================================================
-IDCODE      0001   32         0x1C4D0001
+IDCODE      0001   32         0x2C4D0001 (release 1.4), 0x1C4D0001 (release 1.3 and earlier)
 MBIST_CTRL  1000   1          1 starts memory BIST on all 14 macros, 0 ends it
 MBIST_STAT  1001   10         [4:0] done, [9:5] fail, one bit per engine
 BYPASS      1111   1          bypass, also selected by every unlisted code

@@ -287,12 +287,48 @@ that they are timed against SCK like the rest of the framing logic.
 5 Clock gating
 ==============
 
-Gating is hierarchical. A library clock gate (sg13g2_slgcp_1, behind the clock_gate wrapper) sits at each channel's
-adc_dco root, at each channel's core_clk root and at each bank root, and synthesis turns register enables below them
-into further gates. Each root gate is placed near its clock source, and its enable comes from a register on the
-ungated root clock placed beside it. The tree builder still clocks that register at the full insertion delay of its
-domain, so each enable's setup loses the insertion between the gate and its flip-flops (1.4 to 3.1 ns at the slow
-corner). The worst enable keeps 4.3 ns of setup slack against the 8.695 ns period (section 8.7).
+Gating is hierarchical. Seventeen library clock gates (sg13g2_slgcp_1, behind the clock_gate wrapper) sit at the
+roots of the units, and synthesis turns register enables below them into further gates. Each channel has one gate on
+its adc_dco root and one on its core_clk root, and each bank has one. The other seven, in front of the two lanes, the
+peak fitter, the register file's host and status sides, the histograms' request side and the BIST engine of the six
+core_clk macros, were added for idle power in Run power-gating. A channel's adc_dco gate clocks its capture band,
+shaper, delay lines, BIST engine and the write side of its FIFO. Its core_clk gate clocks the FIFO's read side, the
+crossings and counters, and the pipeline of the channel's calibration histogram.
+
+Each root gate is placed near its clock source, and its enable comes from a register on the ungated root clock placed
+beside it. The tree builder still clocks that register at the full insertion delay of its domain, so each enable's
+setup loses the insertion between the gate and its flip-flops (1.2 to 3.0 ns at the slow corner in Run record-1.3).
+The root gates of the release 1.3 layout are listed below with the flip-flops behind each (make clock-trees) and the
+setup slack at the gate's enable pin from sign-off's timing in mode func at the slow corner, both from Run
+record-1.3. Mode bist gives the same slacks, and the release 1.1 and 1.2 layouts of that run lie within 0.05 ns of
+them. The worst enable, that of channel 0's core_clk gate, keeps 4.0 ns of setup slack against the 8.695 ns period.
+
+===================================== ======== ===== ============================================= ==========
+Root gate (in u_core)                 Clock    Flops Gated unit                                    Slack (ns)
+===================================== ======== ===== ============================================= ==========
+gen_channel[0].u_channel.u_adc_gate   adc_dco  720   Channel 0, ADC side                           15.592
+gen_channel[1].u_channel.u_adc_gate   adc_dco  720   Channel 1, ADC side                           16.211
+gen_channel[2].u_channel.u_adc_gate   adc_dco  720   Channel 2, ADC side                           16.044
+gen_channel[3].u_channel.u_adc_gate   adc_dco  720   Channel 3, ADC side                           15.562
+gen_channel[0].u_channel.u_core_gate  core_clk 498   Channel 0, core side                          4.015
+gen_channel[1].u_channel.u_core_gate  core_clk 498   Channel 1, core side                          4.756
+gen_channel[2].u_channel.u_core_gate  core_clk 498   Channel 2, core side                          4.431
+gen_channel[3].u_channel.u_core_gate  core_clk 498   Channel 3, core side                          5.152
+u_sum_spectrum.gen_bank[0].u_gate     core_clk 205   Bank 0 queue and read-modify-write pipeline   5.915
+u_sum_spectrum.gen_bank[1].u_gate     core_clk 205   Bank 1 queue and read-modify-write pipeline   6.123
+gen_lane[0].u_lane.u_gate             core_clk 113   Remap lane 0                                  5.005
+gen_lane[1].u_lane.u_gate             core_clk 113   Remap lane 1                                  5.447
+u_peak_fitter.u_gate                  core_clk 398   Peak fitter                                   5.852
+u_reg_file.u_host_gate                core_clk 736   Register file host side (settings, reads)     5.102
+u_reg_file.u_status_gate              core_clk 479   Register file status side (flags, counters,   5.397
+                                                     gain and offset)
+u_histogram_gate                      core_clk 316   Request sides of the four histograms          4.754
+u_bist_gate                           core_clk 27    BIST engine of the six core_clk macros        5.245
+===================================== ======== ===== ============================================= ==========
+
+A further root gate on the sum spectrum's top level was tried in Run power-gating. It brought the idle share to 13.1%
+on the clock-tree database but missed func setup by 59 ps at an adc_dco capture input after routing, and it was not
+kept.
 
 Synthesis builds the core (chukar_core) as its own top and then the pad ring around it, with the core as a black box.
 Behind the pad cells rst_n reads as plain logic and not as a reset, and synthesis would then take no register enable
@@ -311,6 +347,15 @@ The enables are as follows:
   acceptance to its end. A gate closed between events then costs no cycle, and the last event of a run, a readout
   and a clear each keep their bank clocked until they are done.
 * The histograms' gate is open while a lane, the fitter or the host uses them, while one is busy, and during a clear.
+* A lane's gate is open while an event waits at its inputs and while one is in its pipeline.
+* The peak fitter's gate is open while a calibrating channel has reached its fit count, while a fit is in progress,
+  and while a spectrum clear blocks fits.
+* The register file's host gate is open from a new request until its access state machine is idle again. The SPI
+  request synchronizer and the state machine stay on the root, so the SPI handshake does not wait for the gate. The
+  status gate is open whenever the host gate is, during a spectrum clear, and while a lane, a bank or the fitter is
+  open, so that every pulse to the counters and flags finds an edge.
+* The BIST engine's gate is open while BIST is enabled or running, and until the engine has seen run fall and cleared
+  its done and fail outputs.
 * The synchronized BIST enable is ORed into every root gate's enable.
 
 Every macro enable stays low while its unit is idle, and a root gate closes only after its unit has dropped every
@@ -703,7 +748,8 @@ the layout before these changes it was 0.84 ns, core_clk in shift mode at the sl
 The paths between the trees, timed as one clock only in shift, then took up to about 425 hold cells. With the finer
 match the spi_sck tree ends within 0.03 ns of core_clk's. The figure now reads the capture band against the rest of
 adc_dco, which is the offset listed for sign-off and not skew within a tree (2.86 ns in Run signoff-ports, 3.11 ns in
-Run signoff-closure). The worst root-gate enable (section 5) keeps 4.0 ns of setup slack at the slow corner.
+Run signoff-closure). The worst root-gate enable, that of channel 0's core_clk gate, keeps 4.0 ns of setup slack at
+the slow corner in Run record-1.3 (section 5).
 
 The fast corner reads the kit's fast SRAM views, which are characterized at -55 C against -40 C for the cells and
 pads.
@@ -1097,3 +1143,189 @@ nets routed again: the 162 tie nets, and the neighbouring nets that the detailed
 beside the new pins. The first build routed 551 nets again, 389 of them neighbours moved by a few segments, which
 missed the last target (design review, row R38). The stage now keeps the groups clear of the Metal1 wires (section
 11.2), and its build routes 257 nets again: the 162 tie nets and 95 neighbours, counted from the two DEF files.
+
+12 Metal revision
+=================
+
+Release 1.4 is the spare layout of release 1.3 with two fixes made in the metal and via layers alone, through the
+spare cells of section 11: the start of a run is held to edge E+4 after every stop (interface datasheet, section 3.3),
+and the ID register and IDCODE carry the revision step (interface datasheet, sections 7.2 and 8.1). The RTL, bench,
+constraints and flow of releases 1.1 to 1.3 stay as they are, so the build still gives the release 1.3 database. The
+RTL and bench change is a third patch pair (eco/metal/rtl.patch, eco/metal/bench.patch), applied after the time base
+pair to a copy of its own. The metal stage (metal/flow/metal.tcl) makes the same change on the routed database of
+release 1.3.
+
+12.1 Cause of the early start
+-----------------------------
+
+acq_gate reaches each channel through a two-stage synchronizer on the ungated adc_dco root, so the synchronized level
+rises after edge E+1. With the channel's root gate closed, the gate enable rises after E+2 and the first gated edge is
+E+3. The shaper then sets acquiring and restart on E+3 and takes x[0] on E+4. After a stop of up to 22 periods the
+gate is still open, because the channel keeps it open for 15 periods after its last decided sample (section 5). The
+shaper then sees the synchronized level on edge E+2, sets restart there and takes x[0] on E+3. A pile-up at the last
+sample of the run before keeps the event builder busy for one more period, which moves the boundary between the two
+cases from g = 23 to g = 24.
+
+The restart edge must stay where it is, because it discards the samples of the run before that are still in the
+pipeline (6-g of them for g up to 5), and section 3.3 of the datasheet keeps that rule. The fix therefore delays the
+first sample and not the restart.
+
+12.2 Logic change
+-----------------
+
+Each channel gets acq_gate two more periods after its synchronizer, in two flip-flops on the ungated root
+(adc_acq_gate_late, reset by the channel's chip reset like the synchronizer), and the shaper's take condition is ANDed
+with the second of them. In RTL terms take_next becomes acquire & acquire_late & acquiring & ~reload. The table below
+gives both cases at a start with acq_gate first seen high on edge E.
+
+==================== ====================== ======================= ===================
+Case                 restart set on edge    acquire_late high after  x[0] completed at
+==================== ====================== ======================= ===================
+gate closed          E+3                    E+3                     E+4
+gate open            E+2                    E+3                     E+4
+==================== ====================== ======================= ===================
+
+With the gate open, restart clears the pipeline on E+3 as before and the shaper takes no sample on that edge, so the
+discarded samples are unchanged. At a stop acquire falls first, so the last sample is still the one completed at F+1
+and a run takes F-E-2 samples. A SHAPE write, a soft reset and the end of BIST restart the channel with acquire_late
+already high, so their timing does not change. rst_n resets the late flip-flops with the synchronizer, so a run that
+acq_gate holds high across the release of rst_n also takes x[0] at E+4, E being the first edge after the release. In
+release 1.3 the settings load opened the gate early there, and x[0] came at E+3.
+
+In the netlist of release 1.3, take_next of every channel is formed by one sg13g2_nand3_1 whose inputs are acquire,
+acquiring and the reload term, and every register that reads take_next (take, next_index, settled, line1_live,
+line2_live, fast_live) reads it only through that gate. The restart and acquiring registers read acquire by other
+gates. The change is made at that gate's acquire pin, which moves to the output of a spare sg13g2_mux2_1 with S from
+the second late flip-flop, A1 from the acquire net and A0 left on its tie low, so that the mux forms the AND.
+
+=========== ================== ========== ==================================================
+Channel     take_next gate     Pin        acquire net (driver)
+=========== ================== ========== ==================================================
+0           _40200_            B          _11365_ (sg13g2_inv_1)
+1           remap10468         B          _11163_ (sg13g2_inv_1)
+2           _40589_            A          _11754_ (sg13g2_and4_1)
+3           _40384_            B          _11549_ (sg13g2_inv_1)
+=========== ================== ========== ==================================================
+
+The ID register reads 0x43484B02. The decode of address bits 7:0 (net _02665_) enters read data bit 0 at one input, B1
+of an sg13g2_a21oi_1 (_55607_), whose output the later gates of bit 0 qualify with the state and the upper address
+bits, and it enters bit 1 at none. B1 leaves the decode net for a tie low. A spare sg13g2_mux2_1 of the register file
+group sits in front of the D pin of spi_acknowledge_data[1], with A1 from the group's tie high, A0 from the former D
+net and S from the read select of the ID register, so that it forms the OR. That select is net _28434_, the decode
+ANDed with the DECODE state and with address bits 15:8 at 0, which is high only in the cycle that reads address 0. The
+decode of bits 7:0 alone would also set bit 1 on reads of sum spectrum bin 0 (0x1000), of histogram bins 0 and 256 and
+of unmapped addresses such as 0x0100 (design review, row R47).
+
+IDCODE is 0x2C4D0001, which swaps bits 28 and 29. Both bits of the TAP's data shift register have a load term for
+their IDCODE value and a shift term from the next bit. The fix swaps the two terms between the bits by pins of start
+cells only, without spares: the D pins of data_shift[28] and data_shift[29] change places, the inverter that fed bit
+28 from bit 29 (_55354_) now reads bit 30, and the AND gate that fed bit 29 from bit 30 (_55356_) now reads bit 29.
+
+12.3 Spare cells used
+---------------------
+
+The fix uses 15 spare cells of 4 groups. The channel 0 and 1 cells lie in group channel1_north, 100 um from the
+synchronizers of both channels. The channel 2 and 3 flip-flops lie in group spi, 100 and 160 um from their
+synchronizers, and the mux of channel 3 in group channel2_north, 210 um from its take_next gate.
+
+================================ ==================================== ==================================
+Spare cell                       Use                                  Inputs taken off their ties
+================================ ==================================== ==================================
+spare_channel1_north_buf_4_1     new adc_dco leaf of channels 0 and 1 clknet_27_0__f_u_core__00527_
+spare_channel1_north_sdfrbpq_1_3 channel 0, first late flip-flop      synchronizer output
+spare_channel1_north_sdfrbpq_1_2 channel 0, second late flip-flop     first late flip-flop
+spare_channel1_north_sdfrbpq_1_0 channel 1, first late flip-flop      synchronizer output
+spare_channel1_north_sdfrbpq_1_1 channel 1, second late flip-flop     first late flip-flop
+spare_channel1_north_mux2_1_0    channel 0 take gate input            second late flip-flop, acquire
+spare_channel1_north_mux2_1_1    channel 1 take gate input            second late flip-flop, acquire
+spare_spi_buf_4_0                new adc_dco leaf of channels 2 and 3 clknet_27_4__f_u_core__00527_
+spare_spi_sdfrbpq_1_2            channel 2, first late flip-flop      synchronizer output
+spare_spi_sdfrbpq_1_0            channel 2, second late flip-flop     first late flip-flop
+spare_spi_sdfrbpq_1_1            channel 3, first late flip-flop      synchronizer output
+spare_spi_sdfrbpq_1_3            channel 3, second late flip-flop     first late flip-flop
+spare_spi_mux2_1_1               channel 2 take gate input            second late flip-flop, acquire
+spare_channel2_north_mux2_1_1    channel 3 take gate input            second late flip-flop, acquire
+spare_regfile_mux2_1_0           ID read data bit 1                   ID read select, tie high, former D
+================================ ==================================== ==================================
+
+Every other spare stays as release 1.3 left it, tied and dont_touch. A tie net that loses loads keeps its tie cell.
+
+12.4 Clock, reset and scan of the late flip-flops
+-------------------------------------------------
+
+The late flip-flops work with the acq_gate synchronizer, whose stages sit on leaves of the ungated adc_dco root
+(u_adc_dco_mux), so section 11.3 takes a leaf of that root. Its leaves beside the synchronizers of channels 0 and 1
+carry 8 sinks each, and the leaf beside group spi (clknet_leaf_10) carries 4 but would reach the four flip-flops only
+with sinks spread over 125 um, the case of the 157 ps slew of section 10.2. Each pair of channels therefore gets a new
+leaf. A spare sg13g2_buf_4 of the group drives the four flip-flops and is fed from the net that feeds the nearest
+existing leaf driver of that root, which carries 1 load (clknet_27_0__f, for channels 0 and 1) and 2 loads
+(clknet_27_4__f, for channels 2 and 3). The new leaf driver is one buffer below that net, like the leaf drivers that
+clock the synchronizers, so the late flip-flops are balanced with them.
+
+RESET_B of each late flip-flop leaves the tie high and joins the nearest net with room of its channel's chip reset,
+the reset of the synchronizer: net2601 (5 loads) for channel 0, the synchronizer output of channel 1 (4 loads),
+net9260 (2 loads) for channel 2 and net2606 (1 load) for channel 3. No net passes 7 loads.
+
+The late flip-flops stay out of the scan chains, with SCD and SCE on their tie low. Joining a chain would move three
+pins at each link and add a shift path with its own hold repair on each new leaf. The eight chains of release 1.3 are
+therefore unchanged, and the eight flip-flops are not scan tested. A late flip-flop is clocked in shift mode like
+every adc_dco register and takes its D, which no chain reads. Because they drive the mux select, the take gate of each
+channel is controlled in a scan test only through two capture cycles from the synchronizer, so its faults lose
+coverage (design review, row R53). The project has no coverage target that this misses.
+
+12.5 ID read path
+-----------------
+
+ID bit 1 reaches the read data register through the mux's A0 pin, one sg13g2_mux2_1 and a detour of about 210 um to
+the register file group and back. At sign-off of release 1.3 the path into spi_acknowledge_data[1] has +0.851 ns of
+setup slack at the slow corner, and the chip's worst path, into spi_acknowledge_data[13], has +0.562 ns. The mux and
+the detour cost about 0.4 ns, which leaves about +0.45 ns, so the ID bit 1 path can become the chip's worst (design
+review, row R48). The fix passes with positive setup slack on it at sign-off, and its record gives the figure. Bit 0
+loses an input term and gets no slower.
+
+12.6 Hold, antennas and routing
+-------------------------------
+
+The new paths run between flip-flops of one root (synchronizer to first late flip-flop, first to second), and from the
+second late flip-flop through the mux and the take gate into the shaper registers on the channel's gated adc_dco.
+Those are clocked later than the ungated leaves, which costs hold margin (design review, row R52): the path of release
+1.3 from the synchronizer into the acquiring register, through three gates, has +0.111 ns of hold at the fast corner.
+The fix's timing run reports hold from the second late flip-flop into the take, next_index and flag registers in func
+and shift mode at the fast corner. A miss is mended by spare buffers or inverter pairs of a nearby group on the late
+flip-flop's output, never by a new cell. An antenna is mended by a change of layer.
+
+Each changed net loses its wiring and is routed again by incremental global routing and the detailed router on Metal1
+to Metal5, with every other wire kept. The fix changes 55 nets: 6 in each channel, 4 of the clock, 4 of the TAP, 4 of
+the ID read path and about 19 tie nets that lose loads. The detailed router also moves neighbours beside the new pins,
+95 beside 162 tie nets in the spare stage.
+
+12.7 Metal fill
+---------------
+
+The GDS is merged and filled by the same scripts as release 1.3. The fill is drawn tile by tile (200 um) and the large
+squares sit on one grid from the die's corner, so a tile whose wires and those within 5 um of it are unchanged gets
+the same fill as in release 1.3, and so do the fill of the base layers and of the top metals. The second Metal2 pass,
+added by the time base ECO, puts denser fill into every tile of an 800 um window below 26% coverage, so a changed wire
+can change that pass in the other tiles of its window (design review, row R50). make metal-fill compares the two GDS
+files tile by tile and fails if a base layer differs, or if metal fill changed in a tile that holds no changed wire
+and lies in no second-pass window with one.
+
+12.8 Kept against the start
+---------------------------
+
+The sign-off configuration chukar-metal compares the final layout with the release 1.3 DEF. Ports, pin shapes, pin
+order, the outline, every cell's place and the base layers (the same cells in the same places, fill included) are
+kept, with no exception. Its targets, set here before its first run, are no cell added, removed, resized or moved, and
+at most 200 nets routed again: the 55 changed nets and the neighbours that the router moves beside them, at up to
+about twice the share seen in the spare stage. Equivalence compares the layout with the synthesis of the RTL with all
+three patches.
+
+12.9 Checks of the revision
+---------------------------
+
+The bench run time_base_restart checks x[0] at E+4 and F-E-2 samples for every g from 1 to 30, and for g = 22, 23 and
+24 with and without a pile-up at the last sample of the run before. The runs registers and resets read ID over SPI and
+IDCODE over the TAP. Each of these checks fails on the release 1.3 RTL. The project checks of section 9.1 run on the
+metal layout, with the four-state netlist simulation also reading the eight late flip-flops after reset (design
+review, row R44), clock-trees with the two new leaves as CLOCK_GROUPS, and the gating share counting the late
+flip-flops as ungated, since they sit on the ungated root.
