@@ -52,16 +52,26 @@ $(ECO_SYNTH)/chukar.v: $(ECO_SYNTH)/inputs.sum
 # Added logic, synthesized alone
 # ------------------------------------------------------------------
 
-$(ECO_CONES)/time_base_cone.v: eco/logic/time_base_cone.sv eco/logic/cones.sdc $(ECO_SRC)/rtl/count_crossing.sv \
-		$(ECO_SRC)/rtl/synchronizer.sv
+# The command line is kept in a file of its own and summed with the
+# sources, so that a changed option reruns the cones as a changed file does
+$(ECO_CONES)/command.txt: FORCE
 	@mkdir -p $(@D)
+	@printf '%s\n' '$(SYNTHESIZE_CONE)' | cmp -s - $@ || printf '%s\n' '$(SYNTHESIZE_CONE)' > $@
+
+$(ECO_CONES)/time_base_cone.sum: eco/logic/time_base_cone.sv eco/logic/cones.sdc $(ECO_SRC)/rtl/count_crossing.sv \
+		$(ECO_SRC)/rtl/synchronizer.sv $(ECO_CONES)/command.txt FORCE
+	$(stamp)
+
+$(ECO_CONES)/time_base_cone.v: $(ECO_CONES)/time_base_cone.sum
 	$(SYNTHESIZE_CONE) --top time_base_cone --sdc eco/logic/cones.sdc -o $@ \
 	    $(ECO_SRC)/rtl/synchronizer.sv $(ECO_SRC)/rtl/count_crossing.sv eco/logic/time_base_cone.sv \
-	    2>&1 | tee $(ECO_CONES)/time_base_cone.log
+	    2>&1 | tee $(ECO_CONES)/logs/time_base_cone.log
 
-$(ECO_CONES)/read_cone.v: eco/logic/read_cone.sv
-	@mkdir -p $(@D)
-	$(SYNTHESIZE_CONE) --top read_cone -o $@ eco/logic/read_cone.sv 2>&1 | tee $(ECO_CONES)/read_cone.log
+$(ECO_CONES)/read_cone.sum: eco/logic/read_cone.sv $(ECO_CONES)/command.txt FORCE
+	$(stamp)
+
+$(ECO_CONES)/read_cone.v: $(ECO_CONES)/read_cone.sum
+	$(SYNTHESIZE_CONE) --top read_cone -o $@ eco/logic/read_cone.sv 2>&1 | tee $(ECO_CONES)/logs/read_cone.log
 
 # ------------------------------------------------------------------
 # ECO on the routed database
