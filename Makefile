@@ -187,10 +187,13 @@ utilization: $(CHECK_START) $(CHECK_LAYOUT)/6_final.odb scripts/utilization.tcl
 	UTIL_LAYOUT=$< UTIL_BAND="$(UTIL_START_BAND)" $(PNR) scripts/utilization.tcl 2>&1 | tee $(CHECK_DIR)/utilization.log
 	UTIL_LAYOUT=$(CHECK_LAYOUT)/6_final.odb $(PNR) scripts/utilization.tcl 2>&1 | tee -a $(CHECK_DIR)/utilization.log
 
-# No unknown control output after reset, on RTL and netlist
+# No unknown control output after reset, on RTL and netlist. RESET_X_FLOPS
+# may name a list of flip-flops of the netlist that must be known as well.
+RESET_X_FLOPS ?=
 check-reset-x: $(CHECK_SYNTHESIS) scripts/reset_x.sh $(wildcard tests/reset_x/*.sv) $(CHECK_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(CHECK_DIR)
 	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) RESET_X_NETLIST=$< RESET_X_DIR=$(CHECK_DIR)/reset_x \
+	    RESET_X_FLOPS=$(RESET_X_FLOPS) \
 	    scripts/reset_x.sh rtl netlist
 
 # Final netlist, from the final database. The folder of that database is
@@ -341,7 +344,7 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/chukar.gds $(HANDOFF_DIR)/chukar.lef $(HANDOFF
 # layout, and the LEF, netlist and SPEF against the layout and sign-off
 handoff: handoff-views
 ifeq ($(abspath $(HANDOFF_LAYOUT)),$(abspath $(FLOW_DIR)))
-handoff: eco-handoff spare-handoff
+handoff: eco-handoff spare-handoff metal-handoff
 endif
 
 handoff-views: $(HANDOFF_VIEWS) check-port-timing check-views
@@ -470,9 +473,9 @@ ci:
 
 .PHONY: signoff signoff-release
 
-# Both layouts, release and ECO, from the RTL to GDS, the sign-off
-# command on each configuration and the project's own checks on each
-# layout; outside CI. Only SIGNOFF PASS passes. RECORD=1 has the sign-off
+# Every layout, the release, ECO, spare and metal layouts, from the RTL
+# to GDS, the sign-off command on each configuration and the project's
+# own checks on each layout; outside CI. Only SIGNOFF PASS passes. RECORD=1 has the sign-off
 # command write its figures to runs/signoff.csv, to be committed after a
 # change that moves them. SIGNOFF_OUTPUT=FILE takes a recorded output of
 # the command for every configuration instead of running it.
@@ -480,7 +483,7 @@ RECORD ?= 0
 signoff:
 	SIGNOFF_RECORD=$(RECORD) scripts/signoff.sh
 
-# The release bars on both configurations, on the build and figures that
+# The release bars on every configuration, on the build and figures that
 # make signoff left; each run writes to a folder of its own
 signoff-release:
 	scripts/signoff.sh release
@@ -496,3 +499,9 @@ include eco/eco.mk
 # ------------------------------------------------------------------
 
 include spare/spare.mk
+
+# ------------------------------------------------------------------
+# Metal revision
+# ------------------------------------------------------------------
+
+include metal/metal.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# eco_map.py   Picture of the cells that an ECO added
+# eco_map.py   Picture of the cells that an ECO added or used
 # ------------------------------------------------------------------
 
 import argparse
@@ -16,6 +16,8 @@ parser.add_argument("final", type=pathlib.Path, help="DEF of the layout after it
 parser.add_argument("--lef", type=pathlib.Path, nargs="+", required=True, help="LEF files of every master")
 parser.add_argument("--out", type=pathlib.Path, required=True)
 parser.add_argument("--pixel-um", type=float, default=2.0)
+parser.add_argument("--cells", type=pathlib.Path,
+                    help="lines 'spare NAME' and 'start NAME' of a metal-only change, marked instead of added cells")
 arguments = parser.parse_args()
 
 # Master sizes and classes
@@ -57,7 +59,24 @@ def components(path):
 start, _, _ = components(arguments.start)
 final, die_x, die_y = components(arguments.final)
 added = [name for name in final if name not in start]
-if not added:
+marked = {"spare": [], "start": []}
+if arguments.cells:
+    try:
+        lines = arguments.cells.read_text().split("\n")
+    except OSError as error:
+        sys.exit(f"ECO MAP FAIL {error}")
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in marked:
+            name = fields[1] if fields[1] in final else fields[1].replace("[", "\\[").replace("]", "\\]")
+            if name not in final:
+                sys.exit(f"ECO MAP FAIL: no cell {fields[1]} in {arguments.final}")
+            marked[fields[0]].append(name)
+    if added:
+        sys.exit(f"ECO MAP FAIL: {len(added)} cells added by a change named as metal-only")
+    if not marked["spare"] and not marked["start"]:
+        sys.exit(f"ECO MAP FAIL: no cell named in {arguments.cells}")
+elif not added:
     sys.exit("ECO MAP FAIL: no cell was added")
 
 # Start cells grey, macros and pads dark, new cells red, fillers left out
@@ -87,5 +106,26 @@ for name in added:
     if not final[name][0].startswith("sg13g2_fill"):
         paint(name, (220, 0, 0))
 
+
+# A square ring around a marked cell, since one cell is a few pixels
+def ring(name, rgb, radius=12):
+    _, x, y, _ = final[name]
+    column = int(x / arguments.pixel_um)
+    row = height - 1 - int(y / arguments.pixel_um)
+    for step in range(-radius, radius + 1):
+        for dx, dy in ((step, -radius), (step, radius), (-radius, step), (radius, step)):
+            if 0 <= row + dy < height and 0 <= column + dx < width:
+                pixels[(row + dy) * width + column + dx] = rgb
+
+
+for kind, rgb in (("start", (0, 60, 220)), ("spare", (220, 0, 0))):
+    for name in marked[kind]:
+        paint(name, rgb)
+        ring(name, rgb)
+
 write_png(arguments.out, width, height, pixels)
-print(f"ECO MAP {len(added)} cells added, fillers included, written to {arguments.out}")
+if arguments.cells:
+    print(f"ECO MAP {len(marked['spare'])} spare cells and {len(marked['start'])} start cells marked, "
+          f"written to {arguments.out}")
+else:
+    print(f"ECO MAP {len(added)} cells added, fillers included, written to {arguments.out}")

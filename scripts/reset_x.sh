@@ -7,7 +7,9 @@ set -euo pipefail
 # SIMULATE is the simulator's command line, which takes an option file
 # (-f) and a top (-top). DESIGN_JSON may name another design description
 # for the RTL, RESET_X_RTL and RESET_X_NETLIST other sources, and the
-# arguments pick the views (rtl, netlist).
+# arguments pick the views (rtl, netlist). RESET_X_FLOPS may name a file
+# whose lines "late_flop NAME" give netlist flip-flops whose Q must be
+# known after reset as well.
 : "${SIMULATE:?no simulator command line}"
 rtl_dir=${RESET_X_RTL:-rtl}
 netlist=${RESET_X_NETLIST:-build/synth/chukar.v}
@@ -42,6 +44,25 @@ for view in $views; do
     netlist)
       test -f "$netlist" || { echo "RESET-X FAIL $view: no netlist $netlist"; failed="$failed $view"; continue; }
       printf '%s\n' "$netlist" tests/netlist/bondpad_70x70.v > "$out/$view.f"
+      if [ -n "${RESET_X_FLOPS:-}" ]; then
+        flops=$(awk '$1 == "late_flop" {print $2}' "$RESET_X_FLOPS" 2>/dev/null) || true
+        if [ -z "$flops" ]; then
+          echo "RESET-X FAIL $view: no late_flop line in ${RESET_X_FLOPS}"
+          failed="$failed $view"
+          continue
+        fi
+        {
+          echo "module reset_x_extra;"
+          index=0
+          for flop in $flops; do
+            echo "  reset_x_probe #(.WIDTH(1), .NAMES(\"$flop/Q\")) u_$index (.pins(reset_x_tb.dut.$flop.Q));"
+            index=$((index + 1))
+          done
+          echo "endmodule"
+        } > "$out/extra_probes.sv"
+        echo "-DRESET_X_EXTRA=$(echo $flops | wc -w)" >> "$out/$view.f"
+        echo "$out/extra_probes.sv" >> "$out/$view.f"
+      fi
       ;;
     *)
       echo "RESET-X FAIL: unknown view $view"

@@ -42,8 +42,14 @@ module reset_x_tb;
   always #10     adc_dco = ~adc_dco;
   always #25     jtag_tck = ~jtag_tck;
 
-  // Probes on the pad cells that drive out, and on every macro
+  // Probes on the pad cells that drive out, and on every macro; a
+  // netlist run may add probes on named flip-flops
+`ifdef RESET_X_EXTRA
+  localparam int PROBES = 24 + `RESET_X_EXTRA;
+  reset_x_extra u_extra ();
+`else
   localparam int PROBES = 24;
+`endif
 
   initial begin
     #500;
