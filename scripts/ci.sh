@@ -6,9 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Three independent groups run side by side, each at a pinned count of
-# cores: the release design's function, the ECO design's function, and
-# the flow through placement with its checks. Within a group the steps
-# run in order.
+# cores: the release design's function, the function of the ECO design and
+# then of the metal revision, and the flow through placement with its
+# checks. Within a group the steps run in order.
 CI_CORES=${CI_CORES:-4}
 log_dir=build/ci
 rm -rf "$log_dir"
@@ -37,12 +37,18 @@ release_function() {
   step release bench-four-state  make check-bench THREADS="$CI_CORES"
 }
 
-# ECO: the patched copy of the RTL and bench under its own configuration
+# ECO and metal revision: each patched copy of the RTL and bench under its
+# own configuration
 eco_function() {
   step eco eco-source        make eco-source
   step eco eco-function      signoff run signoff/chukar-eco.toml --only $function_checks -j "$CI_CORES" \
                                  --out build/signoff/ci-eco-function
   step eco eco-four-state    make check-bench DESIGN_JSON=eco/design.json CHECK_DIR=build/eco/checks THREADS="$CI_CORES"
+  step eco metal-source      make metal-source
+  step eco metal-function    signoff run signoff/chukar-metal.toml --only $function_checks -j "$CI_CORES" \
+                                 --out build/signoff/ci-metal-function
+  step eco metal-four-state  make check-bench DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks \
+                                 THREADS="$CI_CORES"
 }
 
 layout() {

@@ -1,25 +1,26 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff.sh   Sign-off of the release, ECO and spare layouts
+# signoff.sh   Sign-off of the release, ECO, spare and metal layouts
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/signoff/logs
 mkdir -p "$log_dir"
-passed=0
-failed=0
 failures=""
+
+# Every result also goes to one list, since the checks of a layout run
+# in a background slot whose counts the main shell would not see
+results=$log_dir/results.txt
+: > "$results"
 
 tally() {
   local name=$1 status=$2 seconds=$3
   if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS  $name  $seconds s"
+    echo "PASS  $name  $seconds s" | tee -a "$results"
   else
-    failed=$((failed + 1))
     failures="$failures $name"
-    echo "FAIL  $name  $seconds s  (log: $log_dir/$name.log)"
+    echo "FAIL  $name  $seconds s  (log: $log_dir/$name.log)" | tee -a "$results"
   fi
 }
 
@@ -47,8 +48,18 @@ needs() {
   fi
 }
 
+finish() {
+  local label=$1
+  local passed failed
+  passed=$(grep -c '^PASS' "$results")
+  failed=$(grep -c '^FAIL' "$results")
+  echo "$label: failed:$(awk '$1 == "FAIL" {printf " %s", $2}' "$results")$([ "$failed" -eq 0 ] && echo " none")"
+  echo "$passed passed, $failed failed"
+  test "$failed" -eq 0
+}
+
 # ------------------------------------------------------------------
-# Sign-off command, every configuration side by side
+# Configurations
 # ------------------------------------------------------------------
 
 # Configuration, output folder, step name and layout step of each run
@@ -56,63 +67,88 @@ configurations=(
   "signoff/chukar.toml        build/signoff/chukar        signoff        layout"
   "signoff/chukar-eco.toml    build/signoff/chukar-eco    eco-signoff    eco-layout"
   "signoff/chukar-spare.toml  build/signoff/chukar-spare  spare-signoff  spare-layout"
+  "signoff/chukar-metal.toml  build/signoff/chukar-metal  metal-signoff  metal-layout"
 )
 
-# Runs the command on every configuration with the given options. A
-# release run writes to a folder of its own, so that the parasitics of
-# the full run stay for the checks and views that read them.
-# SIGNOFF_OUTPUT names a recorded output of the command, which then
-# stands for every configuration's run, so that the verdict is seen to
-# fail on an OPEN run without an hour of sign-off.
+# Runs side by side and cores of each. One run takes up to 18 GB, and
+# three of them side by side took more than the machine's 47 GB of
+# memory, so at most two run at a time. Each slot runs the sign-off
+# command and then the project's checks of the same layout.
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-2}
+SIGNOFF_CORES=${SIGNOFF_CORES:-7}
+
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
+# The sign-off command on one configuration. A release run writes to a
+# folder of its own, so that the parasitics of the full run stay for the
+# checks and views that read them. SIGNOFF_OUTPUT names a recorded output
+# of the command, which then stands for every configuration's run, so
+# that the verdict is seen to fail on an OPEN run without an hour of
+# sign-off. OPEN and PARTIAL exit 0 as well, so only the last verdict
+# line counts.
+run_configuration() {
+  local config=$1 out=$2 name=$3
+  shift 3
+  local start=$SECONDS
+  local status=0
+  if [ -n "${SIGNOFF_OUTPUT:-}" ]; then
+    cat "$SIGNOFF_OUTPUT" > "$log_dir/$name.log" 2>&1 || status=$?
+  else
+    signoff run "$config" --out "$out" -j "$SIGNOFF_CORES" "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+  fi
+  local verdict
+  verdict=$(grep '^SIGNOFF ' "$log_dir/$name.log" | tail -n 1)
+  if [[ $verdict != "SIGNOFF PASS"* ]]; then
+    status=1
+  fi
+  tally "$name" "$status" $((SECONDS - start))
+  echo "$config: ${verdict:-no verdict, $(tail -n 1 "$log_dir/$name.log")}"
+
+  # Two recording runs write one figures file; neither may lose its rows
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ -z "${SIGNOFF_OUTPUT:-}" ] && [[ " $* " == *" --record "* ]]; then
+    local design
+    design=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"])' "$out/report.json" 2>/dev/null)
+    status=0
+    grep -q "^${design:-unknown}," runs/signoff.csv || status=$?
+    tally "$name-record" $status 0
+  fi
+}
+
+# Every configuration, at most SIGNOFF_JOBS at a time; after its run a
+# slot may run more work on the same layout, named by the function
+# given for its step name
 run_configurations() {
-  local suffix=$1
-  shift
-  local pids=() entry config out name layout
+  local suffix=$1 after=$2
+  shift 2
+  local entry config out name layout
   for entry in "${configurations[@]}"; do
     read -r config out name layout <<< "$entry"
-    out=$out$suffix
-    name=$name$suffix
-    rm -f "$log_dir/$name.status"
     if [[ " $failures " == *" $layout "* ]]; then
-      echo "not run: the $layout step failed" > "$log_dir/$name.log"
+      echo "not run: the $layout step failed" > "$log_dir/$name$suffix.log"
+      tally "$name$suffix" 1 0
       continue
     fi
+    while [ "$(jobs -rp | wc -l)" -ge "$SIGNOFF_JOBS" ]; do
+      wait -n || true
+    done
     (
-      start=$SECONDS
-      status=0
-      if [ -n "${SIGNOFF_OUTPUT:-}" ]; then
-        cat "$SIGNOFF_OUTPUT" > "$log_dir/$name.log" 2>&1 || status=$?
-      else
-        signoff run "$config" --out "$out" "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+      run_configuration "$config" "$out$suffix" "$name$suffix" "$@"
+      if [ -n "$after" ]; then
+        "$after" "$name"
       fi
-      echo "$status $((SECONDS - start))" > "$log_dir/$name.status"
     ) &
-    pids+=($!)
   done
-  wait "${pids[@]}"
-
-  # OPEN and PARTIAL exit 0 as well, so only the last verdict line counts
-  local status seconds verdict
-  for entry in "${configurations[@]}"; do
-    read -r config out name layout <<< "$entry"
-    name=$name$suffix
-    { read -r status seconds < "$log_dir/$name.status"; } 2> /dev/null || { status=1; seconds=0; }
-    verdict=$(grep '^SIGNOFF ' "$log_dir/$name.log" | tail -n 1)
-    if [[ $verdict != "SIGNOFF PASS"* ]]; then
-      status=1
-    fi
-    tally "$name" "$status" "$seconds"
-    echo "$config: ${verdict:-no verdict, $(tail -n 1 "$log_dir/$name.log")}"
-  done
+  wait
 }
 
 # With the argument release, only the release bars are run, on the
 # build that a full run left
 if [ "${1:-}" = release ]; then
-  run_configurations -release --release
-  echo "signoff release: failed:${failures:- none}"
-  echo "$passed passed, $failed failed"
-  test "$failed" -eq 0
+  run_configurations -release "" --release
+  finish "signoff release"
   exit
 fi
 
@@ -123,6 +159,7 @@ fi
 step layout        make final
 step eco-layout    make eco-final
 needs eco-layout spare-layout  make spare-final
+needs spare-layout metal-layout  make metal-final
 
 # The frozen release 1.1, 1.2 and 1.3 layouts must come out as signed
 # off: their netlists, scan chains and DEF against the sums of their
@@ -131,25 +168,8 @@ needs layout same-layout sha256sum --check runs/release-1.1.sha256
 needs eco-layout same-eco-layout sha256sum --check runs/release-1.2.sha256
 needs spare-layout same-spare-layout sha256sum --check runs/release-1.3.sha256
 
-record=()
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
-fi
-run_configurations "" "${record[@]}"
-
-# Two recording runs write one figures file; neither may lose its rows
-if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ -z "${SIGNOFF_OUTPUT:-}" ]; then
-  for entry in "${configurations[@]}"; do
-    read -r config out name layout <<< "$entry"
-    design=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"])' "$out/report.json" 2>/dev/null)
-    status=0
-    grep -q "^${design:-unknown}," runs/signoff.csv || status=$?
-    tally "$name-record" $status 0
-  done
-fi
-
 # ------------------------------------------------------------------
-# Project checks on both layouts
+# Project checks of each layout, after its sign-off run
 # ------------------------------------------------------------------
 
 # A missing SPEF fails the check rather than falling back to estimates
@@ -168,9 +188,6 @@ checks() {
   needs $layout ${prefix}adc-window  make adc-window "$@"
 }
 
-checks "" layout build/signoff/chukar/parasitics
-needs layout ir-maps make ir-maps
-
 # The ECO adds flops on the routed layout, so gating and the reset check
 # take the netlist written from its final database
 eco_checks=(
@@ -182,7 +199,6 @@ eco_checks=(
   DESIGN_JSON=eco/design.json
   "CLOCK_GROUPS=time_base_clk_*_net"
 )
-checks eco- eco-layout build/signoff/chukar-eco/parasitics "${eco_checks[@]}"
 
 # The spare layout: the same checks, and the distance from every flop
 # to its nearest spare group
@@ -195,17 +211,51 @@ spare_checks=(
   DESIGN_JSON=eco/design.json
   "CLOCK_GROUPS=time_base_clk_*_net"
 )
-checks spare- spare-layout build/signoff/chukar-spare/parasitics "${spare_checks[@]}"
-needs spare-layout spare-distance make spare-distance
+
+# The metal layout: the same checks, with the late flip-flops read after
+# reset and their new leaves as the added clock groups; its fill and base
+# layers against release 1.3, and the stage again at other threads
+metal_checks=(
+  CHECK_DIR=build/metal/checks
+  CHECK_LAYOUT=build/metal/flow
+  CHECK_SYNTHESIS=build/metal/checks/chukar_final.v
+  CHECK_NETLIST=build/metal/checks/chukar_final.v
+  CHECK_SIGNOFF=build/signoff/chukar-metal
+  DESIGN_JSON=metal/design.json
+  RESET_X_FLOPS=build/metal/flow/used_cells.txt
+  "CLOCK_GROUPS=metal_adc_leaf_*"
+)
+
+# Checks and hand-off views of a layout, against its run's parasitics
+layout_checks() {
+  case $1 in
+    signoff)
+      checks "" layout build/signoff/chukar/parasitics
+      needs layout ir-maps make ir-maps
+      needs layout handoff make handoff-views
+      ;;
+    eco-signoff)
+      checks eco- eco-layout build/signoff/chukar-eco/parasitics "${eco_checks[@]}"
+      needs eco-layout eco-handoff make eco-handoff
+      ;;
+    spare-signoff)
+      checks spare- spare-layout build/signoff/chukar-spare/parasitics "${spare_checks[@]}"
+      needs spare-layout spare-distance make spare-distance
+      needs spare-layout spare-handoff make spare-handoff
+      ;;
+    metal-signoff)
+      checks metal- metal-layout build/signoff/chukar-metal/parasitics "${metal_checks[@]}"
+      needs metal-layout metal-fill make metal-fill
+      needs metal-layout metal-repeat make metal-repeat
+      needs metal-layout metal-handoff make metal-handoff
+      ;;
+  esac
+}
 
 # ------------------------------------------------------------------
-# Hand-off views of every layout, against this run's parasitics
+# Sign-off command and checks, layout by layout
 # ------------------------------------------------------------------
 
-needs layout handoff make handoff-views
-needs eco-layout eco-handoff make eco-handoff
-needs spare-layout spare-handoff make spare-handoff
+run_configurations "" layout_checks "${record[@]}"
 
-echo "signoff: failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+finish signoff
