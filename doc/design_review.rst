@@ -305,10 +305,12 @@ R45 and the four-state simulation of row R44 have not run. The findings are list
 |     | bins 0 and 256 likewise, and the         |          |                                          |                                |
 |     | unmapped 0x0100 reads 0x00000002.        |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R48 | The ID bit 1 path keeps about +0.45 ns   | low      | Section 12.5 gives +0.45 ns as the       | sign-off setup, func mode,     |
-|     | (0.851 ns less 0.4 ns), below the chip's |          | estimate and positive setup slack at     | slow corner, at                |
-|     | worst path of +0.562 ns, while section   |          | sign-off as the bar; the record names    | spi_acknowledge_data[1]        |
-|     | 12.5 said it stays above it.             |          | the worst path.                          |                                |
+| R48 | The ID bit 1 path keeps about +0.45 ns   | low      | The mux left the D pin, where the first  | sign-off setup, func mode,     |
+|     | (0.851 ns less 0.4 ns), below the chip's |          | build's flow timing gave +0.143 ns, for  | slow corner, at                |
+|     | worst path of +0.562 ns, while section   |          | input D of the NAND gate that forms bit  | spi_acknowledge_data[1] and    |
+|     | 12.5 said it stays above it.             |          | 1's register read term (2.26 ns of       | [13]                           |
+|     |                                          |          | slack), so bit 1 keeps its slack and the |                                |
+|     |                                          |          | worst path stays bit 13 (section 12.5).  |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R49 | A run started by CTRL.enable with        | low      | Datasheet section 3.3 states that the    | datasheet section 3.3; not     |
 |     | acq_gate already high starts one period  |          | E+4 rule holds for starts by acq_gate. A | tested, since no edge is       |

@@ -1209,12 +1209,14 @@ Channel     take_next gate     Pin        acquire net (driver)
 
 The ID register reads 0x43484B02. The decode of address bits 7:0 (net _02665_) enters read data bit 0 at one input, B1
 of an sg13g2_a21oi_1 (_55607_), whose output the later gates of bit 0 qualify with the state and the upper address
-bits, and it enters bit 1 at none. B1 leaves the decode net for a tie low. A spare sg13g2_mux2_1 of the register file
-group sits in front of the D pin of spi_acknowledge_data[1], with A1 from the group's tie high, A0 from the former D
-net and S from the read select of the ID register, so that it forms the OR. That select is net _28434_, the decode
-ANDed with the DECODE state and with address bits 15:8 at 0, which is high only in the cycle that reads address 0. The
-decode of bits 7:0 alone would also set bit 1 on reads of sum spectrum bin 0 (0x1000), of histogram bins 0 and 256 and
-of unmapped addresses such as 0x0100 (design review, row R47).
+bits, and it enters bit 1 at none. B1 leaves the decode net for a tie low. Bit 1 takes the read select of the ID
+register, net _28434_, which is the decode ANDed with the DECODE state and with address bits 15:8 at 0, and so is high
+only in the cycle that reads address 0. The decode of bits 7:0 alone would also set bit 1 on reads of sum spectrum bin
+0 (0x1000), of histogram bins 0 and 256 and of unmapped addresses such as 0x0100 (design review, row R47). The
+register part of bit 1 is an sg13g2_nand4_1 (_56035_) whose output is the OR input B1 of the sg13g2_a21o_1 in front of
+spi_acknowledge_data[1], so a NAND input ANDed with the inverted select adds the select as an OR term. A spare
+sg13g2_mux2_1 of the register file group does that on input D, the input with the most setup slack, with S from the
+read select, A0 from the former D net and A1 left on its tie low.
 
 IDCODE is 0x2C4D0001, which swaps bits 28 and 29. Both bits of the TAP's data shift register have a load term for
 their IDCODE value and a shift term from the next bit. The fix swaps the two terms between the bits by pins of start
@@ -1245,7 +1247,7 @@ spare_spi_sdfrbpq_1_1            channel 3, first late flip-flop      synchroniz
 spare_spi_sdfrbpq_1_3            channel 3, second late flip-flop     first late flip-flop
 spare_spi_mux2_1_1               channel 2 take gate input            second late flip-flop, acquire
 spare_channel2_north_mux2_1_1    channel 3 take gate input            second late flip-flop, acquire
-spare_regfile_mux2_1_0           ID read data bit 1                   ID read select, tie high, former D
+spare_regfile_mux2_1_0           ID read data bit 1                   ID read select, former NAND input
 ================================ ==================================== ==================================
 
 Every other spare stays as release 1.3 left it, tied and dont_touch. A tie net that loses loads keeps its tie cell.
@@ -1262,9 +1264,9 @@ existing leaf driver of that root, which carries 1 load (clknet_27_0__f, for cha
 (clknet_27_4__f, for channels 2 and 3). The new leaf driver is one buffer below that net, like the leaf drivers that
 clock the synchronizers, so the late flip-flops are balanced with them.
 
-RESET_B of each late flip-flop leaves the tie high and joins the nearest net with room of its channel's chip reset,
-the reset of the synchronizer: net2601 (5 loads) for channel 0, the synchronizer output of channel 1 (4 loads),
-net9260 (2 loads) for channel 2 and net2606 (1 load) for channel 3. No net passes 7 loads.
+RESET_B of each late flip-flop leaves the tie high and joins the nearest net of its channel's chip reset, the reset of
+the synchronizer, that takes both flip-flops within 7 loads: net2601 (5 loads before) for channel 0, the output of the
+chip reset synchronizer of channel 1 (4 loads) and of channel 2 (2 loads), and net2606 (1 load) for channel 3.
 
 The late flip-flops stay out of the scan chains, with SCD and SCE on their tie low. Joining a chain would move three
 pins at each link and add a shift path with its own hold repair on each new leaf. The eight chains of release 1.3 are
@@ -1276,12 +1278,15 @@ coverage (design review, row R53). The project has no coverage target that this 
 12.5 ID read path
 -----------------
 
-ID bit 1 reaches the read data register through the mux's A0 pin, one sg13g2_mux2_1 and a detour of about 210 um to
-the register file group and back. At sign-off of release 1.3 the path into spi_acknowledge_data[1] has +0.851 ns of
-setup slack at the slow corner, and the chip's worst path, into spi_acknowledge_data[13], has +0.562 ns. The mux and
-the detour cost about 0.4 ns, which leaves about +0.45 ns, so the ID bit 1 path can become the chip's worst (design
-review, row R48). The fix passes with positive setup slack on it at sign-off, and its record gives the figure. Bit 0
-loses an input term and gets no slower.
+At sign-off of release 1.3 the path into spi_acknowledge_data[1] has +0.851 ns of setup slack at the slow corner, and
+the chip's worst path, into spi_acknowledge_data[13], has +0.562 ns. A mux in front of the register's D pin, with a
+detour of about 210 um to the register file group and back, cost 0.39 ns in the flow's timing of the first build and
+left +0.143 ns there, which would have made the ID bit 1 path the chip's worst by far (design review, row R48). On
+input D of the NAND gate, the mux sits on a branch with 2.26 ns of setup slack in the same timing, and the critical
+input of the gate, with the register read mux behind it, is untouched. The path into spi_acknowledge_data[1] therefore
+keeps its slack of release 1.3 and the worst path stays that of bit 13. The read select reaches the mux from a decode
+with 0.88 ns of slack to its other loads and has more than 1.5 ns to bit 1. Bit 0 loses an input term and gets no
+slower. The fix passes with positive setup slack at sign-off, and its record gives the figures.
 
 12.6 Hold, antennas and routing
 -------------------------------
@@ -1295,9 +1300,9 @@ and shift mode at the fast corner. A miss is mended by spare buffers or inverter
 flip-flop's output, never by a new cell. An antenna is mended by a change of layer.
 
 Each changed net loses its wiring and is routed again by incremental global routing and the detailed router on Metal1
-to Metal5, with every other wire kept. The fix changes 55 nets: 6 in each channel, 4 of the clock, 4 of the TAP, 4 of
-the ID read path and about 19 tie nets that lose loads. The detailed router also moves neighbours beside the new pins,
-95 beside 162 tie nets in the spare stage.
+to Metal5, with every other wire kept. The fix changes 53 nets: 6 in each channel, 4 of the clock, 4 of the TAP, 4 of
+the ID read path and 17 tie nets that lose loads. The detailed router also moves neighbours beside the new pins, 95
+beside 162 tie nets in the spare stage.
 
 12.7 Metal fill
 ---------------
@@ -1316,7 +1321,7 @@ and lies in no second-pass window with one.
 The sign-off configuration chukar-metal compares the final layout with the release 1.3 DEF. Ports, pin shapes, pin
 order, the outline, every cell's place and the base layers (the same cells in the same places, fill included) are
 kept, with no exception. Its targets, set here before its first run, are no cell added, removed, resized or moved, and
-at most 200 nets routed again: the 55 changed nets and the neighbours that the router moves beside them, at up to
+at most 200 nets routed again: the 53 changed nets and the neighbours that the router moves beside them, at up to
 about twice the share seen in the spare stage. Equivalence compares the layout with the synthesis of the RTL with all
 three patches.
 

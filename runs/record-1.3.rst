@@ -150,7 +150,23 @@ Bench coverage, lines and branches  99.4%, 98.9%                 99.4%, 98.9% (s
 Kit DRC                             no marker, 863 rules         no marker, 863 rules
 =================================== ============================ ============================
 
-5 Not done in this run
+5 Root-gate enables
+===================
+
+The enables of the root gates were read afterwards from this run's sign-off timing of the spare layout (mode func,
+slow corner, sta.tsv), for specification section 5. The four worst and the best core_clk gate are listed below.
+
+.. code-block:: text
+
+   slack max setup  4.014706  u_core/gen_channel[0].u_channel.u_core_gate.u_cell/GATE
+   slack max setup  4.430758  u_core/gen_channel[2].u_channel.u_core_gate.u_cell/GATE
+   slack max setup  4.754469  u_core/u_histogram_gate.u_cell/GATE
+   slack max setup  4.755868  u_core/gen_channel[1].u_channel.u_core_gate.u_cell/GATE
+   slack max setup  6.122937  u_core/u_sum_spectrum.gen_bank[1].u_gate.u_cell/GATE
+
+The release 1.1 and 1.2 layouts of the same run give 4.016 and 4.015 ns at channel 0's core_clk gate.
+
+6 Not done in this run
 ======================
 
 * No metal-only fix was rehearsed on the spare layout: the tests of review rows R34, R35, R39 to R43 and R45 that
