@@ -10,8 +10,10 @@ mkdir -p "$log_dir"
 failures=""
 
 # Every result also goes to one list, since the checks of a layout run
-# in a background slot whose counts the main shell would not see
-results=$log_dir/results.txt
+# in a background slot whose counts the main shell would not see. The
+# release bars keep a list of their own, so that they can start while the
+# checks of a full run still write theirs.
+results=$log_dir/results${1:+-$1}.txt
 : > "$results"
 
 tally() {
