@@ -21,8 +21,9 @@ section 12) by a reviewer who had no part in it and read the requirements, secti
 3.3, and worked its cases on the RTL and the release 1.3 netlist before the metal stage was written. Every row except
 R20 and R53 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
 test, assertion or sign-off check in its last column. For rows R31 to R46 these are checks of release 1.3, which Run
-record-1.3 ran from a clean checkout, and of a rehearsal fix on it: the rehearsal fix of rows R34, R35, R39 to R43 and
-R45 and the four-state simulation of row R44 have not run. The findings are listed below.
+record-1.3 ran from a clean checkout, and of the metal revision of section 12, the first fix made through the spares,
+which closes rows R34, R35, R39 to R43 and R45. Rows R44 (unused spare flip-flops keep their power-up value) and R46
+(the window rule) stay open. The findings are listed below.
 
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Row | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -220,16 +221,16 @@ R45 and the four-state simulation of row R44 have not run. The findings are list
 |     | gates falls from 95.9% to 95.1%.         |          | it as gated.                             |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R34 | A fix that hangs a spare flip-flop on a  | medium   | Section 11.3 takes the nearest leaf with | spare stage log (clock leaves  |
-|     | clock leaf with 8 sinks breaks the       |          | fewer than 8 sinks, and the spare stage  | by group); the fix's own       |
-|     | fanout limit, and a new leaf driver from |          | logs that leaf and its distance for each | timing run                     |
-|     | a spare buffer adds skew to its          |          | group and clock.                         |                                |
-|     | neighbours.                              |          |                                          |                                |
+|     | clock leaf with 8 sinks breaks the       |          | fewer than 8 sinks, and the spare stage  | by group); timing of the metal |
+|     | fanout limit, and a new leaf driver from |          | logs that leaf and its distance for each | revision (specification,       |
+|     | a spare buffer adds skew to its          |          | group and clock.                         | section 12.4) with make        |
+|     | neighbours.                              |          |                                          | clock-trees at its new leaves  |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R35 | A later ECO's repair_design removes or   | medium   | Every spare cell and tie net is marked   | spare stage log (dont_touch    |
-|     | buffers spare cells whose outputs are    |          | dont_touch once its pins are joined, and | counts); sign-off frozen check |
-|     | open, and its hold repair pads the tie   |          | section 11.3 has a fix clear the mark on | of the next fix                |
-|     | nets. Marked dont_touch, on the other    |          | what it changes and set it again.        |                                |
-|     | hand, a spare takes no new connection,   |          |                                          |                                |
+|     | buffers spare cells whose outputs are    |          | dont_touch once its pins are joined, and | counts); metal stage summary   |
+|     | open, and its hold repair pads the tie   |          | section 11.3 has a fix clear the mark on | (no free spare unmarked) and   |
+|     | nets. Marked dont_touch, on the other    |          | what it changes and set it again.        | sign-off frozen of             |
+|     | hand, a spare takes no new connection,   |          |                                          | chukar-metal                   |
 |     | so a fix that does not clear the mark    |          |                                          |                                |
 |     | stops.                                   |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
@@ -250,42 +251,48 @@ R45 and the four-state simulation of row R44 have not run. The findings are list
 |     | against the bound of 500, which allowed  |          | before the first run.                    |                                |
 |     | 338 neighbours.                          |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R39 | A fix's clock leaf is chosen by distance | high     | Section 11.3 requires the leaf to sit    | spare stage log; rehearsal fix |
-|     | and room alone, so a host-written        |          | under the gate of the registers that the | on a copy of release 1.3 (not  |
-|     | register bit can land behind the status  |          | fix works with, and the stage's log      | yet run)                       |
-|     | side's gate, or a channel 1 counter bit  |          | lists the nearest leaf with at most 5    |                                |
-|     | behind channel 0's adc_dco gate, and     |          | sinks under each clock gate within 300   |                                |
+| R39 | A fix's clock leaf is chosen by distance | high     | Section 11.3 requires the leaf to sit    | spare stage log; the metal     |
+|     | and room alone, so a host-written        |          | under the gate of the registers that the | revision, whose late           |
+|     | register bit can land behind the status  |          | fix works with, and the stage's log      | flip-flops sit on the ungated  |
+|     | side's gate, or a channel 1 counter bit  |          | lists the nearest leaf with at most 5    | root beside the synchronizer   |
+|     | behind channel 0's adc_dco gate, and     |          | sinks under each clock gate within 300   | (section 12.4)                 |
 |     | never load.                              |          | um of every group.                       |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R40 | Joining a leaf with 7 sinks and a spare  | medium   | Section 11.3 now joins only leaves with  | sign-off slew and hold of the  |
-|     | up to 120 um away repeats the 157 ps     |          | at most 5 sinks and feeds a spare buffer | rehearsal fix; make clock-     |
-|     | clock slew of eight spread-out sinks     |          | only from a parent net with fewer than 8 | trees with CLOCK_GROUPS        |
-|     | seen in the ECO, and the spare buffer's  |          | loads.                                   |                                |
+| R40 | Joining a leaf with 7 sinks and a spare  | medium   | Section 11.3 now joins only leaves with  | sign-off slew and hold of      |
+|     | up to 120 um away repeats the 157 ps     |          | at most 5 sinks and feeds a spare buffer | chukar-metal; make clock-trees |
+|     | clock slew of eight spread-out sinks     |          | only from a parent net with fewer than 8 | with CLOCK_GROUPS at the new   |
+|     | seen in the ECO, and the spare buffer's  |          | loads.                                   | leaves                         |
 |     | parent net has no rule for room.         |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R41 | One reset net per group serves several   | medium   | Section 11.3 names the SPI framing reset | spare stage log; rehearsal fix |
-|     | domains, and spi_sck and jtag_tck have   |          | and jtag_trst_n, and the stage's log     | with bench runs resets and     |
-|     | no reset synchronizer: a new SPI framing |          | lists the nearest reset net with room of | time_base_soft_clear           |
-|     | flop on the core reset is not cleared by |          | each reset tree within 300 um, by the    |                                |
-|     | spi_cs_n.                                |          | synchronizer or port at its top.         |                                |
+| R41 | One reset net per group serves several   | medium   | Section 11.3 names the SPI framing reset | spare stage log; the metal     |
+|     | domains, and spi_sck and jtag_tck have   |          | and jtag_trst_n, and the stage's log     | revision's chip reset nets     |
+|     | no reset synchronizer: a new SPI framing |          | lists the nearest reset net with room of | (section 12.4), bench runs     |
+|     | flop on the core reset is not cleared by |          | each reset tree within 300 um, by the    | resets and                     |
+|     | spi_cs_n.                                |          | synchronizer or port at its top.         | time_base_soft_clear on the    |
+|     |                                          |          |                                          | revised RTL, check-reset-x     |
+|     |                                          |          |                                          | reading the late flip-flops    |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R42 | A new readable register bit ORed into    | medium   | Open: section 11.3 states the read       | sign-off setup of a rehearsal  |
-|     | the SPI read data adds about 0.5 ns on   |          | path's budget; spares beside the read    | fix that adds a readable bit   |
-|     | the chip's worst path (+0.56 ns at sign- |          | data register are not yet placed.        |                                |
-|     | off).                                    |          |                                          |                                |
+| R42 | A new readable register bit ORed into    | medium   | Section 11.3 states the read path's      | sign-off setup of chukar-metal |
+|     | the SPI read data adds about 0.5 ns on   |          | budget. The metal revision's readable    | at spi_acknowledge_data[1]     |
+|     | the chip's worst path (+0.56 ns at       |          | bit, ID bit 1, enters on a NAND input    |                                |
+|     | sign-off).                               |          | with 2 ns of slack (section 12.5), so no |                                |
+|     |                                          |          | spare beside the read data register was  |                                |
+|     |                                          |          | needed.                                  |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R43 | Nothing holds the next fix to metal      | medium   | Section 11.3 now gives the fix's frozen  | sign-off frozen and goals of   |
-|     | only: a repair that sizes or buffers, or |          | targets against the release 1.3 DEF: no  | the rehearsal fix              |
-|     | an antenna diode, adds cells and needs   |          | cell added, removed, resized or moved,   |                                |
+| R43 | Nothing holds the next fix to metal      | medium   | Section 11.3 now gives the fix's frozen  | sign-off frozen (base layers   |
+|     | only: a repair that sizes or buffers, or |          | targets against the release 1.3 DEF: no  | kept, no exception) and goals  |
+|     | an antenna diode, adds cells and needs   |          | cell added, removed, resized or moved,   | of chukar-metal                |
 |     | new base masks.                          |          | fillers included.                        |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R44 | With CLK tied low and RESET_B tied high, | low      | Section 11.1 now says so. Tying RESET_B  | four-state netlist simulation  |
-|     | a spare flip-flop keeps its power-up     |          | low instead is left for the next build   | reading a spare Q              |
-|     | value, so it does not hold 0.            |          | of the stage (open).                     |                                |
+| R44 | With CLK tied low and RESET_B tied high, | low      | Section 11.1 says so. The metal revision | check-reset-x on the metal     |
+|     | a spare flip-flop keeps its power-up     |          | joins RESET_B of each spare flip-flop    | layout reading the eight late  |
+|     | value, so it does not hold 0.            |          | that it uses to a reset net (section     | flip-flops, and failing on an  |
+|     |                                          |          | 12.4). Unused spare flip-flops still     | unused spare, which reads X    |
+|     |                                          |          | keep their power-up value (open).        |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R45 | The rule that a functional spare flip-   | low      | Section 11.3 now takes both out, as      | make check-scan-flush on the   |
-|     | flop joins its tree's chain has no       |          | section 9 does.                          | rehearsal fix                  |
-|     | exception for the TAP or for             |          |                                          |                                |
+| R45 | The rule that a functional spare         | low      | Section 11.3 now takes both out, as      | make check-scan-flush on the   |
+|     | flip-flop joins its tree's chain has no  |          | section 9 does.                          | metal layout, whose chains are |
+|     | exception for the TAP or for             |          |                                          | those of release 1.3           |
 |     | synchronizer stages, which section 9     |          |                                          |                                |
 |     | keeps out.                               |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
