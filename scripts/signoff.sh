@@ -72,12 +72,58 @@ configurations=(
   "signoff/chukar-metal.toml  build/signoff/chukar-metal  metal-signoff  metal-layout"
 )
 
-# Runs side by side and cores of each. One run takes up to 18 GB, and
-# three of them side by side took more than the machine's 47 GB of
-# memory, so at most two run at a time. Each slot runs the sign-off
-# command and then the project's checks of the same layout.
+# Runs side by side, cores of each, and seconds between two starts. One
+# run takes up to 18 GB, and three of them side by side took more than
+# the machine's 47 GB of memory, so at most two run at a time. A run
+# frees its slot when the sign-off command ends, and the checks of its
+# layout follow outside the slot.
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-2}
 SIGNOFF_CORES=${SIGNOFF_CORES:-7}
+SIGNOFF_STAGGER=${SIGNOFF_STAGGER:-0}
+
+# Slots are lock files in the build, so that the release bars started
+# beside a full run share its limit
+slot_dir=build/signoff/slots
+mkdir -p "$slot_dir"
+
+# Takes a free slot for the calling job, which keeps it until it frees it
+# or ends; starts keep SIGNOFF_STAGGER seconds apart
+take_slot() {
+  local index
+  while true; do
+    for ((index = 1; index <= SIGNOFF_JOBS; index++)); do
+      exec {slot_fd}> "$slot_dir/$index.lock"
+      if flock -n "$slot_fd"; then
+        (
+          flock 9
+          last=$(cat "$slot_dir/last_start" 2> /dev/null || echo 0)
+          pause=$((last + SIGNOFF_STAGGER - $(date +%s)))
+          if [ "$pause" -gt 0 ]; then
+            sleep "$pause"
+          fi
+          date +%s > "$slot_dir/last_start"
+        ) 9> "$slot_dir/stagger.lock"
+        return
+      fi
+      exec {slot_fd}>&-
+    done
+    sleep 10
+  done
+}
+
+free_slot() {
+  exec {slot_fd}>&-
+}
+
+# A release run waits for the full run of the same configuration while a
+# full run is going, since that run writes the figures that it compares
+wait_for_full_run() {
+  local name=$1
+  while [ -f "$log_dir/full.pid" ] && kill -0 "$(cat "$log_dir/full.pid")" 2> /dev/null &&
+      ! grep -qE "^(PASS|FAIL)  $name  " "$log_dir/results.txt"; do
+    sleep 30
+  done
+}
 
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
@@ -119,9 +165,9 @@ run_configuration() {
   fi
 }
 
-# Every configuration, at most SIGNOFF_JOBS at a time; after its run a
-# slot may run more work on the same layout, named by the function
-# given for its step name
+# Every configuration in a slot of its own; after its run the job may do
+# more work on the same layout, named by the function given for its step
+# name
 run_configurations() {
   local suffix=$1 after=$2
   shift 2
@@ -133,15 +179,18 @@ run_configurations() {
       tally "$name$suffix" 1 0
       continue
     fi
-    while [ "$(jobs -rp | wc -l)" -ge "$SIGNOFF_JOBS" ]; do
-      wait -n || true
-    done
     (
+      if [ -n "$suffix" ]; then
+        wait_for_full_run "$name"
+      fi
+      take_slot
       run_configuration "$config" "$out$suffix" "$name$suffix" "$@"
+      free_slot
       if [ -n "$after" ]; then
         "$after" "$name"
       fi
     ) &
+    sleep 2
   done
   wait
 }
@@ -157,6 +206,8 @@ fi
 # ------------------------------------------------------------------
 # Layouts to GDS
 # ------------------------------------------------------------------
+
+echo $$ > "$log_dir/full.pid"
 
 step layout        make final
 step eco-layout    make eco-final
