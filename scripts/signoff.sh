@@ -72,14 +72,16 @@ configurations=(
   "signoff/chukar-metal.toml  build/signoff/chukar-metal  metal-signoff  metal-layout"
 )
 
-# Runs side by side, cores of each, and seconds between two starts. One
-# run takes up to 18 GB, and three of them side by side took more than
-# the machine's 47 GB of memory, so at most two run at a time. A run
-# frees its slot when the sign-off command ends, and the checks of its
-# layout follow outside the slot.
-SIGNOFF_JOBS=${SIGNOFF_JOBS:-2}
-SIGNOFF_CORES=${SIGNOFF_CORES:-7}
-SIGNOFF_STAGGER=${SIGNOFF_STAGGER:-0}
+# Runs side by side, cores of each, and seconds between two starts. A run
+# on seven cores alone peaked at about 13 GB, most of it in its first 20
+# minutes, and three runs on all cores side by side took 55 GB, more than
+# the machine's 47 GB of memory. Three runs of five cores, started ten
+# minutes apart, keep those first phases apart. A run frees its slot when
+# the sign-off command ends, and the checks of its layout follow outside
+# the slot.
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-3}
+SIGNOFF_CORES=${SIGNOFF_CORES:-5}
+SIGNOFF_STAGGER=${SIGNOFF_STAGGER:-600}
 
 # Slots are lock files in the build, so that the release bars started
 # beside a full run share its limit
