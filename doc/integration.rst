@@ -412,7 +412,7 @@ with jtag_tms high enters. Instruction codes go in least significant bit first, 
 Step Action                     Register (bits) TCK TMS, first to last    TDI in shift TDO in shift
 ==== ========================== =============== === ===================== ============ ===================
 1    Enter Run-Test/Idle        --              1   0                     --           --
-2    Read IDCODE (optional)     IDCODE (32)     37  1 0 0, 0 x31, 1, 1 0  0 x32        0x1C4D0001
+2    Read IDCODE (optional)     IDCODE (32)     37  1 0 0, 0 x31, 1, 1 0  0 x32        0x2C4D0001
 3    Load MBIST_CTRL, code 1000 IR (4)          10  1 1 0 0, 0 0 0 1, 1 0 0 0 0 1      1 0 0 0
 4    Write 1, BIST starts       MBIST_CTRL (1)  6   1 0 0, 1, 1 0         1            0
 5    Wait at least 60 us        --              --  0, or TCK stopped     --           --
@@ -422,13 +422,13 @@ Step Action                     Register (bits) TCK TMS, first to last    TDI in
 9    Write 0, BIST ends         MBIST_CTRL (1)  6   as step 4             0            1
 ==== ========================== =============== === ===================== ============ ===================
 
-BIST starts at the last TCK edge of step 4, which leaves Update-DR, and STATUS.bist_active then reads 1. While it
-runs, events that leave the FIFOs are dropped and counted in EVENTS_DROPPED, and reads of the spectrum and histograms
-return 0. The status of step 7 holds done of engines 0 to 4 in its first five bits and fail of engines 0 to 4 in the
-next five, so a passing chip gives five ones and then five zeros (MBIST_STAT = 0x01F). Step 7 may be repeated until
-all five done bits are 1, and the status holds until step 9. Step 9 ends BIST, as a TAP reset does. CMD.clear_spectrum
-must then be written before the next acquisition, because BIST leaves the spectrum and histogram macros with undefined
-contents.
+Step 2 reads 0x2C4D0001 on release 1.4 and 0x1C4D0001 on release 1.3 and earlier. BIST starts at the last TCK edge of
+step 4, which leaves Update-DR, and STATUS.bist_active then reads 1. While it runs, events that leave the FIFOs are
+dropped and counted in EVENTS_DROPPED, and reads of the spectrum and histograms return 0. The status of step 7 holds
+done of engines 0 to 4 in its first five bits and fail of engines 0 to 4 in the next five, so a passing chip gives
+five ones and then five zeros (MBIST_STAT = 0x01F). Step 7 may be repeated until all five done bits are 1, and the
+status holds until step 9. Step 9 ends BIST, as a TAP reset does. CMD.clear_spectrum must then be written before the
+next acquisition, because BIST leaves the spectrum and histogram macros with undefined contents.
 
 The accesses that each macro saw in the BIST run (make check-bist) on the final netlist of Run signoff-ports are
 given below. The run read done 0b11111 and fail 0b00000 at its eighth poll, with polls 5 us apart.
@@ -606,7 +606,8 @@ own library.
 -----------------------
 
 make handoff builds the views of every layout, release 1.1 in build/handoff, the time base ECO (release 1.2) in
-build/eco/handoff and the spare layout (release 1.3) in build/spare/handoff, and checks each set against its layout
+build/eco/handoff, the spare layout (release 1.3) in build/spare/handoff and the metal revision (release 1.4) in
+build/metal/handoff, and checks each set against its layout
 and sign-off's output of the same DEF
 (scripts/compare_views.py, make check-views). Outline, pins, instances and nets must match exactly, and the SPEF's
 total and median capacitance per net must lie within 5% of sign-off's. The check fails on a missing view, an

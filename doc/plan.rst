@@ -804,10 +804,10 @@ on the final netlist.
 9.1 Project checks of a layout
 ------------------------------
 
-make signoff runs the checks below on each layout after the sign-off command, with that run's parasitics. Each one
-fails when it cannot run or cannot read its input, and each was seen to fail on the bad input named in the last
-column. Two only report: make clock-trees measures every tree against no limit of its own, since the sign-off
-command's clocks and slack checks judge the trees, and make ir-maps draws sign-off's drop.
+make signoff runs the checks below on each layout after the sign-off command, with that run's parasitics, and the last
+two on the metal layout alone. Each one fails when it cannot run or cannot read its input, and each was seen to fail
+on the bad input named in the last column. Two only report: make clock-trees measures every tree against no limit of
+its own, since the sign-off command's clocks and slack checks judge the trees, and make ir-maps draws sign-off's drop.
 
 ============= ============================================ ================================ ==========================
 Check         Judges                                       Limit                            Seen to fail on
@@ -832,6 +832,11 @@ clock-trees   insertion delay and skew of every clock,     none: reported only  
               the worst paths at a change's added leaves
 adc-window    setup and hold at every ADC pin, with and    no negative slack (section 8.2)  a port that reaches no
               without bond pad                                                              capture register
+metal-fill    base layers and metal fill of the metal      base layers the same, fill       the release 1.2 GDS as
+              layout against release 1.3, tile by tile     changed only beside changed      the start
+                                                           wires (section 12.7)
+metal-repeat  the metal stage again at 4 router threads    the same DEF                     a DEF with one changed
+                                                                                            line
 ============= ============================================ ================================ ==========================
 
 10 Time base ECO
@@ -1096,9 +1101,9 @@ reset and a scan enable reach a spare flip-flop as follows:
   register as unscanned. TAP flip-flops and synchronizer stages stay out of the chains, as section 9 keeps them.
 
 A readable register bit joins the SPI read data, whose path is the chip's worst at the slow corner (+0.56 ns at
-sign-off in release 1.2). Two spare gate levels and the detour to the register file group cost about 0.5 ns there,
-so such a fix must show its setup slack, and spares beside the read data register are not yet placed (design
-review, row R42).
+sign-off in release 1.2). Two spare gate levels and the detour to the register file group cost about 0.5 ns at the
+read data register, so such a fix must show its setup slack (design review, row R42). A term that enters the read
+logic at an input with slack, as the ID bit of section 12.5 does, needs no spare beside the register.
 
 A fix is held to metal only against the release 1.3 DEF: no cell added, removed, resized or moved, fillers
 included. Its repairs only rewire spare cells: hold delay comes from spare buffers and inverter pairs, and an

@@ -27,6 +27,7 @@ signoff-ports               GDS          +0.994   0         +0.051    0 tracks  
 time-base                   GDS (ECO)    +0.337   0         +0.033    31 tracks  0; 1      56.9% 925,235
 record-1.2                  GDS (ECO)    +0.560   0         +0.039    --         0         56.9% 925,235
 record-1.3                  GDS (spare)  +0.562   0         +0.039    --         0         57.1% 934,641
+metal-first                 GDS (metal)  +0.330   0         +0.033    --         0         57.1% 934,641
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -58,3 +59,6 @@ Records:
   among them, and the release bars on its build, the three configurations SIGNOFF PASS; release 1.3 is signed off.
   Its slack is sign-off's, its DRC count the kit's deck; the spare stage's incremental global route stored no
   congestion marker, and its log gives no overflow figure.
+- metal-first: the first builds of the metal revision on the record-1.3 build, which moved the ID select onto a NAND
+  input with slack, and the sign-off of chukar-metal alone; its slack is the flow's, its DRC count the router's and
+  the kit deck's in sign-off.
