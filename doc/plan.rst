@@ -1328,7 +1328,8 @@ order, the outline, every cell's place and the base layers (the same cells in th
 kept, with no exception. Its targets, set here before its first run, are no cell added, removed, resized or moved, and
 at most 200 nets routed again: the 53 changed nets and the neighbours that the router moves beside them, at up to
 about twice the share seen in the spare stage. Equivalence compares the layout with the synthesis of the RTL with all
-three patches.
+three patches. Run record-1.4 met every target: no cell added, removed, resized or moved, and 69 nets routed again, the
+53 changed nets and 16 neighbours.
 
 12.9 Checks of the revision
 ---------------------------

@@ -28,6 +28,7 @@ time-base                   GDS (ECO)    +0.337   0         +0.033    31 tracks 
 record-1.2                  GDS (ECO)    +0.560   0         +0.039    --         0         56.9% 925,235
 record-1.3                  GDS (spare)  +0.562   0         +0.039    --         0         57.1% 934,641
 metal-first                 GDS (metal)  +0.330   0         +0.033    --         0         57.1% 934,641
+record-1.4                  GDS (metal)  +0.553   0         +0.044    --         0         57.1% 934,641
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -59,6 +60,9 @@ Records:
   among them, and the release bars on its build, the three configurations SIGNOFF PASS; release 1.3 is signed off.
   Its slack is sign-off's, its DRC count the kit's deck; the spare stage's incremental global route stored no
   congestion marker, and its log gives no overflow figure.
+- record-1.4: make signoff RECORD=1 of the four layouts from a clean checkout, the metal layout of release 1.4 among
+  them, and the release bars beside it on its build, the four configurations SIGNOFF PASS; release 1.4 is signed off.
+  Its slack is sign-off's, its DRC count the kit's deck.
 - metal-first: the first builds of the metal revision on the record-1.3 build, which moved the ID select onto a NAND
   input with slack, and the sign-off of chukar-metal alone; its slack is the flow's, its DRC count the router's and
   the kit deck's in sign-off.

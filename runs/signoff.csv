@@ -31,6 +31,22 @@ chukar-eco,setup_slack_ns,0.560282
 chukar-eco,synth_cells,39209
 chukar-eco,timed_endpoints,72990
 chukar-eco,wire_length_um,3.35088e+06
+chukar-metal,bench_window_end_ns,559014
+chukar-metal,bench_window_start_ns,211214
+chukar-metal,bench_workload_kcps,3996
+chukar-metal,cell_area_um2,934641
+chukar-metal,core_area_um2,3.28367e+06
+chukar-metal,die_area_um2,6.79547e+06
+chukar-metal,excepted_endpoints,3304
+chukar-metal,exceptions,26
+chukar-metal,hold_slack_ns,0.044163
+chukar-metal,max_delays_ns,28.695
+chukar-metal,period_ns,8.695
+chukar-metal,power_mw,49.2152
+chukar-metal,setup_slack_ns,0.55331
+chukar-metal,synth_cells,39244
+chukar-metal,timed_endpoints,73038
+chukar-metal,wire_length_um,3.36304e+06
 chukar-spare,bench_window_end_ns,559014
 chukar-spare,bench_window_start_ns,211214
 chukar-spare,bench_workload_kcps,3996

@@ -72,13 +72,12 @@ configurations=(
   "signoff/chukar-metal.toml  build/signoff/chukar-metal  metal-signoff  metal-layout"
 )
 
-# Runs side by side, cores of each, and seconds between two starts. A run
-# on seven cores alone peaked at about 13 GB, most of it in its first 20
-# minutes, and three runs on all cores side by side took 55 GB, more than
-# the machine's 47 GB of memory. Three runs of five cores, started ten
-# minutes apart, keep those first phases apart. A run frees its slot when
-# the sign-off command ends, and the checks of its layout follow outside
-# the slot.
+# Runs side by side, cores of each, and seconds between two starts. Three
+# runs on all cores side by side took 55 GB, more than the machine's 47 GB
+# of memory (Run record-1.3). Three runs of five cores, started ten minutes
+# apart so that their first and heaviest phases do not meet, peaked at
+# 42 GB (Run record-1.4). A run frees its slot when the sign-off command
+# ends, and the checks of its layout follow outside the slot.
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-3}
 SIGNOFF_CORES=${SIGNOFF_CORES:-5}
 SIGNOFF_STAGGER=${SIGNOFF_STAGGER:-600}

@@ -11,35 +11,36 @@ accumulates them into a 2,048-bin sum spectrum that a host reads over SPI. It re
 existing four-element spectrometer boards and keeps their ADC pinout: 64 pads, 14 SRAM macros and about 37,000
 synthesized cells.
 
-![Routed chip with the spare cells of release 1.3](runs/layout_spare.png)
+![Routed chip of release 1.4](runs/layout_metal.png)
 
-This is release 1.3 of the chip ([run record](runs/record-1.3.rst)): the release 1.2 layout with 18 groups of spare
-cells, added on its routed database, so that a late fix can be made in the metal and via layers alone (specification,
-section 11). It changes no function. Release 1.3 is signed off. In Run record-1.3, make signoff RECORD=1 from a clean
-checkout of commit 8d26123, with build/ linked to an empty cache folder, rebuilt the release 1.1 and 1.2 layouts
-unchanged and the spare layout, and gave SIGNOFF PASS on all three configurations, the spare layout's DRC running all
-863 rules; every one of the project's checks of the three layouts passed, and the release bars (make
-signoff-release) on the same build gave SIGNOFF PASS on all three. The targets of the specification are listed below
-for the spare layout of that run, with release 1.2 of Run record-1.2 beside it; release 1.1's figures are in its
-record (runs/release-1.1.rst). Each run is described in [runs/](runs/index.rst).
+This is release 1.4 of the chip ([run record](runs/record-1.4.rst)): the spare layout of release 1.3 with a revision
+made in the metal and via layers alone, through its spare cells (specification, section 12). Every run now takes its
+first sample at edge E+4 and F-E-2 samples, whatever the gap before it, and ID and IDCODE read 0x43484B02 and
+0x2C4D0001 (interface datasheet, sections 3.3, 7.2 and 8.1). Release 1.4 is signed off. In Run record-1.4, make signoff
+RECORD=1 from a clean checkout of commit 6f38718, with build/ linked to an empty cache folder and no swap, rebuilt the
+release 1.1 to 1.3 layouts unchanged and the metal layout, and gave SIGNOFF PASS on all four configurations; every one
+of the project's checks of the four layouts passed, and the release bars (make signoff-release), run beside it on the
+same build, gave SIGNOFF PASS on all four. The targets of the specification are listed below for the metal layout of
+that run, with release 1.3 of Run record-1.3 beside it; the earlier releases' figures are in their records. Each run
+is described in [runs/](runs/index.rst).
 
-| Item | Target | Release 1.3 (record-1.3, 8d26123) | Release 1.2 (record-1.2, d73c6ac) |
+| Item | Target | Release 1.4 (record-1.4, 6f38718) | Release 1.3 (record-1.3, 8d26123) |
 |---|---|---|---|
-| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +0.562 ns (func, slow), hold +0.039 ns (func, fast); shift +3.819 / +0.039 ns; met in func, shift and bist at every corner | setup +0.560 ns, hold +0.039 ns; shift +3.819 / +0.039 ns |
-| Cells | about 37,000 planned (specification, section 1) | 39,209 synthesized (unchanged); 50,198 placed, 612 of them spare and tie cells | 39,209 synthesized, 49,586 placed |
-| Spare goals | cells added at most 612, none moved, nets routed again at most 500 (specification, section 11.6) | 612 added, 0 moved, 0 removed, 0 resized, 257 nets routed again; logic of release 1.2 kept but for the 72 spare flip-flops | -- |
-| Spare reach | every flip-flop within 450 um of a group (specification, section 11.2) | 437 um at most (make spare-distance), median 185 um | -- |
+| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +0.553 ns (func, slow), hold +0.044 ns (func, fast); shift +3.819 / +0.044 ns; met in func, shift and bist at every corner | setup +0.562 ns, hold +0.039 ns; shift +3.819 / +0.039 ns |
+| Run start | x[0] at edge E+4 and F-E-2 samples for every gap of 1 or more (datasheet, section 3.3) | met: bench run time_base_restart at every gap of 1 to 30, and at 22 to 24 with and without a pile-up | E+3 and F-E-1 samples after a stop of up to 22 periods |
+| Metal-only goals | no cell added, removed, resized or moved; nets routed again at most 200 (specification, section 12.8) | 0, 0, 0, 0; 69 nets routed again (53 changed, 16 neighbours); base layers kept, no exception | spare goals: 612 added, 0 moved, 257 nets routed again |
+| Cells | about 37,000 planned (specification, section 1) | 39,244 synthesized; 50,198 placed, none added; 15 spares used | 39,209 synthesized, 50,198 placed |
 | Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | 3,996 kcps |
-| Idle standard-cell power | at most 15% of full load | 9.9% (2.53 of 25.52 mW); the 612 spares draw 0.103 uW, leakage only | 9.9% (2.53 of 25.52 mW) |
+| Idle standard-cell power | at most 15% of full load | 10.0% (2.55 of 25.54 mW); the spare and tie cells 16.9 uW, the late flip-flops clocked | 9.9% (2.53 of 25.52 mW) |
 | One channel acquiring | at most 40% of full load | 33.3% | 33.3% |
-| Flops behind clock gates | at least 92% | 95.1% (7,681 of 8,078; the 72 spare flip-flops count as ungated) | 95.9% (7,681 of 8,006) |
+| Flops behind clock gates | at least 92% | 95.1% (7,681 of 8,078; the late flip-flops sit on the ungated root) | 95.1% (7,681 of 8,078) |
 | SRAM enables in idle | none in any cycle | none, on all 14 macros | none, on all 14 macros |
-| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; own check 0.59% on VDD and 0.43% on VSS at 1.25 times full load, failing above 2% | 0.54%; own check 0.59% and 0.43% |
-| Bench coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches; mutants 93.3% and 85% (control), the RTL of release 1.2 | same |
+| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; own check 0.59% on VDD and 0.43% on VSS at 1.25 times full load | 0.54%; own check 0.59% and 0.43% |
+| Bench coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches; mutants 90% and 85% (control), the revised RTL | 99.4%, 98.9%; mutants 93.3% and 85% |
 | LVS | clean | clean, 28 of 28 items | clean, 28 of 28 items |
-| DRC | clean | no marker, 863 rules, with the second Metal2 fill | no marker, 863 rules |
+| DRC | clean | no marker, 863 rules | no marker, 863 rules |
 | Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2, unchanged | same |
-| Starting utilization | 52% | 51.9% on the fixed outline, 57.1% final with the spares | 51.9%, 56.9% final |
+| Starting utilization | 52% | 51.9% on the fixed outline, 57.1% final | 51.9%, 57.1% final |
 
 ## Status
 
@@ -89,19 +90,39 @@ Release 1.3 holds:
   its goals come from the plan. make signoff builds and signs the three layouts and runs the project's checks on
   each, the spare layout's with the distance from every flop to its nearest group (make spare-distance).
 
-Open in release 1.3: no metal-only fix has been rehearsed on the spare layout, so the review rows whose test is that
-fix (R34, R35, R39 to R43 and R45) have not run in full; the spare flip-flops have RESET_B tied high and keep their
-power-up value (R44); no spares sit beside the SPI read data register, whose path is the chip's worst (R42); and the
-placement window counts free sites rather than runs, so the register file group spreads to 150 um (R46).
+Release 1.4 holds:
 
-make signoff runs the three sign-off configurations side by side. On a build machine with 15 cores and 47 GB of
-memory the three runs needed more than the memory: the first record attempt lost the ECO run to the out-of-memory
-killer, and Run record-1.3 used up to 8 GB of swap (runs/record-1.3.rst). Give make signoff at least 56 GB of memory
-and swap.
+- The revision plan (specification, section 12): the cause of the early start (the channel's root gate still open
+  after a short stop), two flip-flops per channel that hold the first sample to edge E+4 while the restart keeps its
+  edge, the ID and IDCODE steps, the 15 spares of four groups that carry them, two new adc_dco leaves, the chip reset
+  nets, the ID read path and the goals. Its independent review is rows R47 to R53 of the design review, and it
+  closes rows R34, R35, R39 to R43 and R45 of release 1.3.
+- A third patch pair, eco/metal/rtl.patch and eco/metal/bench.patch, applied after the time base pair to a copy in
+  build/metal/src; its bench checks the start at every gap of 1 to 30, and at 22 to 24 with and without a pile-up, and
+  reads ID over SPI and IDCODE over the TAP, and each of these checks fails on the release 1.3 RTL.
+- The metal stage (make metal-final, metal/flow/metal.tcl) on the release 1.3 database: it finds the take gates,
+  synchronizers, reset trees and leaves by query, rewires 15 spares and 10 pins of start cells, routes the 53
+  changed nets again and adds, removes, resizes or moves no cell; its DEF is the same at 4 and 8 router threads
+  (make metal-repeat), and its fill differs from release 1.3 only in the tiles of changed wires (make metal-fill)
+  ([map of the spares used](runs/metal_cells.png)).
+- Its sign-off configuration, signoff/chukar-metal.toml, with the locked limits, a [frozen] table against the release
+  1.3 DEF that keeps ports, pins, pin order, outline, placement and base layers with no exception, and the plan's
+  goals. make signoff builds and signs the four layouts and runs the project's checks on each, the metal layout's with
+  its late flip-flops read after reset and its new leaves measured (make clock-trees).
 
-CI checks every landing with `make ci`: the release design's function with coverage and mutants, the ECO design's
-function with coverage and mutants, and the flow through placement with its checks, as three groups of four cores
-side by side; one run on an idle machine took 5 minutes 10 seconds (commit c9b82bd). Not checked, as in release 1.1:
+Open in release 1.4: the unused spare flip-flops keep their power-up value (R44); the placement window of the spare
+stage counts free sites rather than runs (R46); the late flip-flops are not scanned, so their take gates lose scan
+coverage (R53); and one mutant of the revised RTL survives that changes only idle power (Run metal-first).
+
+make signoff runs the four sign-off configurations three at a time, on five cores each and started ten minutes apart,
+and the checks of each layout after its run; make signoff-release, started beside it, shares those three slots and
+waits for each configuration's recorded run. In Run record-1.4, on a build machine with 15 cores and 47 GB of memory
+and no swap, make signoff took 2 hours 2 minutes, make signoff-release ended 2 hours 25 minutes after its start, and
+the memory in use peaked at 42.3 GB. No swap is needed.
+
+CI checks every landing with `make ci`: the release design's function with coverage and mutants, the function of the
+ECO design and then of the metal revision with coverage and mutants, and the flow through placement with its checks,
+as three groups of four cores side by side; one run took CI_TIME. Not checked, as in release 1.1:
 insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow and fast corners, ATPG patterns,
 and equivalence in test mode and of the three-state pads (integration notes, section 8).
 
@@ -125,14 +146,15 @@ where that command judges.
 |---|---|
 | `make ci` | the test command: model tests, bench with mutants, every bench run in the four-state simulator, flow through placement, floorplan and scan check, equivalence of the placed core and of the synthesized chip, early sign-off |
 | `make synth place cts route eco final` | the flow by stage, each restarting from the stage whose inputs changed; `eco` is the hold repair on the routed layout |
-| `make signoff` | the release 1.1, ECO and spare layouts from a clean checkout to GDS, their netlists, chains and DEF against the sums of their records, then the sign-off command on the three configurations side by side, the project's own checks on each layout (specification, section 9.1) and their hand-off views against that run's parasitics; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
-| `make signoff-release` | the sign-off command's release bars on the three configurations, on the build and figures that make signoff left |
+| `make signoff` | the release 1.1, ECO, spare and metal layouts from a clean checkout to GDS, the first three's netlists, chains and DEF against the sums of their records, then the sign-off command on the four configurations, three at a time, the project's own checks on each layout (specification, section 9.1) and their hand-off views against that run's parasitics; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
+| `make signoff-release` | the sign-off command's release bars on the four configurations, on the build and figures that make signoff left; started beside make signoff, it shares its slots and waits for each configuration's recorded run |
 | `make check-bench check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
 | `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
 | `make eco-final` | the time base ECO: the patched copy, the patched RTL's synthesis, the added cones, the ECO on the release 1.1 database and its GDS, in build/eco/ |
 | `make spare-final spare-distance spare-picture spare-map` | the spare stage on the release 1.2 database and its GDS in build/spare/, the distance from every flop to its nearest spare group, a picture, and a map of the spare cells |
 | `make eco-reports eco-picture eco-map` | the ECO layout's timing reports by mode, its picture, and a map of the cells that the ECO added |
-| `make handoff` | the hand-off views of every layout in build/handoff/, build/eco/handoff/ and build/spare/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
+| `make metal-final metal-fill metal-repeat metal-reports metal-picture metal-map` | the metal revision: the revised copy and its synthesis, the metal stage on the release 1.3 database and its GDS in build/metal/, its fill and base layers against release 1.3, the stage again at other threads, timing reports, a picture and a map of the spares used |
+| `make handoff` | the hand-off views of every layout in build/handoff/, build/eco/handoff/, build/spare/handoff/ and build/metal/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
 
 Built files go to `build/`, which may be a link to a cache folder. Stamps are written race-free, but two makes in one
 tree that need the same stage both run it over the same files, so build a stage with one make at a time.
@@ -147,8 +169,9 @@ tree that need the same stage both run it over the same files, so build a stage 
 | `constraints/` | SDC by mode (func, shift, bist), split by clock and interface |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, settings by stage |
 | `scripts/`, `tests/` | the project's own checks, their harnesses and bad inputs |
-| `eco/` | the time base ECO: RTL and bench patches, the added cones, the ECO script, its settings and second fill |
+| `eco/` | the time base ECO: RTL and bench patches, the added cones, the ECO script, its settings and second fill; in eco/metal/ the revision's RTL and bench patches |
 | `spare/` | the spare stage: its script and settings (group mix and places) |
-| `signoff/` | sign-off configurations of release 1.1, the ECO and the spare layout, locked limits and open items |
+| `metal/` | the metal revision: its stage script and settings, make rules and design description |
+| `signoff/` | sign-off configurations of release 1.1, the ECO, the spare layout and the metal revision, locked limits and open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records, layout pictures and report excerpts |
