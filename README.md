@@ -122,9 +122,10 @@ the memory in use peaked at 42.3 GB. No swap is needed.
 
 CI checks every landing with `make ci`: the release design's function with coverage and mutants, the function of the
 ECO design and then of the metal revision with coverage and mutants, and the flow through placement with its checks,
-as three groups of four cores side by side; one run took CI_TIME. Not checked, as in release 1.1:
-insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow and fast corners, ATPG patterns,
-and equivalence in test mode and of the three-state pads (integration notes, section 8).
+as three groups of four cores side by side; one run on an idle machine took 10 minutes 39 seconds (commit 3449d0d).
+Not checked, as in release 1.1: insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow
+and fast corners, ATPG patterns, and equivalence in test mode and of the three-state pads (integration notes, section
+8).
 
 ## Documents
 
