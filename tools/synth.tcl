@@ -47,7 +47,9 @@ if {$top eq "chukar"} {
 } else {
     read_rtl -top $top {*}$rtl_files
 }
-read_sdc constraints/func.sdc
+# A speed grade names its own constraints, which read the release's
+# files from their folder
+read_sdc -read_dir constraints [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
 
 # The core's outputs drive pad cells, not the board's 10 pF
 if {$top eq "chukar_core"} {
