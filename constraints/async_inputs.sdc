@@ -10,5 +10,5 @@ set_input_delay -clock core_clk 0.0 $async_inputs
 # synchronizer, so it has no setup or hold relation to any clock. Hold
 # is cut, and setup is replaced by one core period, which keeps the wire
 # to the farthest synchronizer short.
-set_max_delay 8.695 -ignore_clock_latency -from $async_inputs
+set_max_delay $::core_clk_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -9,21 +9,21 @@
 # synchronizers within one cycle of each other.
 
 # Event FIFOs, counters, settings and soft resets
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks adc_dco] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks adc_dco] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks adc_dco] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_dco]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_dco]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_dco]
 
 # SPI word handshake
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
 # BIST run level from the TAP, done and fail back to it
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
+set_max_delay $::core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks adc_dco]
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks adc_dco]

@@ -2,7 +2,8 @@
 # check.tcl   Constraint, macro and supply checks of a stage
 # ------------------------------------------------------------------
 
-source flow/settings/check.tcl
+source flow/settings/common.tcl
+stage_settings check
 set failures {}
 
 # Queries of the constraints that find nothing

@@ -2,9 +2,9 @@
 # cts.tcl   Root gates, clock trees and post-tree timing repair
 # ------------------------------------------------------------------
 
-set input_db build/flow/3_place.odb
+set input_stage 3_place
 source flow/setup.tcl
-source flow/settings/cts.tcl
+stage_settings cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

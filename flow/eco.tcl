@@ -3,11 +3,11 @@
 # ------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set input_db build/flow/5_route.odb
+set input_stage 5_route
 source flow/setup.tcl
 source flow/modes.tcl
-source flow/settings/route.tcl
-source flow/settings/eco.tcl
+stage_settings route
+stage_settings eco
 source flow/parasitics.tcl
 
 set block [ord::get_db_block]

@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set input_db build/flow/5_2_eco.odb
+set input_stage 5_2_eco
 source flow/setup.tcl
-source flow/settings/finish.tcl
+stage_settings finish
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/setup.tcl
-source flow/settings/floorplan.tcl
+stage_settings floorplan
 
 set db [ord::get_db]
 set block [ord::get_db_block]

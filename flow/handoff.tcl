@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/settings/common.tcl
-source flow/settings/route.tcl
+stage_settings route
 
 set view        $::env(HANDOFF_VIEW)
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
@@ -141,7 +141,7 @@ switch -- $view {
         # delay the board adds itself
         rename set_driving_cell set_driving_cell_of_board
         proc set_driving_cell {args} {}
-        read_sdc constraints/func.sdc
+        read_sdc $sdc_dir/func.sdc
         rename set_driving_cell {}
         rename set_driving_cell_of_board set_driving_cell
 

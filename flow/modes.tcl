@@ -7,9 +7,9 @@
 # trees and from the scan inputs get hold checks that the functional
 # mode leaves out. The BIST mode has the functional constraints.
 set_mode $mode
-read_sdc -mode $mode constraints/$mode.sdc
+read_sdc -mode $mode $sdc_dir/$mode.sdc
 if {$mode ne "shift"} {
-    read_sdc -mode shift constraints/shift.sdc
+    read_sdc -mode shift $sdc_dir/shift.sdc
     dict for {corner libs} $corner_libs {
         define_scene shift_$corner -mode shift -liberty $libs
     }

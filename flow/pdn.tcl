@@ -2,7 +2,7 @@
 # pdn.tcl   Core supply grid fed from the pad ring
 # ------------------------------------------------------------------
 
-source flow/settings/pdn.tcl
+stage_settings pdn
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

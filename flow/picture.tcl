@@ -13,7 +13,7 @@ foreach macro $macro_masters {
 }
 
 # The final stage adds bond pads in front of the pad cells
-source flow/settings/finish.tcl
+stage_settings finish
 read_lef $bond_pad_lef
 read_def $::env(PICTURE_DEF)
 

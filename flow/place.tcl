@@ -2,10 +2,10 @@
 # place.tcl   Global placement, repair and detailed placement
 # ------------------------------------------------------------------
 
-set input_db build/flow/2_floorplan.odb
+set input_stage 2_floorplan
 source flow/setup.tcl
-source flow/settings/place.tcl
-source flow/settings/route.tcl
+stage_settings place
+stage_settings route
 set_routing_layers -signal $signal_layers
 
 # Global placement. The placer's routes hold back the capacity that

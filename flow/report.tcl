@@ -36,7 +36,7 @@ switch -- $parasitics {
                 odb::dbBPin_destroy $pin
             }
         }
-        source flow/settings/route.tcl
+        stage_settings route
         source flow/parasitics.tcl
         extract_corners $build_dir/reports/parasitics_$mode.spef
     }

@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------
 
 set ::clock_tree_built 1
-set input_db build/flow/4_cts.odb
+set input_stage 4_cts
 source flow/setup.tcl
 source flow/modes.tcl
-source flow/settings/route.tcl
+stage_settings route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -20,6 +20,9 @@ dict for {corner libs} $corner_libs {
 }
 
 # Design: the netlist, or the database of the stage before
+if {![info exists input_db] && [info exists input_stage]} {
+    set input_db $build_dir/$input_stage.odb
+}
 if {![info exists input_db] && [info exists ::env(FLOW_DB)]} {
     set input_db $::env(FLOW_DB)
 }
@@ -34,7 +37,7 @@ if {[info exists input_db]} {
 if {![info exists mode]} {
     set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 }
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 
 # Wires
 source $rc_script

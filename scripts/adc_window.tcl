@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings/common.tcl
-source flow/settings/cts.tcl
+stage_settings cts
 
 foreach name {FLOW_DB WINDOW_CORNER WINDOW_SPEF WINDOW_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -36,7 +36,7 @@ foreach lib [dict get $corner_libs $corner] {
 }
 read_db $::env(FLOW_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 read_spef $::env(WINDOW_SPEF)
 set block [ord::get_db_block]
 

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings/common.tcl
-source flow/settings/cts.tcl
+stage_settings cts
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -18,7 +18,7 @@ proc setting {name {default ""}} {
 set corner      [setting CLOCK_CORNER]
 set database    [setting FLOW_DB]
 set mode        [setting CLOCK_MODE func]
-set sdc_file    [setting CLOCK_SDC constraints/$mode.sdc]
+set sdc_file    [setting CLOCK_SDC $sdc_dir/$mode.sdc]
 set spef_file   [setting CLOCK_SPEF none]
 set table_file  [setting CLOCK_TABLE]
 set clock_names [setting CLOCK_NAMES {core_clk adc_dco spi_sck jtag_tck}]
@@ -74,7 +74,7 @@ if {$spef_file ne "none"} {
             }
         }
     }
-    source flow/settings/route.tcl
+    stage_settings route
     extract_parasitics -for_timing -ext_model_file $extraction_rules
     set parasitics "extraction with [file tail $extraction_rules]"
 }

@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 source flow/settings/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/place.tcl
+stage_settings floorplan
+stage_settings place
 
 set database   [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan_chains.txt"}]

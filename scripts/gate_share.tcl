@@ -19,7 +19,7 @@ if {[info exists ::env(GATE_DB)]} {
     }
 
     # A netlist written from a final layout also holds the bond pads
-    source flow/settings/finish.tcl
+    stage_settings finish
     read_lef $bond_pad_lef
     foreach lib [dict get $corner_libs slow] {
         read_liberty $lib

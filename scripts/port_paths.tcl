@@ -39,7 +39,7 @@ foreach lib [dict get $corner_libs $corner] {
 # port switches at its clock edge plus its delay with no slew
 rename set_driving_cell set_driving_cell_of_board
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_board set_driving_cell
 read_spef $::env(PORT_SPEF)

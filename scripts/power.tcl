@@ -16,7 +16,7 @@ foreach lib $typical_libs {
 
 read_db $::env(POWER_DB)
 set ::clock_tree_built [expr {[info exists ::env(POWER_PROPAGATED)] && $::env(POWER_PROPAGATED)}]
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 source $rc_script
 
 # Extracted parasitics where a SPEF is given, else placement estimates

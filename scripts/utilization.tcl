@@ -14,7 +14,7 @@ if {[file extension $layout] eq ".def"} {
     foreach macro $macro_masters {
         read_lef $kit/sg13g2_sram/lef/$macro.lef
     }
-    source flow/settings/finish.tcl
+    stage_settings finish
     read_lef $bond_pad_lef
     read_def $layout
 } else {

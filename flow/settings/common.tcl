@@ -44,3 +44,26 @@ set clock_layers  Metal3-Metal5
 # Bond pad: a stack of Metal2 to TopMetal2 plates, 70 um square, whose
 # capacitance extraction leaves out (specification, section 8.2)
 set bond_pad_capacitance 0.17
+
+# ------------------------------------------------------------------
+# Variants
+# ------------------------------------------------------------------
+
+# Constraints of the modes, by folder
+set sdc_dir constraints
+
+# A variant of the layout (FLOW_VARIANT, a folder of the project) keeps
+# its own build folder, netlist and constraints in its settings/common.tcl,
+# and may add settings to any stage in a file of the stage's name
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+if {$flow_variant ne ""} {
+    source $flow_variant/flow/settings/common.tcl
+}
+
+proc stage_settings {stage} {
+    uplevel #0 [list source flow/settings/$stage.tcl]
+    set variant_settings $::flow_variant/flow/settings/$stage.tcl
+    if {$::flow_variant ne "" && [file exists $variant_settings]} {
+        uplevel #0 [list source $variant_settings]
+    }
+}

@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------
 
 source spare/flow/settings.tcl
+if {[info exists ::env(FLOW_VARIANT)]} {
+    source $::env(FLOW_VARIANT)/spare/settings.tcl
+}
 set ::clock_tree_built 1
 set input_db $start_db
 source flow/setup.tcl
