@@ -158,12 +158,21 @@ endif
 CHECK_SOURCES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
 	design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"])' $(DESIGN_JSON)))
 
-.PHONY: check-bench check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
+.PHONY: check-bench check-gate check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
 	clock-trees adc-window ir-scaled
 
 # Every testbench run on the RTL in the four-state simulator
 check-bench: $(CHECK_SOURCES) $(DESIGN_JSON) scripts/bench_rtl.sh
 	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) BENCH_DIR=$(CHECK_DIR)/bench scripts/bench_rtl.sh
+
+# Every channel's ADC root gate closed in the bench's idle run. GATE_FAULT
+# may name a sed script that edits a copy of the RTL file that it names
+# first, so that the check is seen to fail
+# (tests/cases/mutant_threshold_seen.sed).
+GATE_FAULT ?=
+check-gate: $(CHECK_SOURCES) $(DESIGN_JSON) scripts/gate_check.sh tb/adc_gate_idle.sv $(GATE_FAULT)
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) GATE_DIR=$(CHECK_DIR)/gate GATE_FAULT=$(GATE_FAULT) \
+	    scripts/gate_check.sh
 
 # Placed design against the floorplan and scan targets. Only the release
 # layout has a placed database.

@@ -15,11 +15,23 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
 # One step: a name and a command; its output goes to a log of its own,
-# and its result line to the group's list
+# and its result line to the group's list. A step of a check on a bad
+# input is written "fails PATTERN command": it passes only when the
+# command fails with the check's message.
 step() {
   local group=$1 name=$2
   shift 2
   local start=$SECONDS
+  if [ "$1" = fails ]; then
+    local pattern=$2
+    shift 2
+    if ! "$@" > "$log_dir/$name.log" 2>&1 && grep -q -e "$pattern" "$log_dir/$name.log"; then
+      echo "PASS  $name  $((SECONDS - start)) s  (failed as it must)" >> "$log_dir/$group.results"
+    else
+      echo "FAIL  $name  $((SECONDS - start)) s  (passed on a fault; log: $log_dir/$name.log)" >> "$log_dir/$group.results"
+    fi
+    return
+  fi
   if "$@" > "$log_dir/$name.log" 2>&1; then
     echo "PASS  $name  $((SECONDS - start)) s" >> "$log_dir/$group.results"
   else
@@ -49,6 +61,10 @@ eco_function() {
                                  --out build/signoff/ci-metal-function
   step eco metal-four-state  make check-bench DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks \
                                  THREADS="$CI_CORES"
+  step eco metal-gate        make check-gate DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks \
+                                 THREADS="$CI_CORES"
+  step eco metal-gate-mutant fails 'GATE FAIL channel 1:' make check-gate DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks/mutant \
+                                 GATE_FAULT=tests/cases/mutant_threshold_seen.sed THREADS="$CI_CORES"
 }
 
 layout() {
