@@ -5,11 +5,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Three independent groups run side by side, each at a pinned count of
+# Five independent groups run side by side, each at a pinned count of
 # cores: the release design's function, the function of the ECO design and
-# then of the metal revision, and the flow through placement with its
-# checks. Within a group the steps run in order.
-CI_CORES=${CI_CORES:-4}
+# then of the metal revision, the function of the 125 MHz grade, and the
+# flow through placement with its checks for the release and for the
+# grade. Within a group the steps run in order.
+CI_CORES=${CI_CORES:-3}
 log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -32,11 +33,38 @@ step() {
     fi
     return
   fi
-  if "$@" > "$log_dir/$name.log" 2>&1; then
+  local status=0
+  "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+  if listed "$name"; then
+    if [ $status -ne 0 ] && only_listed "$name"; then
+      echo "MISS  $name  $((SECONDS - start)) s  (listed in signoff/pending; log: $log_dir/$name.log)" \
+          >> "$log_dir/$group.results"
+    else
+      echo "FAIL  $name  $((SECONDS - start)) s  (passed, but listed in signoff/pending)" >> "$log_dir/$group.results"
+    fi
+  elif [ $status -eq 0 ]; then
     echo "PASS  $name  $((SECONDS - start)) s" >> "$log_dir/$group.results"
   else
     echo "FAIL  $name  $((SECONDS - start)) s  (log: $log_dir/$name.log)" >> "$log_dir/$group.results"
   fi
+}
+
+# A project check that misses its target is listed in signoff/pending
+# under its step's name, with its figure; it then counts as a miss, not
+# a failure, and a listed step that passes fails until its row is gone.
+# Every finding of the step's log ("FAIL what ...") must be named in the
+# row, so that another fault of the same check still fails.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
+}
+
+only_listed() {
+  local name=$1 row finding
+  row=$(grep "^$name[[:space:]]" signoff/pending)
+  [ -n "$(grep '^FAIL ' "$log_dir/$name.log")" ] || return 1
+  while read -r _ finding _; do
+    [[ " $row " == *" $finding "* ]] || return 1
+  done < <(grep '^FAIL ' "$log_dir/$name.log")
 }
 
 # Sign-off: a partial run exits 0 when all that it ran passed or is pending
@@ -67,6 +95,28 @@ eco_function() {
                                  GATE_FAULT=tests/cases/mutant_threshold_seen.sed THREADS="$CI_CORES"
 }
 
+# The grade: release 1.4's RTL with core_clk at 8.0 ns
+grade_function() {
+  step grade grade-function    signoff run signoff/chukar-125.toml --only $function_checks -j "$CI_CORES" \
+                                   --out build/signoff/ci-grade-function
+  step grade grade-four-state  make check-bench DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
+                                   THREADS="$CI_CORES"
+  step grade grade-gate        make check-gate DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
+                                   THREADS="$CI_CORES"
+  step grade grade-gate-mutant fails 'GATE FAIL channel 1:' make check-gate DESIGN_JSON=grade/design.json \
+                                   CHECK_DIR=build/grade/checks/mutant GATE_FAULT=tests/cases/mutant_threshold_seen.sed \
+                                   THREADS="$CI_CORES"
+}
+
+grade_layout() {
+  step grade-layout grade-place             make grade-ci-place THREADS="$CI_CORES"
+  step grade-layout grade-floorplan         make grade-check-floorplan THREADS="$CI_CORES"
+  step grade-layout grade-equivalence       make grade-equivalence THREADS="$CI_CORES"
+  step grade-layout grade-chip-equivalence  make grade-equivalence-top THREADS="$CI_CORES"
+  step grade-layout grade-early             signoff run signoff/chukar-125.toml --early build/grade/flow/3_place.def \
+                                                -j "$CI_CORES" --out build/signoff/ci-grade-early
+}
+
 layout() {
   step layout place             make ci-place THREADS="$CI_CORES"
   step layout floorplan         make check-floorplan THREADS="$CI_CORES"
@@ -76,15 +126,21 @@ layout() {
                                     --out build/signoff/ci-early
 }
 
+# Both grade groups read the grade's patched RTL, which is made once
+# before them, since two makes would both write it
 start=$SECONDS
+step grade grade-source make grade-source
 release_function &
 eco_function &
+grade_function &
 layout &
+grade_layout &
 wait
 
-groups=(release eco layout)
+groups=(release eco grade layout grade-layout)
 passed=0
 failed=0
+missed=0
 failures=""
 for group in "${groups[@]}"; do
   if [ ! -s "$log_dir/$group.results" ]; then
@@ -97,6 +153,9 @@ for group in "${groups[@]}"; do
     echo "$verdict  $name  $rest"
     if [ "$verdict" = PASS ]; then
       passed=$((passed + 1))
+    elif [ "$verdict" = MISS ]; then
+      missed=$((missed + 1))
+      grep -m 3 -e FAIL -e MISS "$log_dir/$name.log"
     else
       failed=$((failed + 1))
       failures="$failures $name"
@@ -106,5 +165,5 @@ for group in "${groups[@]}"; do
 done
 
 echo "ci: failed:${failures:- none}"
-echo "$passed passed, $failed failed in $((SECONDS - start)) s, three groups of $CI_CORES cores side by side"
+echo "$passed passed, $missed listed misses, $failed failed in $((SECONDS - start)) s, five groups of $CI_CORES cores side by side"
 test "$failed" -eq 0

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff.sh   Sign-off of the release, ECO, spare and metal layouts
+# signoff.sh   Sign-off of every layout, the grade's included
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -70,6 +70,7 @@ configurations=(
   "signoff/chukar-eco.toml    build/signoff/chukar-eco    eco-signoff    eco-layout"
   "signoff/chukar-spare.toml  build/signoff/chukar-spare  spare-signoff  spare-layout"
   "signoff/chukar-metal.toml  build/signoff/chukar-metal  metal-signoff  metal-layout"
+  "signoff/chukar-125.toml    build/signoff/chukar-125    grade-signoff  grade-layout"
 )
 
 # Runs side by side, cores of each, and seconds between two starts. Three
@@ -214,13 +215,14 @@ step layout        make final
 step eco-layout    make eco-final
 needs eco-layout spare-layout  make spare-final
 needs spare-layout metal-layout  make metal-final
+step grade-layout  make grade-final
 
-# The frozen release 1.1, 1.2 and 1.3 layouts must come out as signed
-# off: their netlists, scan chains and DEF against the sums of their
-# records
+# The frozen releases 1.1 to 1.4 must come out as signed off: their
+# netlists, scan chains and DEF against the sums of their records
 needs layout same-layout sha256sum --check runs/release-1.1.sha256
 needs eco-layout same-eco-layout sha256sum --check runs/release-1.2.sha256
 needs spare-layout same-spare-layout sha256sum --check runs/release-1.3.sha256
+needs metal-layout same-metal-layout sha256sum --check runs/release-1.4.sha256
 
 # ------------------------------------------------------------------
 # Project checks of each layout, after its sign-off run
@@ -280,6 +282,21 @@ metal_checks=(
   "CLOCK_GROUPS=metal_adc_leaf_*"
 )
 
+# The grade: its own constraints through the flow variant, its own
+# floorplan as the start, the final netlist with the spare groups, and
+# the distance from every flop to its nearest spare group
+grade_checks=(
+  FLOW_VARIANT=grade
+  CHECK_DIR=build/grade/checks
+  CHECK_LAYOUT=build/grade/spare
+  CHECK_START=build/grade/flow/2_floorplan.odb
+  CHECK_SYNTHESIS=build/grade/checks/chukar_final.v
+  CHECK_NETLIST=build/grade/checks/chukar_final.v
+  CHECK_SIGNOFF=build/signoff/chukar-125
+  DESIGN_JSON=grade/design.json
+  CLOCK_SDC=constraints/grade/func.sdc
+)
+
 # Checks and hand-off views of a layout, against its run's parasitics
 layout_checks() {
   case $1 in
@@ -302,6 +319,12 @@ layout_checks() {
       needs metal-layout metal-fill make metal-fill
       needs metal-layout metal-repeat make metal-repeat
       needs metal-layout metal-handoff make metal-handoff
+      ;;
+    grade-signoff)
+      checks grade- grade-layout build/signoff/chukar-125/parasitics "${grade_checks[@]}"
+      needs grade-layout grade-gate make check-gate "${grade_checks[@]}"
+      needs grade-layout grade-spare-distance make grade-spare-distance
+      needs grade-layout grade-handoff make grade-handoff
       ;;
   esac
 }
