@@ -18,8 +18,11 @@ no reviewer independent of it, R32 revised after the first build, and R38 from t
 R39 to R46 come from a review of section 11 by a reviewer who had no part in the plan and read only the requirements
 and the specification, after the first build. Rows R47 to R53 come from a review of the metal revision (specification,
 section 12) by a reviewer who had no part in it and read the requirements, sections 11 and 12 and datasheet section
-3.3, and worked its cases on the RTL and the release 1.3 netlist before the metal stage was written. Every row except
-R20 and R53 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
+3.3, and worked its cases on the RTL and the release 1.3 netlist before the metal stage was written. Rows R54 to R59
+come from a review of the 125 MHz grade (specification, section 13) by a reviewer who had no part in it and read the
+requirements, the specification and the interface datasheet, and checked its figures against the grade's reports. That
+review came after the grade's first layout build (Run grade-first), which took minutes, and not before it. Every row
+except R20, R53 and R56 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
 test, assertion or sign-off check in its last column. For rows R31 to R46 these are checks of release 1.3, which Run
 record-1.3 ran from a clean checkout, and of the metal revision of section 12, the first fix made through the spares,
 which closes rows R34, R35, R39 to R43 and R45. Rows R44 (unused spare flip-flops keep their power-up value) and R46
@@ -347,4 +350,45 @@ which closes rows R34, R35, R39 to R43 and R45. Rows R44 (unused spare flip-flop
 |     | through two capture cycles from the      |          |                                          |                                |
 |     | synchronizer, and its faults lose        |          |                                          |                                |
 |     | coverage.                                |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R54 | At section 11's group places the grade's | medium   | Two named places move for the grade      | make grade-spare-distance in   |
+|     | flip-flops lie up to 465 um from their   |          | (section 13.6): channel01_gap to (1008,  | make signoff (431 um)          |
+|     | nearest spare group (channel 0's history |          | 380) and channel1_stack to (1250, 660).  |                                |
+|     | registers at the foot of the core), above|          | spare-distance joins section 9.1.        |                                |
+|     | the 450 um of section 11.2.              |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R55 | The datasheet and integration notes give | medium   | Both documents give the grade's core_clk | bench runs registers and resets|
+|     | core_clk at 115 MHz and release 1.4's    |          | of up to 125 MHz and its own scan chain  | (ID, IDCODE) on the grade's    |
+|     | scan chains, while the grade's chains    |          | table. The grade keeps release 1.4's ID  | RTL; check-scan-flush on the   |
+|     | are stitched again (chains 0 to 3 of 734 |          | and IDCODE, so a tester or host cannot   | grade's netlist with its own   |
+|     | flip-flops, 7,913 in all), and ID and    |          | tell the grades apart: the integration   | chain file                     |
+|     | IDCODE are the same, so a release 1.4    |          | notes state that the scan program is     |                                |
+|     | scan program fails on a grade part.      |          | chosen by the package marking.           |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R56 | Section 13.5 said that the synchronizers'| low      | Section 13.5 corrected. The stitching is | sign-off crossings (no chain   |
+|     | first stages stay out of the chains, but |          | that of every release and is kept for    | ends on a first stage); no     |
+|     | every data synchronizer stage is scanned,|          | the grade. No settling-time or MTBF      | figure for the settling time   |
+|     | and stitching by place hangs up to 1,040 |          | figure is derived for the first stages,  | (listed)                       |
+|     | um of wire on a first stage's output     |          | which stays open.                        |                                |
+|     | (channel 3, real time Gray sync), which  |          |                                          |                                |
+|     | shortens its settling time at 8.0 ns.    |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R57 | Section 13.4 compared the grade's cell   | low      | Section 13.4 compares like with like and | make utilization on the grade  |
+|     | area with the release 1.1 netlist and so |          | states why the band governs on the fixed |                                |
+|     | laid the growth on the shorter period;   |          | die.                                     |                                |
+|     | release 1.4's RTL at 8.695 ns has only   |          |                                          |                                |
+|     | 0.1% less.                               |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R58 | The class table of section 13.1 left out | low      | Row added, both placement figures given, | make grade-classes; the flow's |
+|     | the other core_clk paths (+0.611 and     |          | section 13.2 reworded.                   | reports after placement        |
+|     | +0.972 ns), section 13.3 gave only the   |          |                                          |                                |
+|     | core_clk figure of the placement (the    |          |                                          |                                |
+|     | worst path is -0.121 ns, an spi_sck      |          |                                          |                                |
+|     | recovery check), and section 13.2 spoke  |          |                                          |                                |
+|     | of a lead under ideal clocks.            |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R59 | Section 13.7 scaled all core_clk dynamic | low      | Restated with bounds: idle at most 11.9% | make check-power on the grade's|
+|     | power by 8.7%, while data activity       |          | and one channel at most 36.7% of full    | layout in make signoff         |
+|     | follows the event rate, so both power    |          | load.                                    |                                |
+|     | ratios rise.                             |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

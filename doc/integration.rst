@@ -247,7 +247,8 @@ datasheet, section 5).
 The clocks must meet the rules below.
 
 * core_clk runs at 115 MHz whenever the chip is used, because the register file, the SPI handshake and the whole back
-  end depend on it. In scan shift it runs at 25 MHz and clocks every scanned flip-flop (section 6.3).
+  end depend on it. The 125 MHz grade (release 1.5, section 6.4) takes core_clk at up to 125 MHz. In scan shift it
+  runs at 25 MHz and clocks every scanned flip-flop (section 6.3).
 * adc_dco comes from the ADC at 50 MHz and carries data on both edges. It must run for acquisition, for a channel to
   leave reset and for memory BIST, whose delay-line engines run on it. With adc_dco stopped, engines 0 to 3 never
   report done.
@@ -398,7 +399,8 @@ the slow corner. The inputs keep at least 12.5 ns of setup slack.
 6.2 Memory BIST
 ---------------
 
-Memory BIST runs through the TAP with core_clk at 115 MHz and adc_dco at 50 MHz running, rst_n high, test_mode low
+Memory BIST runs through the TAP with core_clk at 115 MHz (up to 125 MHz on the 125 MHz grade) and adc_dco at 50 MHz
+running, rst_n high, test_mode low
 and acq_gate low. Engines 0 to 3 test the two delay lines of channels 0 to 3 on adc_dco, and engine 4 tests the four
 histogram macros and the two bank macros on core_clk. Each engine runs March C- (ten operations per word) over every
 word of its macros.
@@ -522,6 +524,34 @@ are not compared. On the final netlist of the ECO layout of Run time-base every 
 on each of chains 0 to 3, 201 on chains 4 to 6 and 200 on chain 7, and no mismatch, as did release 1.1's chains in
 the same run. The simulation is functional, without delays. No capture cycle
 and no ATPG pattern has been simulated.
+
+6.4 The 125 MHz grade
+---------------------
+
+Release 1.5 is a speed grade of release 1.4 for core_clk at up to 125 MHz. Its function, registers, pinout, package,
+bond pads and die are those of release 1.4, and it reads the same ID (0x43484B02) and IDCODE (0x2C4D0001), so neither
+the host nor a tester can tell the grades apart. The grade is told apart by its package marking only. It was laid out
+again from synthesis, so its scan chains differ from release 1.4's in length and order, and a scan program must be
+chosen by the package marking. The grade's chains, from its final layout (build/grade/spare/scan_chains.txt), are
+listed below.
+
+===== ================ ================== ===== ============ ================= ============
+Chain scan_in          scan_out           Flops Lockup latch Head              Shift length
+===== ================ ================== ===== ============ ================= ============
+0     adc_data_in[0]   adc_data_io[0]     734   --           adc_dco, falling  734
+1     adc_data_in[1]   adc_data_io[1]     734   --           adc_dco, falling  734
+2     adc_data_in[2]   adc_data_io[2]     734   --           adc_dco, falling  734
+3     adc_data_in[3]   adc_data_io[3]     734   --           adc_dco, falling  734
+4     adc_data_in[4]   adc_data_io[4]     1,244 --           core_clk, rising  1,244
+5     adc_data_in[5]   adc_data_io[5]     1,244 --           core_clk, rising  1,244
+6     adc_data_in[6]   adc_data_io[6]     1,244 1            spi_sck, rising   1,244
+7     adc_data_in[7]   adc_data_io[7]     1,245 1            spi_sck, rising   1,245
+===== ================ ================== ===== ============ ================= ============
+
+The chains hold 7,913 flip-flops, the eight late flip-flops of release 1.4 among them (specification, section 13.5),
+and a full load takes 1,245 shift cycles (49.80 us). The 148 spi_sck flip-flops lead chains 6 (32) and 7 (116). Scan
+shift, the tester timing of section 6.3, memory BIST and every other pin budget are those of release 1.4. At 125 MHz
+engine 4 of the memory BIST takes 41.0 us, within the 60 us wait of section 6.2.
 
 7 Hand-off views
 ================

@@ -804,8 +804,10 @@ on the final netlist.
 9.1 Project checks of a layout
 ------------------------------
 
-make signoff runs the checks below on each layout after the sign-off command, with that run's parasitics, and the last
-two on the metal layout alone. Each one fails when it cannot run or cannot read its input, and each was seen to fail
+make signoff runs the checks below on each layout after the sign-off command, with that run's parasitics, the spare
+distance on the spare and grade layouts, the gate check on the grade's RTL, and metal-fill and metal-repeat on the
+metal layout alone. CI runs the gate check on the metal and grade RTL, and again on the threshold_seen mutant, where it
+must fail. Each one fails when it cannot run or cannot read its input, and each was seen to fail
 on the bad input named in the last column. Two only report: make clock-trees measures every tree against no limit of
 its own, since the sign-off command's clocks and slack checks judge the trees, and make ir-maps draws sign-off's drop.
 
@@ -832,6 +834,11 @@ clock-trees   insertion delay and skew of every clock,     none: reported only  
               the worst paths at a change's added leaves
 adc-window    setup and hold at every ADC pin, with and    no negative slack (section 8.2)  a port that reaches no
               without bond pad                                                              capture register
+spare-        distance from every flip-flop to its         450 um (section 11.2)            the grade's first spare
+distance      nearest spare group                                                           layout (465 um)
+check-gate    every channel's ADC root gate closed in the  open for at most 64 adc_dco      the threshold_seen mutant
+              bench's idle run, by a checker bound into    periods in a row, once idle for  (channel 1's gate open 65
+              each channel (RTL)                           1,024                            periods at 23.357 us)
 metal-fill    base layers and metal fill of the metal      base layers the same, fill       the release 1.2 GDS as
               layout against release 1.3, tile by tile     changed only beside changed      the start
                                                            wires (section 12.7)
@@ -1340,3 +1347,147 @@ IDCODE over the TAP. Each of these checks fails on the release 1.3 RTL. The proj
 metal layout, with the four-state netlist simulation also reading the eight late flip-flops after reset (design
 review, row R44), clock-trees with the two new leaves as CLOCK_GROUPS, and the gating share counting the late
 flip-flops as ungated, since they sit on the ungated root.
+
+13 125 MHz grade
+================
+
+Release 1.5 is a speed grade of release 1.4 with core_clk at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C). Its
+function, ID, IDCODE, pinout, package, bond pads and die are those of release 1.4, and only the package marking tells
+the grades apart. The grade is synthesized again from release 1.4's RTL (rtl/ with the time base and revision patches)
+and laid out from synthesis in a build folder of its own (build/grade), with the release's flow scripts and the
+grade's settings by stage in grade/flow/settings. The same 0.26 ns setup and 50 ps hold uncertainty, 5% OCV, scan
+flip-flops and clock gates apply. adc_dco, spi_sck, jtag_tck, scan shift at 25 MHz, BIST through the TAP, every port
+budget and the ADC capture band are unchanged. Release 1.4 stays as it is and rebuilds to its sums.
+
+The grade's constraints are those of release 1.1 with the core_clk period set to 8.0 ns before they are read
+(constraints/grade). The max delays of the clock crossings and of the asynchronous inputs (sections 8.4 and 4) are one
+core period and follow it, so they become 8.0 ns as well. Nothing else in the constraints changes.
+
+13.1 Paths at 8.0 ns
+--------------------
+
+The classes of core_clk paths that bind at 8.0 ns are given below, as the worst setup slack of each class at the slow
+corner with 5% OCV. The first column times release 1.4's routed layout against 8.0 ns with the flow's extraction and
+propagated clocks. The second times the grade's placement before the clock trees, with ideal clocks (make
+grade-classes, Run grade-first). A path is put in the first class that matches its start and end, in the order of
+the table, and the last column counts each class's endpoints below 1.0 ns on the grade's placement.
+
+========================================= ============= ============= ==========
+Class (start to end)                      Release 1.4   Grade placed  Below 1 ns
+                                          (ns)          (ns)
+========================================= ============= ============= ==========
+SRAM q to its register                    +1.387        +0.609        192
+Register file read (spi_acknowledge)      -0.365        -0.077        31
+Register file counters                    +0.285        +1.249        0
+Register file to lanes and gates          +0.587        +0.574        9
+Peak fitter                               +0.361        +0.515        16
+Lanes to banks                            +0.603        +0.349        2
+Bank read-modify-write loop               +0.524        +0.718        3
+Lanes                                     +1.261        +0.317        40
+Root-gate enables (section 8.7)           +3.311        +7.187        0
+Channel real and live time                -0.118        +0.724        5
+Other channel paths                       +0.146        +0.387        9
+Other core_clk paths                      +0.611        +0.972        2
+Between clocks (max delay, section 8.4)   +1.089        +1.644        0
+========================================= ============= ============= ==========
+
+On release 1.4's layout only the register file read and the channels' real and live time counters miss 8.0 ns. The
+first goes from access_address through the register multiplexer to spi_acknowledge_data (bit 13), and its largest
+stage is one small NAND gate driving about 90 fF. The second is the 32-bit increment of the real time counter. Both
+were sized for 8.695 ns, and synthesis and repair at 8.0 ns take both back into the period (section 13.3).
+
+13.2 SRAM read paths
+--------------------
+
+The table of section 8.1 at 8.0 ns is given below. The slack is counted with ideal clocks, as in section 8.1, and it is
+also the clock skew that each macro may have behind its read data register. A macro clocked earlier than its register
+adds its lead to the slack, and the flow clocks every macro at least 0.45 ns ahead (section 8.7).
+
+=============================== ======== ======== =========== ======== ======== ===============
+Macro                           Clock    Period   Read access Derated  Slack    Macro clock may
+                                         (ns)     (ns)        (ns)     (ns)     lag by (ns)
+=============================== ======== ======== =========== ======== ======== ===============
+RM_IHPSG13_1P_512x64_c2_bm_bist core_clk 8.0      6.50        6.82     0.57     0.57
+RM_IHPSG13_1P_512x16_c2_bm_bist core_clk 8.0      6.33        6.65     0.74     0.74
+RM_IHPSG13_2P_256x16_c2_bm_bist adc_dco  20.0     5.16        5.42     13.63    13.63
+=============================== ======== ======== =========== ======== ======== ===============
+
+The grade's placement gives the SRAM class +0.609 ns with ideal clocks, which hold no lead yet. The lead of section
+8.7 is kept on the grade's trees, so after the tree the read paths gain at least 0.45 ns, and the write paths, which
+keep more than 5 ns, pay it. On release 1.4's routed layout, with its lead of 0.7 to 0.9 ns, the class keeps +1.387 ns
+at 8.0 ns.
+
+13.3 Fixes by class
+-------------------
+
+Each class is fixed at its cause in this order: RTL, placement, macro places and pin-facing registers, clock skew,
+then synthesis settings. An RTL change needs a report line that asks for it and would be a fourth patch
+(grade/rtl.patch), applied after the other two to the grade's own copy. A pipeline stage on the register file read is
+available, because the SPI fetch of section 8.3 uses about half of its 320 ns. The acceptance for RTL is the grade's
+placement: worst setup within about 5% of the period (0.40 ns) at the slow corner, with scan flip-flops, clock gates,
+OCV and uncertainty in, before the clock trees.
+
+The grade's placement meets that. Its worst core_clk path has -0.077 ns (spi_acknowledge_data bit 8), and its worst
+path of all has -0.121 ns, a recovery check from spi_cs_n into the SPI slave's bit counter against spi_sck with ideal
+clocks, which the spi_sck tree's port budget of section 8.3 serves after the tree (flow reports after placement, Run
+grade-first). The grade therefore has no fourth patch, and its RTL is release 1.4's. Placement, macro places and the clock scheme are those of release 1.4.
+Synthesis reads the grade's constraints and so maps for 8.0 ns. The repairs after placement, after the tree and on the
+routed layout, and the scripted ECO stage (flow/eco.tcl) on the routed database, take the rest.
+
+13.4 Floorplan and utilization
+------------------------------
+
+The die (3,790 x 1,793 um), core (283 rows), pad ring, bond pads, pin order and macro places are those of section 7.
+No path class asks for a macro move. Synthesized at 8.0 ns, the grade has 39,130 cells and 8,014 registers with
+692,361 um^2 of standard cells, against 39,212 cells and 691,764 um^2 for release 1.4's RTL synthesized at 8.695 ns, so
+the shorter period costs 0.1% of cell area. The outline of section 7.1 was sized for the release 1.1 netlist, whose
+cells covered 762,845 um^2 with the scan flip-flops swapped in. The time base and the revision, which releases 1.2 to
+1.4 added on the routed layout, are now in the synthesized netlist, and with the scan flip-flops the grade's cells
+cover 807,424 um^2, 5.8% more. That is above the 4% of section 7.4 that asks for a new outline, but the die is fixed
+for the grade, and section 7.4's rule that stops the floorplan is the band. The grade starts at 53.3% on the fixed
+outline, against 51.9% for release 1.1, inside the band of 50% to 54% and 1.3 points above the 52% target. make
+utilization holds the start to the band and reports the final figure.
+
+After placement the grade reads 54.64% with placement's repair buffers, where release 1.1 reads 53.28%. The check of
+the placed design (make grade-check-floorplan) holds that figure to 52% within 1.5 points, so it fails on the grade
+by 1.14 points and stays listed as a miss.
+
+13.5 Scan
+---------
+
+Scan is that of section 9. The eight late flip-flops of release 1.4 (section 12.4) are ordinary flip-flops of the
+grade's netlist, so they are swapped and stitched like every other flip-flop. This closes design review row R53 for the
+grade. The grade's chains hold 7,913 scan flip-flops with two lockup latches, against 7,489 in release 1.1. As in
+every release, the stages of the data synchronizers are scanned, and no chain ends on a first stage (section 8.4).
+The chains are stitched again from the grade's placement, so their order and lengths differ from release 1.4's
+(integration notes, section 6.3).
+
+13.6 Spare cells
+----------------
+
+The grade carries the 18 spare groups of section 11. The spare stage (spare/flow/spares.tcl) places them on the
+grade's routed database with section 11's mix and rules, and its output is the grade's final layout. Each group goes
+to the nearest bin with room. At section 11's places the grade's flip-flops lay up to 465 um from their nearest group,
+above the 450 um of section 11.2: channel 0's history registers at the foot of the core and channel 1's delay-line
+addresses west of its stack. Two named places therefore move for the grade, channel01_gap from (1008, 462) to
+(1008, 380) and channel1_stack from (1470, 660) to (1250, 660), and the largest distance is then 431 um (make
+grade-spare-distance).
+
+13.7 Power and IR drop
+----------------------
+
+The core_clk clock network runs 8.7% faster, while the data activity follows the event rate of the workload, and
+adc_dco, spi_sck and leakage stay. Full load therefore rises by less than 8.7%, and idle and one channel, which are
+mostly clock network, rise by up to that share, so both ratios rise. Bounded from section 8.8 with all of idle and
+one-channel power scaled by 1.087 and full load not scaled, idle comes to at most 11.9% (limit 15%) and one channel
+to at most 36.7% (limit 40%). The drop limit is 2% per rail at 1.25 times the grade's full-load power, and release
+1.4 read 0.59% at that scale, which scales to at most 0.64%. make check-power and make ir-scaled measure both on the
+grade's layout (section 9.1).
+
+13.8 Checks of the grade
+------------------------
+
+The grade is signed off by the configuration chukar-125 against its own limits (core_clk at 8.0 ns in the functional
+and BIST modes), with every mode and corner of the other configurations and release 1.4's outline, ports, pins and pin
+order as its start. The locked testbench runs on the grade's RTL with core_clk at 8.0 ns. The project checks of
+section 9.1 run on the grade's layout.
