@@ -21,7 +21,7 @@ if {$placed} {
     estimate_parasitics -placement
     set parasitics "placement estimate, ideal clocks"
 } elseif {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-    read_spef $::env(CLASS_SPEF)
+    read_spef -corner slow $::env(CLASS_SPEF)
     set parasitics [file tail $::env(CLASS_SPEF)]
 } else {
     source flow/parasitics.tcl
