@@ -30,6 +30,7 @@ record-1.3                  GDS (spare)  +0.562   0         +0.039    --        
 metal-first                 GDS (metal)  +0.330   0         +0.033    --         0         57.1% 934,641
 record-1.4                  GDS (metal)  +0.553   0         +0.044    --         0         57.1% 934,641
 grade-first                 GDS (grade)  +0.420   0         +0.035    0 tracks   0         56.7% 920,808
+record-1.5                  GDS (grade)  +0.420   0         +0.035    --         0         56.7% 920,808
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -64,6 +65,8 @@ Records:
 - record-1.4: make signoff RECORD=1 of the four layouts from a clean checkout, the metal layout of release 1.4 among
   them, and the release bars beside it on its build, the four configurations SIGNOFF PASS; release 1.4 is signed off.
   Its slack is sign-off's, its DRC count the kit's deck.
+- record-1.5: make signoff RECORD=1 of the five layouts from a clean checkout, the 125 MHz grade among them, the five
+  configurations SIGNOFF PASS; the grade is signed off. Its slack is sign-off's, its DRC count the kit's deck.
 - grade-first: the first layout of the 125 MHz grade from synthesis at 8.0 ns, every sign-off check passed but record;
   the spare distance and the placed utilization missed, and two spare places moved. Its slack is sign-off's.
 - metal-first: the first builds of the metal revision on the record-1.3 build, which moved the ID select onto a NAND

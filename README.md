@@ -11,41 +11,46 @@ accumulates them into a 2,048-bin sum spectrum that a host reads over SPI. It re
 existing four-element spectrometer boards and keeps their ADC pinout: 64 pads, 14 SRAM macros and about 37,000
 synthesized cells.
 
-![Routed chip of release 1.4](runs/layout_metal.png)
+![Routed chip of release 1.5, the 125 MHz grade](runs/layout_grade.png)
 
-This is release 1.4 of the chip ([run record](runs/record-1.4.rst)): the spare layout of release 1.3 with a revision
-made in the metal and via layers alone, through its spare cells (specification, section 12). Every run now takes its
-first sample at edge E+4 and F-E-2 samples, whatever the gap before it, and ID and IDCODE read 0x43484B02 and
-0x2C4D0001 (interface datasheet, sections 3.3, 7.2 and 8.1). Release 1.4 is signed off. In Run record-1.4, make signoff
-RECORD=1 from a clean checkout of commit 6f38718, with build/ linked to an empty cache folder and no swap, rebuilt the
-release 1.1 to 1.3 layouts unchanged and the metal layout, and gave SIGNOFF PASS on all four configurations; every one
-of the project's checks of the four layouts passed, and the release bars (make signoff-release), run beside it on the
-same build, gave SIGNOFF PASS on all four. The targets of the specification are listed below for the metal layout of
-that run, with release 1.3 of Run record-1.3 beside it; the earlier releases' figures are in their records. Each run
-is described in [runs/](runs/index.rst).
+This is release 1.5 of the chip: a 125 MHz speed grade of release 1.4 (name chukar-125; specification, section 13).
+Its function, ID, IDCODE, pinout, package, bond pads and die are those of release 1.4, and only the package marking
+tells the grades apart (integration notes, section 6.4). The grade is release 1.4's RTL synthesized again against
+core_clk at 8.0 ns and laid out from synthesis in build/grade, with release 1.4's floorplan, clock scheme and scan, the
+late flip-flops of release 1.4 scanned like the others, and the spare groups of section 11. Release 1.4 stays as it
+is and rebuilds to its sums, as releases 1.1 to 1.3 do.
 
-| Item | Target | Release 1.4 (record-1.4, 6f38718) | Release 1.3 (record-1.3, 8d26123) |
+Release 1.5 is signed off. In Run record-1.5, make signoff RECORD=1 from a clean checkout of commit d285906, with
+build/ linked to an empty cache folder and no swap, rebuilt the release 1.1 to 1.4 layouts to their sums and the
+grade's layout, and gave SIGNOFF PASS on all five configurations; every one of the project's checks of the five
+layouts passed. The release bars (make signoff-release) were not run on this build. One project check of CI misses
+on the grade and is listed in signoff/pending: its placed utilization, 54.64% against 52% within 1.5 points, since the
+fixed die now carries release 1.4's time base and revision logic in the synthesized netlist.
+
+The targets of the specification are listed below for the grade, with release 1.4 of Run record-1.4 beside it; the
+earlier releases' figures are in their records. Each run is described in [runs/](runs/index.rst).
+
+| Item | Target | Release 1.5, 125 MHz grade (record-1.5, d285906) | Release 1.4 (record-1.4, 6f38718) |
 |---|---|---|---|
-| Clock, all modes and corners | 115 MHz at slow 1.08 V 125 C | setup +0.553 ns (func, slow), hold +0.044 ns (func, fast); shift +3.819 / +0.044 ns; met in func, shift and bist at every corner | setup +0.562 ns, hold +0.039 ns; shift +3.819 / +0.039 ns |
-| Run start | x[0] at edge E+4 and F-E-2 samples for every gap of 1 or more (datasheet, section 3.3) | met: bench run time_base_restart at every gap of 1 to 30, and at 22 to 24 with and without a pile-up | E+3 and F-E-1 samples after a stop of up to 22 periods |
-| Metal-only goals | no cell added, removed, resized or moved; nets routed again at most 200 (specification, section 12.8) | 0, 0, 0, 0; 69 nets routed again (53 changed, 16 neighbours); base layers kept, no exception | spare goals: 612 added, 0 moved, 257 nets routed again |
-| Cells | about 37,000 planned (specification, section 1) | 39,244 synthesized; 50,198 placed, none added; 15 spares used | 39,209 synthesized, 50,198 placed |
-| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,996 kcps, no event lost | 3,996 kcps |
-| Idle standard-cell power | at most 15% of full load | 10.0% (2.55 of 25.54 mW); the spare and tie cells 16.9 uW, the late flip-flops clocked | 9.9% (2.53 of 25.52 mW) |
-| One channel acquiring | at most 40% of full load | 33.3% | 33.3% |
-| Flops behind clock gates | at least 92% | 95.1% (7,681 of 8,078; the late flip-flops sit on the ungated root) | 95.1% (7,681 of 8,078) |
+| Clock, all modes and corners | 125 MHz (grade) and 115 MHz (release 1.4) at slow 1.08 V 125 C | 125 MHz: setup +0.420 ns (func and bist, slow), hold +0.035 ns (fast); shift +3.843 / +0.035 ns; met in func, shift and bist at every corner | setup +0.553 ns (func, slow), hold +0.044 ns (func, fast); shift +3.819 / +0.044 ns |
+| Cells | about 37,000 planned (specification, section 1) | 39,162 synthesized; 50,030 placed | 39,244 synthesized; 50,198 placed |
+| Throughput | 3,960 kcps (4 x 1 Mcps, 1% loss) | 3,993 kcps, no event lost | 3,996 kcps |
+| Idle standard-cell power | at most 15% of full load | 11.5% (2.62 of 22.78 mW) | 10.0% (2.55 of 25.54 mW) |
+| One channel acquiring | at most 40% of full load | 34.4% | 33.3% |
+| Flops behind clock gates | at least 92% | 95.0% (7,681 of 8,086; the late flip-flops and the spares ungated) | 95.1% (7,681 of 8,078) |
 | SRAM enables in idle | none in any cycle | none, on all 14 macros | none, on all 14 macros |
-| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.54% on VDD at full load; own check 0.59% on VDD and 0.43% on VSS at 1.25 times full load | 0.54%; own check 0.59% and 0.43% |
-| Bench coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches; mutants 90% and 85% (control), the revised RTL | 99.4%, 98.9%; mutants 93.3% and 85% |
+| Static IR drop | 2% per rail at 1.25 times full load, checked as 1.6% at full load | sign-off 0.52% on VDD at full load; own check 0.61% on VDD and 0.38% on VSS at 1.25 times full load | sign-off 0.54%; own check 0.59% and 0.43% |
+| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches; mutants 90% and 85% (control); the threshold_seen survivor caught by make check-gate | 99.4%, 98.9%; mutants 90% and 85% |
 | LVS | clean | clean, 28 of 28 items | clean, 28 of 28 items |
-| DRC | clean | no marker, 863 rules | no marker, 863 rules |
-| Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2, unchanged | same |
-| Starting utilization | 52% | 51.9% on the fixed outline, 57.1% final | 51.9%, 57.1% final |
+| DRC | clean | no marker, 3 of 3 items | no marker, 863 rules |
+| Die area | at most 6,795,500 um2 | 3,790 x 1,793 um = 6,795,470 um2, that of release 1.4 | same |
+| Starting utilization | 52% (50% to 54%, section 7.4) | 53.3% on the fixed outline, 56.7% final; 54.64% after placement, listed as a miss of the placed check | 51.9%, 57.1% final |
 
 ## Status
 
-The RTL of release 1.1 is frozen (specification, section 7.4) and stays as it is: rtl/, tb/, constraints/ and flow/
-are those of release 1.1, so make rebuilds its layout, and make signoff checks the rebuilt netlist, scan chains and
+The RTL of release 1.1 is frozen (specification, section 7.4) and stays as it is: rtl/ and tb/ are those of release
+1.1, and constraints/ and flow/ give its layout unchanged (the core period became a variable and the stage scripts
+read a flow variant's settings, which the 125 MHz grade uses), so make rebuilds its layout, and make signoff checks the rebuilt netlist, scan chains and
 DEF against the sums of Run signoff-ports (runs/release-1.1.sha256), and the rebuilt ECO layout against those of
 Run record-1.2 (runs/release-1.2.sha256), and the rebuilt spare layout's DEF and scan chains against those of Run
 record-1.3 (runs/release-1.3.sha256). The time base is a patch in eco/ (eco/rtl.patch,
@@ -114,15 +119,47 @@ Open in release 1.4: the unused spare flip-flops keep their power-up value (R44)
 stage counts free sites rather than runs (R46); the late flip-flops are not scanned, so their take gates lose scan
 coverage (R53); and one mutant of the revised RTL survives that changes only idle power (Run metal-first).
 
-make signoff runs the four sign-off configurations three at a time, on five cores each and started ten minutes apart,
+Release 1.5 holds:
+
+- The grade's plan (specification, section 13): the classes of paths that bind at 8.0 ns on release 1.4's layout and
+  on the grade's placement (make grade-classes), the SRAM read table at 8.0 ns with each macro's allowed clock lag,
+  the fixes by class, the floorplan and starting utilization, scan, spares, and power and IR at 125 MHz. Its
+  independent review is rows R54 to R59 of the design review; it came after the grade's first layout build, not
+  before it.
+- No fourth RTL patch: the grade's placement met 8.0 ns within 5% of the period (core_clk -0.077 ns with ideal
+  clocks), so the grade's RTL is release 1.4's (build/grade/src, the time base and revision patches applied to a copy).
+  The locked bench runs on it with core_clk at 8.0 ns, with coverage and mutants in CI.
+- Constraints in constraints/grade/ that set the core period to 8.0 ns and read the release's files, whose crossing and
+  asynchronous-input max delays follow it; the grade's flow settings by stage in grade/flow/settings and its spare
+  places in grade/spare/settings.tcl; make rules in grade/grade.mk (make grade-final builds synthesis to GDS in
+  build/grade). Two spare places moved so that every flip-flop lies within 450 um of a group (431 um).
+- Its sign-off configuration, signoff/chukar-125.toml, which includes the locked chukar-125.limits.toml, with every
+  mode and corner of the other configurations and a [frozen] table that keeps release 1.4's ports, pins, pin order and
+  outline. make signoff builds and signs the five layouts and runs the project's checks on each, and holds release 1.4
+  to the sums of the rebuild at this release (runs/release-1.4.sha256, DEF 1801727a as in Run record-1.4).
+- An idle check of every channel's ADC root gate (make check-gate), a checker bound into each channel that the sign-off
+  bench may not carry. It catches the threshold_seen mutant that survives sign-off's mutants, and CI runs it on the
+  metal and grade RTL and on that mutant, where it must fail.
+
+Open in release 1.5: the placed utilization of the grade, 54.64% against 52% within 1.5 points (signoff/pending);
+no settling-time figure for the scanned synchronizer first stages, whose stitching loads them (R56); the release bars
+(make signoff-release) were not run on the grade; and the items of release 1.4 below stand for release 1.4, while the
+grade scans the late flip-flops (R53 closed for the grade).
+
+make signoff runs the five sign-off configurations three at a time, on five cores each and started ten minutes apart,
 and the checks of each layout after its run; make signoff-release, started beside it, shares those three slots and
 waits for each configuration's recorded run. In Run record-1.4, on a build machine with 15 cores and 47 GB of memory
 and no swap, make signoff took 2 hours 2 minutes, make signoff-release ended 2 hours 25 minutes after its start, and
-the memory in use peaked at 42.3 GB. No swap is needed.
+the memory in use peaked at 42.3 GB. In Run record-1.5, with five configurations and without the release bars, make signoff took 3 hours 4 minutes
+and the memory in use peaked at 40.6 GB. No swap is needed.
 
 CI checks every landing with `make ci`: the release design's function with coverage and mutants, the function of the
-ECO design and then of the metal revision with coverage and mutants, and the flow through placement with its checks,
-as three groups of four cores side by side; one run on an idle machine took 10 minutes 39 seconds (commit 3449d0d).
+ECO design and then of the metal revision with coverage and mutants and the idle gate check, the grade's function with
+coverage, mutants and the gate check, and the flow through placement with its checks for the release and for the
+grade, with equivalence and early sign-off, as five groups of three cores side by side. A project check that misses
+and is listed in signoff/pending counts as a listed miss; a check on a bad input passes only when it fails with its
+message. One run from a clean clone of commit d285906 took 14 minutes 22 seconds, with make signoff running beside it
+on the same machine; on an idle machine it has not been timed.
 Not checked, as in release 1.1: insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow
 and fast corners, ATPG patterns, and equivalence in test mode and of the three-state pads (integration notes, section
 8).
@@ -147,14 +184,16 @@ where that command judges.
 |---|---|
 | `make ci` | the test command: model tests, bench with mutants, every bench run in the four-state simulator, flow through placement, floorplan and scan check, equivalence of the placed core and of the synthesized chip, early sign-off |
 | `make synth place cts route eco final` | the flow by stage, each restarting from the stage whose inputs changed; `eco` is the hold repair on the routed layout |
-| `make signoff` | the release 1.1, ECO, spare and metal layouts from a clean checkout to GDS, the first three's netlists, chains and DEF against the sums of their records, then the sign-off command on the four configurations, three at a time, the project's own checks on each layout (specification, section 9.1) and their hand-off views against that run's parasitics; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
-| `make signoff-release` | the sign-off command's release bars on the four configurations, on the build and figures that make signoff left; started beside make signoff, it shares its slots and waits for each configuration's recorded run |
+| `make signoff` | the release 1.1, ECO, spare, metal and 125 MHz grade layouts from a clean checkout to GDS, the netlists, chains and DEF of releases 1.1 to 1.4 against the sums of their records, then the sign-off command on the five configurations, three at a time, the project's own checks on each layout (specification, section 9.1) and their hand-off views against that run's parasitics; with `RECORD=1` the sign-off command also writes its figures to runs/signoff.csv |
+| `make signoff-release` | the sign-off command's release bars on the five configurations, on the build and figures that make signoff left; started beside make signoff, it shares its slots and waits for each configuration's recorded run |
 | `make check-bench check-floorplan check-gating check-power check-reset-x check-scan-flush check-bist ir-maps ir-scaled utilization clock-trees adc-window` | the project's own checks |
 | `make congestion-map` | a picture of the routed layout's signal pin density, with the gcell edges that global routing left over capacity |
 | `make eco-final` | the time base ECO: the patched copy, the patched RTL's synthesis, the added cones, the ECO on the release 1.1 database and its GDS, in build/eco/ |
 | `make spare-final spare-distance spare-picture spare-map` | the spare stage on the release 1.2 database and its GDS in build/spare/, the distance from every flop to its nearest spare group, a picture, and a map of the spare cells |
 | `make eco-reports eco-picture eco-map` | the ECO layout's timing reports by mode, its picture, and a map of the cells that the ECO added |
 | `make metal-final metal-fill metal-repeat metal-reports metal-picture metal-map` | the metal revision: the revised copy and its synthesis, the metal stage on the release 1.3 database and its GDS in build/metal/, its fill and base layers against release 1.3, the stage again at other threads, timing reports, a picture and a map of the spares used |
+| `make grade-final grade-reports grade-picture grade-classes grade-spare-distance grade-check-floorplan grade-equivalence grade-handoff` | the 125 MHz grade: its RTL copy, synthesis at 8.0 ns, the layout with the grade's settings and its spare stage to GDS in build/grade/, timing reports, pictures, path classes at 8.0 ns, the spare distance, the placed floorplan check, equivalence and hand-off views |
+| `make check-gate` | every channel's ADC root gate closed in the bench's idle run (DESIGN_JSON names the RTL; GATE_FAULT a sed fault) |
 | `make handoff` | the hand-off views of every layout in build/handoff/, build/eco/handoff/, build/spare/handoff/ and build/metal/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, the check of the models' port timing, and the LEF, netlist and SPEF against the layout and sign-off (integration notes, section 7) |
 
 Built files go to `build/`, which may be a link to a cache folder. Stamps are written race-free, but two makes in one
@@ -165,7 +204,7 @@ tree that need the same stage both run it over the same files, so build a stage 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the chip, one module per file; `chukar` is the pad ring, `chukar_core` the core |
-| `tb/` | self-checking top-level testbench, eleven runs selected by `+test=NAME` |
+| `tb/` | self-checking top-level testbench, eleven runs selected by `+test=NAME`, and the idle gate checker that make check-gate binds into each channel |
 | `model/`, `tests/model/` | reference model of the data path in Python, and its tests |
 | `constraints/` | SDC by mode (func, shift, bist), split by clock and interface |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, settings by stage |
@@ -173,6 +212,7 @@ tree that need the same stage both run it over the same files, so build a stage 
 | `eco/` | the time base ECO: RTL and bench patches, the added cones, the ECO script, its settings and second fill; in eco/metal/ the revision's RTL and bench patches |
 | `spare/` | the spare stage: its script and settings (group mix and places) |
 | `metal/` | the metal revision: its stage script and settings, make rules and design description |
-| `signoff/` | sign-off configurations of release 1.1, the ECO, the spare layout and the metal revision, locked limits and open items |
+| `grade/` | the 125 MHz grade: make rules, design description, flow settings by stage and spare places; its constraints are in constraints/grade/ |
+| `signoff/` | sign-off configurations of release 1.1, the ECO, the spare layout, the metal revision and the 125 MHz grade, locked limits and open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records, layout pictures and report excerpts |
