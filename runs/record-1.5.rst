@@ -10,7 +10,8 @@ make signoff RECORD=1 ran from a clean clone of commit d285906, with build/ link
 build machine (15 cores, 47 GB of memory, no swap). It rebuilt the layouts of releases 1.1 to 1.4 and the 125 MHz
 grade (specification, section 13), signed the five configurations three at a time, ran the project's checks of each
 layout and built the hand-off views. Every sign-off verdict was SIGNOFF PASS and all 75 steps passed, so the grade is
-signed off. The release bars (make signoff-release) were not run in this session.
+signed off. After it, the release bars of chukar-125 ran on the same build (signoff run signoff/chukar-125.toml
+--release, twelve cores) and gave SIGNOFF PASS; those of the other four configurations were not run again.
 
 1 Verdicts
 ==========
@@ -132,9 +133,15 @@ Throughput (kcps)               3,996                    3,993
 Late flip-flops scanned         no (R53)                 yes
 =============================== ======================== ========================
 
-6 Not run
-=========
+6 Release bars and what was not run
+===================================
 
-The release bars (make signoff-release) were not run beside this record, because five more sign-off runs would not
-have ended within the session. The placed utilization of the grade (54.64%, a CI check) stays listed in
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chukar-125: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The release run of chukar-125 took about 44 minutes, its DRC 2,605 s. make signoff-release, which runs the bars of
+all five configurations, was not run beside this record, because five more sign-off runs would not have ended within
+the session; the bars of releases 1.1 to 1.4 last passed in Run record-1.4. The placed utilization of the grade (54.64%, a CI check) stays listed in
 signoff/pending.

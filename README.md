@@ -23,7 +23,8 @@ is and rebuilds to its sums, as releases 1.1 to 1.3 do.
 Release 1.5 is signed off. In Run record-1.5, make signoff RECORD=1 from a clean checkout of commit d285906, with
 build/ linked to an empty cache folder and no swap, rebuilt the release 1.1 to 1.4 layouts to their sums and the
 grade's layout, and gave SIGNOFF PASS on all five configurations; every one of the project's checks of the five
-layouts passed. The release bars (make signoff-release) were not run on this build. One project check of CI misses
+layouts passed. The release bars of chukar-125 then gave SIGNOFF PASS on the same build; make signoff-release, for
+all five configurations, was not run. One project check of CI misses
 on the grade and is listed in signoff/pending: its placed utilization, 54.64% against 52% within 1.5 points, since the
 fixed die now carries release 1.4's time base and revision logic in the synthesized netlist.
 
@@ -142,8 +143,8 @@ Release 1.5 holds:
   metal and grade RTL and on that mutant, where it must fail.
 
 Open in release 1.5: the placed utilization of the grade, 54.64% against 52% within 1.5 points (signoff/pending);
-no settling-time figure for the scanned synchronizer first stages, whose stitching loads them (R56); the release bars
-(make signoff-release) were not run on the grade; and the items of release 1.4 below stand for release 1.4, while the
+no settling-time figure for the scanned synchronizer first stages, whose stitching loads them (R56); make signoff-release
+was not run for all five configurations (the grade's bars passed alone); and the items of release 1.4 below stand for release 1.4, while the
 grade scans the late flip-flops (R53 closed for the grade).
 
 make signoff runs the five sign-off configurations three at a time, on five cores each and started ten minutes apart,
@@ -158,8 +159,9 @@ ECO design and then of the metal revision with coverage and mutants and the idle
 coverage, mutants and the gate check, and the flow through placement with its checks for the release and for the
 grade, with equivalence and early sign-off, as five groups of three cores side by side. A project check that misses
 and is listed in signoff/pending counts as a listed miss; a check on a bad input passes only when it fails with its
-message. One run from a clean clone of commit d285906 took 14 minutes 22 seconds, with make signoff running beside it
-on the same machine; on an idle machine it has not been timed.
+message. One run from a clean clone of commit d285906 took 14 minutes 22 seconds with make signoff running beside it, and
+one of commit d68a8e8 took 18 minutes 18 seconds with a twelve-core sign-off run beside it; on an idle machine it has
+not been timed.
 Not checked, as in release 1.1: insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow
 and fast corners, ATPG patterns, and equivalence in test mode and of the three-state pads (integration notes, section
 8).
