@@ -158,7 +158,7 @@ endif
 CHECK_SOURCES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
 	design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"])' $(DESIGN_JSON)))
 
-.PHONY: check-bench check-gate check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
+.PHONY: check-bench check-gate check-repair check-floorplan check-gating utilization check-reset-x check-power check-scan-flush check-bist ir-maps congestion-map \
 	clock-trees adc-window ir-scaled
 
 # Every testbench run on the RTL in the four-state simulator
@@ -173,6 +173,13 @@ GATE_FAULT ?=
 check-gate: $(CHECK_SOURCES) $(DESIGN_JSON) scripts/gate_check.sh tb/adc_gate_idle.sv $(GATE_FAULT)
 	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) GATE_DIR=$(CHECK_DIR)/gate GATE_FAULT=$(GATE_FAULT) \
 	    scripts/gate_check.sh
+
+# Settings written while adc_dco is stopped, and short rst_n pulses with
+# one bank overloaded, in a top of their own. REPAIR_UNDO may name a
+# patch that is taken off a copy of the RTL, to see the runs fail.
+check-repair: $(CHECK_SOURCES) $(DESIGN_JSON) scripts/repair_bench.sh tb/repair_tb.sv $(REPAIR_UNDO)
+	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(DESIGN_JSON) REPAIR_DIR=$(CHECK_DIR)/repair REPAIR_UNDO=$(REPAIR_UNDO) \
+	    scripts/repair_bench.sh
 
 # Placed design against the floorplan and scan targets. Only the release
 # layout has a placed database.

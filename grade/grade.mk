@@ -7,7 +7,7 @@ GRADE_SRC      := $(GRADE_DIR)/src
 GRADE_SYNTH    := $(GRADE_DIR)/synth
 GRADE_FLOW     := $(GRADE_DIR)/flow
 GRADE_SPARE    := $(GRADE_DIR)/spare
-GRADE_PATCHES  := $(METAL_PATCHES) $(wildcard grade/rtl.patch)
+GRADE_PATCHES  := $(METAL_PATCHES) eco/repair/rtl.patch
 GRADE_RTL      := $(RTL:%=$(GRADE_SRC)/%)
 GRADE_BENCH    := $(wildcard tb/*.sv)
 GRADE_BENCH    := $(GRADE_BENCH:%=$(GRADE_SRC)/%)
@@ -31,7 +31,7 @@ grade-route: $(GRADE_FLOW)/5_route.odb $(MODES:%=$(GRADE_FLOW)/reports/5_route_%
 grade-final: $(GRADE_SPARE)/6_final.gds $(GRADE_SYNTH)/chukar.v
 
 # ------------------------------------------------------------------
-# RTL of release 1.4, with the grade's own patch last where it has one
+# RTL of release 1.4, then the repair of its settings crossing and assertions
 # ------------------------------------------------------------------
 
 $(GRADE_SRC)/inputs.sum: $(RTL) $(wildcard tb/*.sv) $(GRADE_PATCHES) FORCE
