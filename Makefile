@@ -354,21 +354,13 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/chukar.gds $(HANDOFF_DIR)/chukar.lef $(HANDOFF
                    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/chukar_%.lib) $(HANDOFF_SPEF) \
                    $(MODES:%=$(HANDOFF_DIR)/chukar_%.sdc)
 
-.PHONY: handoff handoff-views eco-handoff check-port-timing check-views
+.PHONY: handoff handoff-views check-port-timing check-views
 
-# Every layout: every view, the timing models' ports against the flat
-# layout, and the LEF, netlist and SPEF against the layout and sign-off
+# Every view, the timing models' ports against the flat layout, and the
+# LEF, netlist and SPEF against the layout and sign-off
 handoff: handoff-views
-ifeq ($(abspath $(HANDOFF_LAYOUT)),$(abspath $(FLOW_DIR)))
-handoff: eco-handoff spare-handoff metal-handoff
-endif
 
 handoff-views: $(HANDOFF_VIEWS) check-port-timing check-views
-
-ECO_HANDOFF_SIGNOFF ?= build/signoff/chukar-eco
-eco-handoff:
-	$(MAKE) handoff-views HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_LAYOUT=$(ECO_FLOW) \
-	    HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF)
 
 # The GDS that sign-off reads: fill, seal ring and bond pads
 $(HANDOFF_DIR)/chukar.gds: $(HANDOFF_LAYOUT)/6_final.gds
@@ -489,12 +481,12 @@ ci:
 
 .PHONY: signoff signoff-release
 
-# Every layout, the release, ECO, spare and metal layouts, from the RTL
-# to GDS, the sign-off command on each configuration and the project's
-# own checks on each layout; outside CI. Only SIGNOFF PASS passes. RECORD=1 has the sign-off
-# command write its figures to runs/signoff.csv, to be committed after a
-# change that moves them. SIGNOFF_OUTPUT=FILE takes a recorded output of
-# the command for every configuration instead of running it.
+# The die from the RTL to GDS, the sign-off command on both grades and
+# the project's own checks of each; outside CI. Only SIGNOFF PASS passes.
+# RECORD=1 has the sign-off command write its figures to runs/signoff.csv,
+# to be committed after a change that moves them. SIGNOFF_OUTPUT=FILE
+# takes a recorded output of the command for every configuration instead
+# of running it.
 RECORD ?= 0
 signoff:
 	SIGNOFF_RECORD=$(RECORD) scripts/signoff.sh
@@ -505,25 +497,7 @@ signoff-release:
 	scripts/signoff.sh release
 
 # ------------------------------------------------------------------
-# ECO
-# ------------------------------------------------------------------
-
-include eco/eco.mk
-
-# ------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------
-
-include spare/spare.mk
-
-# ------------------------------------------------------------------
-# Metal revision
-# ------------------------------------------------------------------
-
-include metal/metal.mk
-
-# ------------------------------------------------------------------
-# 125 MHz grade
+# Die of release 1.6
 # ------------------------------------------------------------------
 
 include grade/grade.mk

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# grade.mk   125 MHz grade of release 1.4, from synthesis to GDS
+# grade.mk   Die of release 1.6, from synthesis to GDS
 # ------------------------------------------------------------------
 
 GRADE_DIR      := build/grade
@@ -7,7 +7,7 @@ GRADE_SRC      := $(GRADE_DIR)/src
 GRADE_SYNTH    := $(GRADE_DIR)/synth
 GRADE_FLOW     := $(GRADE_DIR)/flow
 GRADE_SPARE    := $(GRADE_DIR)/spare
-GRADE_PATCHES  := $(METAL_PATCHES) eco/repair/rtl.patch
+GRADE_PATCHES  := eco/rtl.patch eco/bench.patch eco/metal/rtl.patch eco/metal/bench.patch eco/repair/rtl.patch
 GRADE_RTL      := $(RTL:%=$(GRADE_SRC)/%)
 GRADE_BENCH    := $(wildcard tb/*.sv)
 GRADE_BENCH    := $(GRADE_BENCH:%=$(GRADE_SRC)/%)
@@ -31,7 +31,7 @@ grade-route: $(GRADE_FLOW)/5_route.odb $(MODES:%=$(GRADE_FLOW)/reports/5_route_%
 grade-final: $(GRADE_SPARE)/6_final.gds $(GRADE_SYNTH)/chukar.v
 
 # ------------------------------------------------------------------
-# RTL of release 1.4, then the repair of its settings crossing and assertions
+# RTL of release 1.6: the patches of releases 1.2 and 1.4, then the repair
 # ------------------------------------------------------------------
 
 $(GRADE_SRC)/inputs.sum: $(RTL) $(wildcard tb/*.sv) $(GRADE_PATCHES) FORCE
@@ -170,26 +170,27 @@ grade-check-floorplan: $(GRADE_FLOW)/3_place.odb scripts/floorplan_check.tcl
 	CHECK_DB=$< CHECK_CHAINS=$(GRADE_FLOW)/scan_chains.txt $(GRADE_PNR) scripts/floorplan_check.tcl 2>&1 \
 	    | tee $(GRADE_DIR)/checks/floorplan.log
 
+# Views of the 125 MHz grade unless told otherwise; FLOW_SDC_DIR=constraints
+# with a folder and sign-off output of its own gives the 115 MHz grade's
+GRADE_HANDOFF_DIR     ?= $(GRADE_DIR)/handoff
 GRADE_HANDOFF_SIGNOFF ?= build/signoff/chukar-125
 grade-handoff:
-	FLOW_VARIANT=grade $(MAKE) handoff-views HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_LAYOUT=$(GRADE_SPARE) \
+	FLOW_VARIANT=grade $(MAKE) handoff-views HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_LAYOUT=$(GRADE_SPARE) \
 	    HANDOFF_SIGNOFF=$(GRADE_HANDOFF_SIGNOFF)
 
 # ------------------------------------------------------------------
-# Worst setup by class of path at 8.0 ns: release 1.4's routed layout
-# with extraction, and the grade's placement with ideal clocks
+# Worst setup by class of path at 8.0 ns, on the placement with ideal
+# clocks
 # ------------------------------------------------------------------
 
 .PHONY: grade-classes
 CLASS_TOOL = FLOW_MODE=func CLASS_BELOW=1.0 $(GRADE_PNR) scripts/path_classes.tcl
 
-grade-classes: $(METAL_FLOW)/6_final.odb $(GRADE_FLOW)/3_place.odb scripts/path_classes.tcl
+grade-classes: $(GRADE_FLOW)/3_place.odb scripts/path_classes.tcl
 	@mkdir -p $(GRADE_DIR)/checks
-	FLOW_DB=$(METAL_FLOW)/6_final.odb $(CLASS_TOOL) 2>&1 | tee $(GRADE_DIR)/checks/classes_release.log \
-	    | sed -n '/^Path classes/,$$p' > $(GRADE_DIR)/checks/classes_release.txt
 	FLOW_DB=$(GRADE_FLOW)/3_place.odb CLASS_PLACED=1 $(CLASS_TOOL) 2>&1 | tee $(GRADE_DIR)/checks/classes_place.log \
 	    | sed -n '/^Path classes/,$$p' > $(GRADE_DIR)/checks/classes_place.txt
-	cat $(GRADE_DIR)/checks/classes_release.txt $(GRADE_DIR)/checks/classes_place.txt
+	cat $(GRADE_DIR)/checks/classes_place.txt
 
 # ------------------------------------------------------------------
 # Equivalence: the placed grade's core against its RTL, and the

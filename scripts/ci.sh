@@ -6,10 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Five independent groups run side by side, each at a pinned count of
-# cores: the release design's function, the function of the ECO design and
-# then of the metal revision, the function of the 125 MHz grade, and the
-# flow through placement with its checks for the release and for the
-# grade. Within a group the steps run in order.
+# cores: the die's function at each grade, the repair runs, and the flow
+# through placement with its checks. Within a group the steps run in
+# order.
 CI_CORES=${CI_CORES:-3}
 log_dir=build/ci
 rm -rf "$log_dir"
@@ -70,74 +69,66 @@ only_listed() {
 # Sign-off: a partial run exits 0 when all that it ran passed or is pending
 function_checks=lock,design,bench,coverage,mutants
 
-release_function() {
-  step release model             python3 -m pytest -q -p no:cacheprovider tests/model
-  step release function          signoff run signoff/chukar.toml --only $function_checks -j "$CI_CORES" \
-                                     --out build/signoff/ci-function
-  step release bench-four-state  make check-bench THREADS="$CI_CORES"
+# The die's RTL at 115 MHz and at 125 MHz, each under its grade's
+# configuration
+function_115() {
+  step release model              python3 -m pytest -q -p no:cacheprovider tests/model
+  step release function-115       signoff run signoff/chukar-115.toml --only $function_checks -j "$CI_CORES" \
+                                      --out build/signoff/ci-function-115
+  step release four-state-115     make check-bench DESIGN_JSON=grade/design-115.json CHECK_DIR=build/grade/checks-115 \
+                                      THREADS="$CI_CORES"
 }
 
-# ECO and metal revision: each patched copy of the RTL and bench under its
-# own configuration
-eco_function() {
-  step eco eco-source        make eco-source
-  step eco eco-function      signoff run signoff/chukar-eco.toml --only $function_checks -j "$CI_CORES" \
-                                 --out build/signoff/ci-eco-function
-  step eco eco-four-state    make check-bench DESIGN_JSON=eco/design.json CHECK_DIR=build/eco/checks THREADS="$CI_CORES"
-  step eco metal-source      make metal-source
-  step eco metal-function    signoff run signoff/chukar-metal.toml --only $function_checks -j "$CI_CORES" \
-                                 --out build/signoff/ci-metal-function
-  step eco metal-four-state  make check-bench DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks \
+function_125() {
+  step grade function-125    signoff run signoff/chukar-125.toml --only $function_checks -j "$CI_CORES" \
+                                 --out build/signoff/ci-function-125
+  step grade four-state-125  make check-bench DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
                                  THREADS="$CI_CORES"
-  step eco metal-gate        make check-gate DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks \
+}
+
+# The idle gate check and the repair runs, each also on a fault that it
+# must find: the threshold_seen mutant, and the RTL without the repair
+checks() {
+  step checks gate           make check-gate DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
                                  THREADS="$CI_CORES"
-  step eco metal-gate-mutant fails 'GATE FAIL channel 1:' make check-gate DESIGN_JSON=metal/design.json CHECK_DIR=build/metal/checks/mutant \
-                                 GATE_FAULT=tests/cases/mutant_threshold_seen.sed THREADS="$CI_CORES"
-}
-
-# The grade: release 1.4's RTL with core_clk at 8.0 ns
-grade_function() {
-  step grade grade-function    signoff run signoff/chukar-125.toml --only $function_checks -j "$CI_CORES" \
-                                   --out build/signoff/ci-grade-function
-  step grade grade-four-state  make check-bench DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
-                                   THREADS="$CI_CORES"
-  step grade grade-gate        make check-gate DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
-                                   THREADS="$CI_CORES"
-  step grade grade-gate-mutant fails 'GATE FAIL channel 1:' make check-gate DESIGN_JSON=grade/design.json \
-                                   CHECK_DIR=build/grade/checks/mutant GATE_FAULT=tests/cases/mutant_threshold_seen.sed \
-                                   THREADS="$CI_CORES"
-}
-
-grade_layout() {
-  step grade-layout grade-place             make grade-ci-place THREADS="$CI_CORES"
-  step grade-layout grade-floorplan         make grade-check-floorplan THREADS="$CI_CORES"
-  step grade-layout grade-equivalence       make grade-equivalence THREADS="$CI_CORES"
-  step grade-layout grade-chip-equivalence  make grade-equivalence-top THREADS="$CI_CORES"
-  step grade-layout grade-early             signoff run signoff/chukar-125.toml --early build/grade/flow/3_place.def \
-                                                -j "$CI_CORES" --out build/signoff/ci-grade-early
+  step checks gate-mutant    fails 'GATE FAIL channel 1:' make check-gate DESIGN_JSON=grade/design.json \
+                                 CHECK_DIR=build/grade/checks/mutant GATE_FAULT=tests/cases/mutant_threshold_seen.sed \
+                                 THREADS="$CI_CORES"
+  step checks repair         make check-repair DESIGN_JSON=grade/design.json CHECK_DIR=build/grade/checks \
+                                 THREADS="$CI_CORES"
+  step checks repair-undone  fails 'REPAIR FAIL: settings_stopped reset_pulses' make check-repair DESIGN_JSON=grade/design.json \
+                                 CHECK_DIR=build/grade/checks/undone REPAIR_UNDO=eco/repair/rtl.patch THREADS="$CI_CORES"
 }
 
 layout() {
-  step layout place             make ci-place THREADS="$CI_CORES"
-  step layout floorplan         make check-floorplan THREADS="$CI_CORES"
-  step layout equivalence       make equivalence THREADS="$CI_CORES"
-  step layout chip-equivalence  make equivalence-top THREADS="$CI_CORES"
-  step layout early             signoff run signoff/chukar.toml --early build/flow/3_place.def -j "$CI_CORES" \
-                                    --out build/signoff/ci-early
+  step layout place             make grade-ci-place THREADS="$CI_CORES"
+  step layout grade-floorplan   make grade-check-floorplan THREADS="$CI_CORES"
+  step layout equivalence       make grade-equivalence THREADS="$CI_CORES"
+  step layout chip-equivalence  make grade-equivalence-top THREADS="$CI_CORES"
 }
 
-# Both grade groups read the grade's patched RTL, which is made once
-# before them, since two makes would both write it
+# Both early runs read the placed die, which is made before the groups
+early() {
+  step early early-125        signoff run signoff/chukar-125.toml --early build/grade/flow/3_place.def \
+                                  -j "$CI_CORES" --out build/signoff/ci-early-125
+  step early early-115        signoff run signoff/chukar-115.toml --early build/grade/flow/3_place.def \
+                                  -j "$CI_CORES" --out build/signoff/ci-early-115
+}
+
+# Every group reads the die's patched RTL, and the early group its
+# placement, so both are made before the groups start, since two makes
+# would both write them
 start=$SECONDS
-step grade grade-source make grade-source
-release_function &
-eco_function &
-grade_function &
+step layout grade-source make grade-source
+step layout grade-place make grade-place THREADS="$CI_CORES"
+function_115 &
+function_125 &
+checks &
 layout &
-grade_layout &
+early &
 wait
 
-groups=(release eco grade layout grade-layout)
+groups=(release grade checks layout early)
 passed=0
 failed=0
 missed=0

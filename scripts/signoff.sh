@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# signoff.sh   Sign-off of every layout, the grade's included
+# signoff.sh   Sign-off of the die at both grades
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -66,11 +66,8 @@ finish() {
 
 # Configuration, output folder, step name and layout step of each run
 configurations=(
-  "signoff/chukar.toml        build/signoff/chukar        signoff        layout"
-  "signoff/chukar-eco.toml    build/signoff/chukar-eco    eco-signoff    eco-layout"
-  "signoff/chukar-spare.toml  build/signoff/chukar-spare  spare-signoff  spare-layout"
-  "signoff/chukar-metal.toml  build/signoff/chukar-metal  metal-signoff  metal-layout"
-  "signoff/chukar-125.toml    build/signoff/chukar-125    grade-signoff  grade-layout"
+  "signoff/chukar-115.toml  build/signoff/chukar-115  signoff-115  layout"
+  "signoff/chukar-125.toml  build/signoff/chukar-125  signoff-125  layout"
 )
 
 # Runs side by side, cores of each, and seconds between two starts. Three
@@ -211,18 +208,11 @@ fi
 
 echo $$ > "$log_dir/full.pid"
 
-step layout        make final
-step eco-layout    make eco-final
-needs eco-layout spare-layout  make spare-final
-needs spare-layout metal-layout  make metal-final
-step grade-layout  make grade-final
-
-# The frozen releases 1.1 to 1.4 must come out as signed off: their
-# netlists, scan chains and DEF against the sums of their records
-needs layout same-layout sha256sum --check runs/release-1.1.sha256
-needs eco-layout same-eco-layout sha256sum --check runs/release-1.2.sha256
-needs spare-layout same-spare-layout sha256sum --check runs/release-1.3.sha256
-needs metal-layout same-metal-layout sha256sum --check runs/release-1.4.sha256
+# The release 1.1 layout, whose die, pads and pins the frozen table of
+# each grade compares, against the sums of its record; then the die
+step layout-1.1  make build/flow/6_final.odb
+needs layout-1.1 same-layout-1.1  sha256sum --check runs/release-1.1.sha256
+step layout  make grade-final
 
 # ------------------------------------------------------------------
 # Project checks of each layout, after its sign-off run
@@ -244,52 +234,29 @@ checks() {
   needs $layout ${prefix}adc-window  make adc-window "$@"
 }
 
-# The ECO adds flops on the routed layout, so gating and the reset check
-# take the netlist written from its final database
-eco_checks=(
-  CHECK_DIR=build/eco/checks
-  CHECK_LAYOUT=build/eco/flow
-  CHECK_SYNTHESIS=build/eco/checks/chukar_final.v
-  CHECK_NETLIST=build/eco/checks/chukar_final.v
-  CHECK_SIGNOFF=build/signoff/chukar-eco
-  DESIGN_JSON=eco/design.json
-  "CLOCK_GROUPS=time_base_clk_*_net"
-)
-
-# The spare layout: the same checks, and the distance from every flop
-# to its nearest spare group
-spare_checks=(
-  CHECK_DIR=build/spare/checks
-  CHECK_LAYOUT=build/spare/flow
-  CHECK_SYNTHESIS=build/spare/checks/chukar_final.v
-  CHECK_NETLIST=build/spare/checks/chukar_final.v
-  CHECK_SIGNOFF=build/signoff/chukar-spare
-  DESIGN_JSON=eco/design.json
-  "CLOCK_GROUPS=time_base_clk_*_net"
-)
-
-# The metal layout: the same checks, with the late flip-flops read after
-# reset and their new leaves as the added clock groups; its fill and base
-# layers against release 1.3, and the stage again at other threads
-metal_checks=(
-  CHECK_DIR=build/metal/checks
-  CHECK_LAYOUT=build/metal/flow
-  CHECK_SYNTHESIS=build/metal/checks/chukar_final.v
-  CHECK_NETLIST=build/metal/checks/chukar_final.v
-  CHECK_SIGNOFF=build/signoff/chukar-metal
-  DESIGN_JSON=metal/design.json
-  RESET_X_FLOPS=build/metal/flow/used_cells.txt
-  "CLOCK_GROUPS=metal_adc_leaf_*"
-)
-
-# The grade: its own constraints through the flow variant, its own
-# floorplan as the start, the final netlist with the spare groups, and
-# the distance from every flop to its nearest spare group
-grade_checks=(
+# The die: its flow variant, its own floorplan as the start, the final
+# netlist with the spare groups, and each grade's constraints, bench
+# period and sign-off parasitics
+die_checks=(
   FLOW_VARIANT=grade
-  CHECK_DIR=build/grade/checks
   CHECK_LAYOUT=build/grade/spare
   CHECK_START=build/grade/flow/2_floorplan.odb
+)
+
+checks_115=(
+  "${die_checks[@]}"
+  FLOW_SDC_DIR=constraints
+  CHECK_DIR=build/grade/checks-115
+  CHECK_SYNTHESIS=build/grade/checks-115/chukar_final.v
+  CHECK_NETLIST=build/grade/checks-115/chukar_final.v
+  CHECK_SIGNOFF=build/signoff/chukar-115
+  DESIGN_JSON=grade/design-115.json
+  CLOCK_SDC=constraints/func.sdc
+)
+
+checks_125=(
+  "${die_checks[@]}"
+  CHECK_DIR=build/grade/checks
   CHECK_SYNTHESIS=build/grade/checks/chukar_final.v
   CHECK_NETLIST=build/grade/checks/chukar_final.v
   CHECK_SIGNOFF=build/signoff/chukar-125
@@ -297,34 +264,22 @@ grade_checks=(
   CLOCK_SDC=constraints/grade/func.sdc
 )
 
-# Checks and hand-off views of a layout, against its run's parasitics
+# Checks and hand-off views of each grade, against its run's parasitics;
+# the gate check, the repair runs and the spare distance once, on the
+# faster grade
 layout_checks() {
   case $1 in
-    signoff)
-      checks "" layout build/signoff/chukar/parasitics
-      needs layout ir-maps make ir-maps
-      needs layout handoff make handoff-views
+    signoff-115)
+      checks 115- layout build/signoff/chukar-115/parasitics "${checks_115[@]}"
+      needs layout 115-handoff make grade-handoff FLOW_SDC_DIR=constraints GRADE_HANDOFF_DIR=build/grade/handoff-115 \
+                               GRADE_HANDOFF_SIGNOFF=build/signoff/chukar-115
       ;;
-    eco-signoff)
-      checks eco- eco-layout build/signoff/chukar-eco/parasitics "${eco_checks[@]}"
-      needs eco-layout eco-handoff make eco-handoff
-      ;;
-    spare-signoff)
-      checks spare- spare-layout build/signoff/chukar-spare/parasitics "${spare_checks[@]}"
-      needs spare-layout spare-distance make spare-distance
-      needs spare-layout spare-handoff make spare-handoff
-      ;;
-    metal-signoff)
-      checks metal- metal-layout build/signoff/chukar-metal/parasitics "${metal_checks[@]}"
-      needs metal-layout metal-fill make metal-fill
-      needs metal-layout metal-repeat make metal-repeat
-      needs metal-layout metal-handoff make metal-handoff
-      ;;
-    grade-signoff)
-      checks grade- grade-layout build/signoff/chukar-125/parasitics "${grade_checks[@]}"
-      needs grade-layout grade-gate make check-gate "${grade_checks[@]}"
-      needs grade-layout grade-spare-distance make grade-spare-distance
-      needs grade-layout grade-handoff make grade-handoff
+    signoff-125)
+      checks 125- layout build/signoff/chukar-125/parasitics "${checks_125[@]}"
+      needs layout gate make check-gate "${checks_125[@]}"
+      needs layout repair make check-repair "${checks_125[@]}"
+      needs layout spare-distance make grade-spare-distance
+      needs layout 125-handoff make grade-handoff
       ;;
   esac
 }

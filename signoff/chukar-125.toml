@@ -7,8 +7,8 @@ name     = "chukar-125"
 design   = "grade/design.json"
 patience = 3
 
-# The grade is release 1.4's RTL, synthesized and laid out again for
-# core_clk at 8.0 ns; its spare groups are added on the routed layout
+# The die of release 1.6, laid out for core_clk at 8.0 ns; its spare
+# groups are added on the routed layout
 [files]
 synth = "build/grade/synth/chukar.v"
 def   = "build/grade/spare/6_final.def"
@@ -18,10 +18,11 @@ gds   = "build/grade/spare/6_final.gds"
 # Start
 # ------------------------------------------------------------------
 
-# Same die, pad ring, bond pads and pin order as release 1.4; the core
-# is placed and routed again
+# Same die, pad ring, bond pads and pin order as the layout of release
+# 1.1, which rebuilds to the sums of its record; the core is placed and
+# routed again
 [frozen]
-start = "build/metal/flow/6_final.def"
+start = "build/flow/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------
@@ -179,7 +180,8 @@ from   = ["u_core.gen_channel[*].u_channel.adc_gate_enable", "u_core.gen_channel
           "u_core.gen_channel[*].u_channel.u_pileups.source_gray", "u_core.gen_channel[*].u_channel.u_triggers.source_gray",
           "u_core.gen_channel[*].u_channel.u_real_time.source_gray", "u_core.gen_channel[*].u_channel.u_live_time.source_gray",
           "u_core.u_core_bist.done", "u_core.u_core_bist.fail", "u_core.u_jtag_tap.bist_run", "u_core.u_reg_file.enable",
-          "u_core.u_reg_file.spi_acknowledge_toggle", "u_core.u_spi_slave.request_toggle"]
+          "u_core.u_reg_file.spi_acknowledge_toggle", "u_core.u_spi_slave.request_toggle",
+          "u_core.gen_channel[*].u_channel.shape_seen", "u_core.gen_channel[*].u_channel.threshold_seen"]
 reason = "one-bit levels and toggles, and Gray-coded FIFO pointers and counts, each into a two-flop synchronizer"
 
 # Held words taken when a synchronized toggle or pointer shows them
@@ -215,7 +217,7 @@ from   = ["u_core.gen_channel[*].u_channel.threshold_held", "u_core.gen_channel[
 to     = ["u_core.gen_channel[*].u_channel.adc_threshold", "u_core.gen_channel[*].u_channel.adc_baseline_shift",
           "u_core.gen_channel[*].u_channel.adc_shape_k", "u_core.gen_channel[*].u_channel.adc_shape_m",
           "u_core.gen_channel[*].u_channel.adc_fast_length_minus_one", "u_core.gen_channel[*].u_channel.adc_energy_shift"]
-reason = "settings held in the core domain and loaded in the adc_dco domain when the synchronized write toggle changes"
+reason = "settings loaded in the adc_dco domain when the synchronized write toggle differs from the level loaded last; the core side flips the toggle again only once that level has come back, holds THRESHOLD and bl_shift from the flip until then, and announces a SHAPE write of that time by a further flip, so the last write is loaded with its word settled"
 
 # ------------------------------------------------------------------
 # Structure
