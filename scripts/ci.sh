@@ -51,19 +51,46 @@ step() {
 # A project check that misses its target is listed in signoff/pending
 # under its step's name, with its figure; it then counts as a miss, not
 # a failure, and a listed step that passes fails until its row is gone.
-# Every finding of the step's log ("FAIL what ...") must be named in the
-# row, so that another fault of the same check still fails.
+# Every finding of the step's log ("FAIL what figure ...") must stand in
+# the row as its kind and figure ("what figure"), so that another fault
+# of the same check still fails. A finding that gives its target
+# ("target T") may lie nearer to it than the listed figure, one without
+# a target must give the listed figure itself, and one without a figure
+# must stand in the row whole.
 listed() {
   grep -q "^$1[[:space:]]" signoff/pending 2> /dev/null
 }
 
 only_listed() {
-  local name=$1 row finding
+  local name=$1 row
   row=$(grep "^$name[[:space:]]" signoff/pending)
-  [ -n "$(grep '^FAIL ' "$log_dir/$name.log")" ] || return 1
-  while read -r _ finding _; do
-    [[ " $row " == *" $finding "* ]] || return 1
-  done < <(grep '^FAIL ' "$log_dir/$name.log")
+  grep -q '^FAIL ' "$log_dir/$name.log" || return 1
+  grep '^FAIL ' "$log_dir/$name.log" | python3 -c '
+import re, sys
+
+number = r"-?[0-9]+(?:\.[0-9]+)?"
+row = " ".join(sys.argv[1].split())
+for line in sys.stdin:
+    finding = " ".join(line.split()[1:])
+    first = re.search(r"(?:^| )(" + number + r")(\S*)", finding)
+    if first is None:
+        if finding not in row:
+            sys.exit(1)
+        continue
+    kind = finding[:first.start(1)].strip()
+    figure = float(first.group(1))
+    unit = re.escape(first.group(2).rstrip(",;"))
+    listed = re.search(r"(?:^| )" + re.escape(kind) + " (" + number + ")" + unit + r"(?:[ ,;:]|$)", row)
+    if not kind or listed is None:
+        sys.exit(1)
+    figure_listed = float(listed.group(1))
+    target = re.search(r"\btarget (" + number + ")", finding[first.end():])
+    if target is None:
+        if figure != figure_listed:
+            sys.exit(1)
+    elif abs(figure - float(target.group(1))) > abs(figure_listed - float(target.group(1))):
+        sys.exit(1)
+' "$row"
 }
 
 # Sign-off: a partial run exits 0 when all that it ran passed or is pending
