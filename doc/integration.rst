@@ -204,7 +204,8 @@ checked.
 3.1 Power-up and reset
 ----------------------
 
-rst_n is asserted asynchronously, so its low time needs only to cover the supply ramp. The sequence is as follows:
+rst_n is asserted asynchronously, so its low time needs only to cover the supply ramp and at least 10 ns. The sequence
+is as follows:
 
 1. Apply VDD and IOVDD with rst_n low, spi_cs_n high, test_mode low and jtag_trst_n low.
 2. Start core_clk and adc_dco. They may also start after rst_n rises, because each domain leaves reset two edges of
@@ -217,8 +218,7 @@ rst_n is asserted asynchronously, so its low time needs only to cover the supply
    in use and raise acq_gate.
 
 If rst_n is pulsed during an SPI frame, the rest of that frame is ignored and the host must raise spi_cs_n before the
-next frame. A frame that starts while the core is still in reset is ignored to its end (interface datasheet, section
-6.2).
+next frame. The frames that a reset makes the chip ignore are given in the interface datasheet, section 6.2.
 
 jtag_trst_n must be held low on boards that do not use JTAG. A floating TAP could otherwise load MBIST_CTRL with 1,
 which stops acquisition and overwrites the spectrum.
@@ -249,9 +249,9 @@ The clocks must meet the rules below.
 * core_clk runs at 115 MHz whenever the chip is used, because the register file, the SPI handshake and the whole back
   end depend on it. The 125 MHz grade (release 1.5, section 6.4) takes core_clk at up to 125 MHz. In scan shift it
   runs at 25 MHz and clocks every scanned flip-flop (section 6.3).
-* adc_dco comes from the ADC at 50 MHz and carries data on both edges. It must run for acquisition, for a channel to
-  leave reset and for memory BIST, whose delay-line engines run on it. With adc_dco stopped, engines 0 to 3 never
-  report done.
+* adc_dco comes from the ADC at 50 MHz and carries data on both edges. It must run for acquisition and for 1 us after
+  acquisition stops, for a channel to leave reset and for memory BIST, whose delay-line engines run on it. With adc_dco
+  stopped, engines 0 to 3 never report done.
 * spi_sck runs only during frames, idles low (mode 0) and must not exceed 25 MHz with a duty cycle of 50%.
 * jtag_tck must not exceed 20 MHz. The TAP changes jtag_tdo on the falling edge, and the probe samples it on the
   next rising edge.

@@ -122,10 +122,12 @@ the baseline accumulator Q in 38 bits, both signed, and neither can overflow.
 3.2 Trigger, pile-up and energy
 -------------------------------
 
-A trigger occurs at sample n when f[n] > T and f[n-1] <= T, where T is the channel's threshold, and n >= 2k+m.
-Each trigger is counted. A trigger is rejected when any other trigger lies less than k+m samples from it, and
-PILEUPS counts each rejected trigger once (a chain of three gives 3). A restart discards the triggers whose k+m
-window has not closed, and they give no event. A trigger at n_t that is not rejected gives one event, whose energy is
+A trigger occurs at sample n when f[n] > T and f[n-1] <= T, where T is the channel's threshold, and n >= 2k+m. Each
+trigger is counted. A trigger is rejected when any other trigger lies less than k+m samples from it, and PILEUPS
+counts each rejected trigger once (a chain of three gives 3). PILEUPS counts the first trigger of a chain one
+adc_dco period after the second trigger's decision, and every later trigger at its own decision. A restart discards
+the triggers whose k+m window has not closed, and they give no event. A trigger at n_t that is not rejected gives
+one event, whose energy is
 
     E = clamp((s[n_e] - B[n_e]) >> energy_shift, 0, 65535),  n_e = n_t + k - 1 + floor(m / 2)
 
@@ -137,7 +139,7 @@ samples after n_t. When the FIFO is full the event is lost and counted.
 
 The baseline follows s between pulses: B[n] = floor(Q[n] / 2^bl_shift), with Q[n] = Q[n-1] + s[n] - B[n-1] when the
 sample is quiet, else Q[n] = Q[n-1]. Sample n is quiet when n >= 2k+m and no trigger occurred at samples
-n-2k-m+1 to n. Q is 0 at a restart.
+n-2k-m+1 to n. Q and B are 0 at a restart.
 
 The channel restarts, with n = 0 at its next sample, when acquisition starts (the channel becomes enabled while
 acq_gate is high, or acq_gate rises while it is enabled), when its soft reset ends, when rst_n is released, when
@@ -203,9 +205,9 @@ Both registers wrap after 2^32 samples, which is 85.9 s at 50 MHz, so a host tha
 shorter intervals and adds the differences modulo 2^32. A read returns the count held in the core domain in the core
 cycle in which the register file decodes the read. A decided sample reaches that count 4 to 6 core cycles after its
 decision, and the channel's gates stay open until the last sample of a run is counted (specification, section 5), so
-final values are read once acquisition has stopped and 1 us has passed. After rst_n both registers read 0, and a frame that starts while the core is in
-reset is ignored (section 6.2). CMD.clear_counters, a soft reset and a read that meets either of them act as
-section 9 gives.
+final values are read once acquisition has stopped and 1 us has passed. After rst_n both registers read 0, and
+section 6.2 gives the frames that a reset makes the chip ignore. CMD.clear_counters, a soft reset and a read that
+meets either of them act as section 9 gives.
 
 The input rate of a channel follows from its counts. With Poisson arrivals at r per sample, each settled sample
 that holds an arrival giving one trigger, a settled sample holds a trigger with probability 1 - e^(-r). It is live
@@ -246,7 +248,8 @@ so that lane 0 gives 1, 2, 4, ..., 64, 129, 258, 516, 9 and so on. It shifts onc
 out-of-range events included (u is the register's value before the shift). u is never 0, so over the 1,023 values
 of a period, bin + 1 is chosen exactly r - 1 times for r >= 1. N_LANES is 4 or 2. At 4, lane l serves channel l.
 At 2, lane l offers its pop to channel 2l in even core cycles counted from reset and to channel 2l+1 in odd ones,
-and a cycle whose channel is empty stays unused. An event with bin outside 0 to 2,047 is counted as out of range and
+and a cycle whose channel is empty stays unused. While the lane stalls, the split of its pops between its two
+channels is free. An event with bin outside 0 to 2,047 is counted as out of range and
 dropped, and enters neither the spectrum nor the histogram.
 
 4.2 Sum spectrum
@@ -286,7 +289,7 @@ When either fails, G and O are kept and STATUS.fit_failed[c] is set. FIT_DONE co
 channel, passed or failed. The fitter polls the enabled channels round robin and serves the next one that has
 reached FIT_COUNT, so that a channel without events never blocks the others. A host
 write to GAIN or OFFSET in the cycle in which the fitter updates it takes effect, and that update of the fitter is
-dropped.
+dropped. An update adds its step to GAIN and OFFSET as they stand in the cycle of the update.
 
 6 SPI
 =====
@@ -304,22 +307,22 @@ Field        Content
 command      8 bits, 0x02 for write and 0x03 for read. Any other value makes the rest of the frame ignored.
 address      16 bits: word address of the first word
 dummy        8 bits in read frames only, with spi_miso at 0
-data         32-bit words at address, address + 1 and so on
+data         32-bit words at address, address + 1 and so on, wrapping from 0xFFFF to 0x0000
 ============ ============================================================================================
 
 spi_miso carries bit 31 of the first read word from the 32nd rising edge of the frame, so that the host samples it
 at the 33rd. spi_miso is 0 outside read data. A write takes effect within 20 core cycles after the rising edge that
-samples its bit 0. A word cut short by the rise of spi_cs_n is not written. Reading at an unmapped address returns 0,
+samples its bit 0. A channel's SHAPE, THRESHOLD and BASELINE written while its adc_dco is stopped take effect when it
+runs again. A word cut short by the rise of spi_cs_n is not written. Reading at an unmapped address returns 0,
 and writing there has no effect.
 
 6.2 Resets and the SPI port
 ---------------------------
 
 The framing logic is held in reset while spi_cs_n is high. rst_n low ends any frame in progress. The rest of that
-frame is ignored, and the next frame is decoded normally. A frame whose first rising SCK edge comes while rst_n is
-low is ignored to its end. A frame that
-starts while the core domain is in reset is ignored for its whole length, so its writes are discarded and its reads
-return 0.
+frame is ignored, and the next frame is decoded normally. A frame whose first rising SCK edge comes while the core
+domain is in reset, until two core_clk edges after rst_n rises, is ignored for its whole length, so its writes are
+discarded and its reads return 0.
 
 7 Register map
 ==============
@@ -438,6 +441,8 @@ Clear against acquisition                     CMD.clear_spectrum clears the sum 
                                               STATUS.clear_busy stays 1 until both are done. Events that
                                               arrive meanwhile wait in the FIFOs and are counted after the clear.
                                               A FIFO that fills meanwhile loses further events as section 3.2 says.
+                                              A clear requested while STATUS.clear_busy is 1 is refused or runs
+                                              again; which of the two is free.
 SPI readout during a clear                    Reads of the sum spectrum and histograms while STATUS.clear_busy is 1
                                               return 0 and take no slot.
 Fitter against histogram updates              While the fitter holds a histogram its events skip it (SKIPPED).
@@ -460,7 +465,8 @@ Counter clear against acquisition             CMD.clear_counters clears REAL_TIM
                                               counted after the clear is decided between 6 core cycles before and
                                               20 core cycles after the rising edge of spi_sck that samples bit 0 of
                                               the CMD word, so a sample decided before the clear can still be
-                                              counted after it. The span of a trigger decided before the clear
+                                              counted after it. For OVER_RANGE, the first sample counted is taken
+                                              in that window. The span of a trigger decided before the clear
                                               keeps its samples dead after it. The first sample counted can be
                                               found from REAL_TIME read after acquisition stops, which then sets
                                               LIVE_TIME and TRIGGERS. Each count crosses through synchronizers of

@@ -280,8 +280,8 @@ spi_cs_n, because SCK does not run between frames, and a synchronizer on it woul
 Two spi_sck flip-flops keep a frame that rst_n cuts from being decoded from its middle. frame_started is set by the
 first rising edge of a frame and cleared while spi_cs_n is high. frame_cut is set while rst_n is low and cleared by
 the first rising edge of the next frame, the edge at which frame_started is still 0. While both are set, the rest of
-the frame is ignored. A frame whose first edge follows the release of rst_n is decoded as usual (interface datasheet,
-section 6.2), also when rst_n rose while spi_cs_n was already high. Both flags are flip-flops rather than a latch, so
+the frame is ignored. The frames that the chip decodes around a reset are those of the interface datasheet, section
+6.2, also when rst_n rose while spi_cs_n was already high. Both flags are flip-flops rather than a latch, so
 that they are timed against SCK like the rest of the framing logic.
 
 5 Clock gating
