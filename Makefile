@@ -356,9 +356,10 @@ HANDOFF_VIEWS   := $(HANDOFF_DIR)/chukar.gds $(HANDOFF_DIR)/chukar.lef $(HANDOFF
 
 .PHONY: handoff handoff-views check-port-timing check-views
 
-# Every view, the timing models' ports against the flat layout, and the
-# LEF, netlist and SPEF against the layout and sign-off
-handoff: handoff-views
+# Every view of the die at both grades, the timing models' ports against
+# the flat layout, and the LEF, netlist and SPEF against the layout and
+# sign-off
+handoff: grade-handoff grade-handoff-115
 
 handoff-views: $(HANDOFF_VIEWS) check-port-timing check-views
 

@@ -20,7 +20,7 @@ GRADE_ROUTE     = FLOW_VARIANT=grade $(ROUTE)
 grade_settings = $(wildcard $(1:%=grade/flow/settings/%.tcl))
 
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-spare \
-	grade-reports grade-picture grade-ci-place grade-check-floorplan grade-equivalence grade-handoff
+	grade-reports grade-picture grade-ci-place grade-check-floorplan grade-equivalence grade-handoff grade-handoff-115
 
 grade-source: $(GRADE_SRC)/applied
 grade-synth: $(GRADE_SYNTH)/chukar.v
@@ -170,13 +170,17 @@ grade-check-floorplan: $(GRADE_FLOW)/3_place.odb scripts/floorplan_check.tcl
 	CHECK_DB=$< CHECK_CHAINS=$(GRADE_FLOW)/scan_chains.txt $(GRADE_PNR) scripts/floorplan_check.tcl 2>&1 \
 	    | tee $(GRADE_DIR)/checks/floorplan.log
 
-# Views of the 125 MHz grade unless told otherwise; FLOW_SDC_DIR=constraints
-# with a folder and sign-off output of its own gives the 115 MHz grade's
-GRADE_HANDOFF_DIR     ?= $(GRADE_DIR)/handoff
+# Views of the 125 MHz grade, and of the 115 MHz grade with the release's
+# own constraints
 GRADE_HANDOFF_SIGNOFF ?= build/signoff/chukar-125
 grade-handoff:
-	FLOW_VARIANT=grade $(MAKE) handoff-views HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_LAYOUT=$(GRADE_SPARE) \
+	FLOW_VARIANT=grade $(MAKE) handoff-views HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_LAYOUT=$(GRADE_SPARE) \
 	    HANDOFF_SIGNOFF=$(GRADE_HANDOFF_SIGNOFF)
+
+GRADE_HANDOFF_115_SIGNOFF ?= build/signoff/chukar-115
+grade-handoff-115:
+	FLOW_VARIANT=grade FLOW_SDC_DIR=constraints $(MAKE) handoff-views HANDOFF_DIR=$(GRADE_DIR)/handoff-115 \
+	    HANDOFF_LAYOUT=$(GRADE_SPARE) HANDOFF_SIGNOFF=$(GRADE_HANDOFF_115_SIGNOFF)
 
 # ------------------------------------------------------------------
 # Worst setup by class of path at 8.0 ns, on the placement with ideal

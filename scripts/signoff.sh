@@ -271,8 +271,7 @@ layout_checks() {
   case $1 in
     signoff-115)
       checks 115- layout build/signoff/chukar-115/parasitics "${checks_115[@]}"
-      needs layout 115-handoff make grade-handoff FLOW_SDC_DIR=constraints GRADE_HANDOFF_DIR=build/grade/handoff-115 \
-                               GRADE_HANDOFF_SIGNOFF=build/signoff/chukar-115
+      needs layout 115-handoff make grade-handoff-115
       ;;
     signoff-125)
       checks 125- layout build/signoff/chukar-125/parasitics "${checks_125[@]}"
