@@ -91,8 +91,8 @@ $(ECO_FLOW)/6_merged.gds: $(ECO_FLOW)/6_final.odb flow/gds.py
 
 # A second, denser metal fill in the windows that the ECO's routes left
 # short of the kit's minimum coverage
-$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_merged.gds eco/flow/fill.py
-	$(GDS_MERGE) -r eco/flow/fill.py -rd input_file=$< -rd output=$@ 2>&1 | tee $(ECO_FLOW)/logs/6_final_fill.log
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_merged.gds flow/fill.py
+	$(GDS_MERGE) -r flow/fill.py -rd input_file=$< -rd output=$@ 2>&1 | tee $(ECO_FLOW)/logs/6_final_fill.log
 
 # Timing of the ECO layout by mode, as the flow reports its own
 $(ECO_FLOW)/reports/6_final_%.rpt: $(ECO_FLOW)/6_final.odb flow/report.tcl flow/parasitics.tcl flow/settings/route.tcl

@@ -123,8 +123,13 @@ $(GRADE_SPARE)/6_final.odb: $(GRADE_SPARE)/spare.sum
 $(GRADE_SPARE)/6_final.def $(GRADE_SPARE)/scan_chains.txt: $(GRADE_SPARE)/6_final.odb
 	@test -f $@
 
-$(GRADE_SPARE)/6_final.gds: $(GRADE_SPARE)/6_final.def flow/gds.py
+$(GRADE_SPARE)/6_merged.gds: $(GRADE_SPARE)/6_final.def flow/gds.py
 	$(GDS_MERGE) -r flow/gds.py -rd def_file=$< -rd output=$@ 2>&1 | tee $(GRADE_SPARE)/logs/6_final_gds.log
+
+# A second, denser Metal2 fill in the windows that the first left short
+# of the kit's minimum coverage
+$(GRADE_SPARE)/6_final.gds: $(GRADE_SPARE)/6_merged.gds flow/fill.py
+	$(GDS_MERGE) -r flow/fill.py -rd input_file=$< -rd output=$@ 2>&1 | tee $(GRADE_SPARE)/logs/6_final_fill.log
 
 # ------------------------------------------------------------------
 # Reports and pictures

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# fill.py   Metal fill where the ECO left a window short
+# fill.py   Second metal fill where a window is short
 # ------------------------------------------------------------------
 
 import time
@@ -13,9 +13,10 @@ def note(text):
     print(f"FILL: {text} ({time.time() - started:.0f} s)", flush=True)
 
 
-# Layers that the ECO's routes took below the kit's minimum coverage in
-# one window: the fill beside each new wire lost more than the wire put
-# in (Metal2 at the register file, 25.14% before the ECO, 24.74% after)
+# Metal2 can end below the kit's minimum coverage of 25% in one window
+# of 800 um, where the first fill's squares do not fit between the
+# routes: at the register file after the time base ECO of release 1.2,
+# and at (2000, 800) um on the die of release 1.6
 layers = {"metal2": 10}
 window = 800.0
 step = 200.0
