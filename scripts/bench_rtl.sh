@@ -20,6 +20,8 @@ design() {
 }
 bench=$(design '"\n".join(design["bench"]["files"])') || { echo "BENCH FAIL: no bench files in $design_json"; exit 1; }
 runs=$(design '" ".join(a.split("=", 1)[1] for a in design["bench"]["plusargs"] if a.startswith("+test="))')
+period=$(design 'next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk")') ||
+  { echo "BENCH FAIL: no core_clk period in $design_json"; exit 1; }
 if [ -z "$runs" ]; then
   echo "BENCH FAIL: no runs in $design_json"
   exit 1
@@ -54,13 +56,15 @@ fi
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 } > "$out/bench.f"
 
-# A run passes on exit status 0, its BENCH PASS line and the line of the
-# clock periods, which the bench prints once it has checked them. The
+# Each run takes core_clk at the period of the design description. A run
+# passes on exit status 0, its BENCH PASS line and the line of the clock
+# periods, which the bench prints once it has checked them. The
 # simulator exits 1 on a failed assertion but 0 on BENCH FAIL.
 failed=""
 for run in $runs; do
   status=0
-  timeout 1800 $SIMULATE -f "$out/bench.f" -top chukar_tb +test=$run > "$out/$run.log" 2>&1 || status=$?
+  timeout 1800 $SIMULATE -f "$out/bench.f" -top chukar_tb +test=$run +period_ns=$period > "$out/$run.log" 2>&1 \
+    || status=$?
   verdict=$(grep '^BENCH \(PASS\|FAIL\)' "$out/$run.log" | tail -n 1)
   periods=$(grep '^clock periods:' "$out/$run.log" | tail -n 1)
   if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || [ -z "$periods" ]; then

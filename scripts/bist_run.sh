@@ -39,8 +39,11 @@ test -f "$netlist" || { echo "BIST FAIL: no netlist $netlist"; exit 1; }
 
 # The bench's BIST run: every engine done, none failed, and BENCH PASS.
 # The probe adds one line for each macro port with its BIST accesses.
+# core_clk runs at the period of the design description
+period=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk"))' \
+  "$design_json") || { echo "BIST FAIL: no core_clk period in $design_json"; exit 1; }
 status=0
-timeout 1800 $SIMULATE -f "$out/bist.f" -top chukar_tb +test=bist > "$out/bist.log" 2>&1 || status=$?
+timeout 1800 $SIMULATE -f "$out/bist.f" -top chukar_tb +test=bist +period_ns=$period > "$out/bist.log" 2>&1 || status=$?
 grep '^bist:\|^BENCH' "$out/bist.log" || true
 if [ $status -ne 0 ] || ! grep -q '^bist: done 0b11111 fail 0b00000' "$out/bist.log" \
     || [ "$(grep '^BENCH \(PASS\|FAIL\)' "$out/bist.log" | tail -1)" != "BENCH PASS" ]; then

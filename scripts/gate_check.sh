@@ -22,6 +22,8 @@ design() {
 }
 rtl=$(design '"\n".join(design["files"])') || { echo "GATE FAIL: no RTL files in $design_json"; exit 1; }
 bench=$(design '"\n".join(design["bench"]["files"])') || { echo "GATE FAIL: no bench files in $design_json"; exit 1; }
+period=$(design 'next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk")') ||
+  { echo "GATE FAIL: no core_clk period in $design_json"; exit 1; }
 
 # Faulted copy of one RTL file
 if [ -n "${GATE_FAULT:-}" ]; then
@@ -62,7 +64,8 @@ run=idle
 min_idle=4096
 status=0
 start=$SECONDS
-timeout 1800 $SIMULATE -f "$out/gate.f" -top chukar_tb +test=$run > "$out/$run.log" 2>&1 || status=$?
+timeout 1800 $SIMULATE -f "$out/gate.f" -top chukar_tb +test=$run +period_ns=$period > "$out/$run.log" 2>&1 \
+  || status=$?
 verdict=$(grep '^BENCH \(PASS\|FAIL\)' "$out/$run.log" | tail -n 1)
 grep '^GATE channel' "$out/$run.log"
 echo "$run: exit $status, ${verdict:-no verdict}, $((SECONDS - start)) s"

@@ -113,9 +113,18 @@ def window(name, text, log):
     return int(figures["window_start_ns"]), int(figures["window_end_ns"])
 
 
+def core_period(path):
+    """core_clk period of the design description, at which the bench runs."""
+    try:
+        return next(clock["period_ns"] for clock in json.loads(path.read_text())["clocks"] if clock["port"] == "core_clk")
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        fail(f"no core_clk period in {path}: {error}")
+
+
 def bench_run(name, extra, log):
-    """One run of the bench: it must pass, and gives its window."""
-    return window(name, run([str(simulator), f"+test={name}"] + extra, log, timeout=7200), log)
+    """One run of the bench at the design's core_clk period: it must pass, and gives its window."""
+    period = core_period(arguments.design)
+    return window(name, run([str(simulator), f"+test={name}", f"+period_ns={period}"] + extra, log, timeout=7200), log)
 
 
 def reused(name):

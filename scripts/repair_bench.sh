@@ -7,13 +7,13 @@ set -uo pipefail
 # SIMULATE is the simulator's command line, which takes an option file
 # (-f), a top (-top) and plusargs. DESIGN_JSON names the design
 # description whose RTL and bench are run. REPAIR_PERIOD sets core_clk
-# in ns, and REPAIR_RUNS may name a subset of the runs. REPAIR_UNDO, a
+# in ns (by default the design description's), and REPAIR_RUNS may name
+# a subset of the runs. REPAIR_UNDO, a
 # patch, is taken back from copies of the RTL files that it names, so
 # that the runs are seen to fail on the RTL without it.
 : "${SIMULATE:?no simulator command line}"
 out=${REPAIR_DIR:-build/checks/repair}
 design_json=${DESIGN_JSON:-design.json}
-period=${REPAIR_PERIOD:-8.0}
 bench_top=tb/repair_tb.sv
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$out"
@@ -29,6 +29,8 @@ design() {
 }
 rtl=$(design '"\n".join(design["files"])') || { echo "REPAIR FAIL: no RTL files in $design_json"; exit 1; }
 bench=$(design '"\n".join(design["bench"]["files"])') || { echo "REPAIR FAIL: no bench files in $design_json"; exit 1; }
+period=${REPAIR_PERIOD:-$(design 'next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk")')} ||
+  { echo "REPAIR FAIL: no core_clk period in $design_json"; exit 1; }
 for file in $rtl $bench; do
   if [ ! -f "$file" ]; then
     echo "REPAIR FAIL: $file of $design_json missing"
