@@ -21,7 +21,9 @@ section 12) by a reviewer who had no part in it and read the requirements, secti
 3.3, and worked its cases on the RTL and the release 1.3 netlist before the metal stage was written. Rows R54 to R59
 come from a review of the 125 MHz grade (specification, section 13) by a reviewer who had no part in it and read the
 requirements, the specification and the interface datasheet, and checked its figures against the grade's reports. That
-review came after the grade's first layout build (Run grade-first), which took minutes, and not before it. Every row
+review came after the grade's first layout build (Run grade-first), which took minutes, and not before it. Rows R60
+and R61 are faults of the RTL of every release up to 1.5, found by directed trials on release 1.4's RTL after
+release 1.5 and repaired in release 1.6 (specification, section 14). Every row
 except R20, R53 and R56 is covered by the bench run (named by its +test argument, or by its part of a combined argument), model
 test, assertion or sign-off check in its last column. For rows R31 to R46 these are checks of release 1.3, which Run
 record-1.3 ran from a clean checkout, and of the metal revision of section 12, the first fix made through the spares,
@@ -391,4 +393,19 @@ which closes rows R34, R35, R39 to R43 and R45. Rows R44 (unused spare flip-flop
 |     | power by 8.7%, while data activity       |          | and one channel at most 36.7% of full    | layout in make signoff         |
 |     | follows the event rate, so both power    |          | load.                                    |                                |
 |     | ratios rise.                             |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R60 | Channel settings written while adc_dco   | high     | The level loaded last returns through a  | make check-repair, run         |
+|     | is stopped were lost in pairs: the core  |          | synchronizer, and a toggle flips again   | settings_stopped (fails        |
+|     | side flipped the SHAPE or threshold      |          | only once it has come back; a write made | without the repair)            |
+|     | toggle on each write with no             |          | meanwhile is announced then              |                                |
+|     | acknowledge, so two writes brought it    |          | (specification, sections 8.4 and 14).    |                                |
+|     | back to the level last loaded and the    |          |                                          |                                |
+|     | channel kept its old values, while the   |          |                                          |                                |
+|     | registers read back the new ones.        |          |                                          |                                |
++-----+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R61 | Five assertions of the lanes, banks,     | low      | Each assertion's antecedent asks that    | make check-repair, run         |
+|     | histograms and sum spectrum read up to   |          | the core reset was high at every cycle   | reset_pulses (fails without    |
+|     | six cycles back with $past, so after an  |          | that it reads back.                      | the repair)                    |
+|     | rst_n pulse of 10 to 20 ns pop_to_queue  |          |                                          |                                |
+|     | failed on a pop from before the reset.   |          |                                          |                                |
 +-----+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -247,7 +247,7 @@ datasheet, section 5).
 The clocks must meet the rules below.
 
 * core_clk runs at 115 MHz whenever the chip is used, because the register file, the SPI handshake and the whole back
-  end depend on it. The 125 MHz grade (release 1.5, section 6.4) takes core_clk at up to 125 MHz. In scan shift it
+  end depend on it. The 125 MHz grade (section 6.4) takes core_clk at up to 125 MHz. In scan shift it
   runs at 25 MHz and clocks every scanned flip-flop (section 6.3).
 * adc_dco comes from the ADC at 50 MHz and carries data on both edges. It must run for acquisition and for 1 us after
   acquisition stops, for a channel to leave reset and for memory BIST, whose delay-line engines run on it. With adc_dco
@@ -424,13 +424,13 @@ Step Action                     Register (bits) TCK TMS, first to last    TDI in
 9    Write 0, BIST ends         MBIST_CTRL (1)  6   as step 4             0            1
 ==== ========================== =============== === ===================== ============ ===================
 
-Step 2 reads 0x2C4D0001 on release 1.4 and 0x1C4D0001 on release 1.3 and earlier. BIST starts at the last TCK edge of
-step 4, which leaves Update-DR, and STATUS.bist_active then reads 1. While it runs, events that leave the FIFOs are
-dropped and counted in EVENTS_DROPPED, and reads of the spectrum and histograms return 0. The status of step 7 holds
-done of engines 0 to 4 in its first five bits and fail of engines 0 to 4 in the next five, so a passing chip gives
-five ones and then five zeros (MBIST_STAT = 0x01F). Step 7 may be repeated until all five done bits are 1, and the
-status holds until step 9. Step 9 ends BIST, as a TAP reset does. CMD.clear_spectrum must then be written before the
-next acquisition, because BIST leaves the spectrum and histogram macros with undefined contents.
+Step 2 reads 0x2C4D0001 on releases 1.4 to 1.6 and 0x1C4D0001 on release 1.3 and earlier. BIST starts at the last TCK
+edge of step 4, which leaves Update-DR, and STATUS.bist_active then reads 1. While it runs, events that leave the
+FIFOs are dropped and counted in EVENTS_DROPPED, and reads of the spectrum and histograms return 0. The status of step
+7 holds done of engines 0 to 4 in its first five bits and fail of engines 0 to 4 in the next five, so a passing chip
+gives five ones and then five zeros (MBIST_STAT = 0x01F). Step 7 may be repeated until all five done bits are 1, and
+the status holds until step 9. Step 9 ends BIST, as a TAP reset does. CMD.clear_spectrum must then be written before
+the next acquisition, because BIST leaves the spectrum and histogram macros with undefined contents.
 
 The accesses that each macro saw in the BIST run (make check-bist) on the final netlist of Run signoff-ports are
 given below. The run read done 0b11111 and fail 0b00000 at its eighth poll, with polls 5 us apart.
@@ -525,15 +525,18 @@ on each of chains 0 to 3, 201 on chains 4 to 6 and 200 on chain 7, and no mismat
 the same run. The simulation is functional, without delays. No capture cycle
 and no ATPG pattern has been simulated.
 
-6.4 The 125 MHz grade
----------------------
+6.4 Grades and releases
+-----------------------
 
-Release 1.5 is a speed grade of release 1.4 for core_clk at up to 125 MHz. Its function, registers, pinout, package,
-bond pads and die are those of release 1.4, and it reads the same ID (0x43484B02) and IDCODE (0x2C4D0001), so neither
-the host nor a tester can tell the grades apart. The grade is told apart by its package marking only. It was laid out
-again from synthesis, so its scan chains differ from release 1.4's in length and order, and a scan program must be
-chosen by the package marking. The grade's chains, from its final layout (build/grade/spare/scan_chains.txt), are
-listed below.
+Release 1.6 is one die sold in two grades: core_clk at up to 115 MHz, as releases 1.1 to 1.4, and at up to 125 MHz,
+as release 1.5. Its function, registers, pinout, package, bond pads and die are those of release 1.4, and it reads the
+same ID (0x43484B02) and IDCODE (0x2C4D0001) as releases 1.4 and 1.5, so neither the host nor a tester can tell
+these parts apart. The package marking names the release and the grade. Release 1.6 takes every channel setting
+written while adc_dco is stopped (interface datasheet, section 6.1). Releases 1.1 to 1.5 can lose such writes in
+pairs, so a host that may meet them writes SHAPE, THRESHOLD and BASELINE while adc_dco runs. The die was laid out
+again from synthesis, so its scan chains differ from those of releases 1.4 and 1.5 in length and order, and a scan
+program must be chosen by the package marking. Both grades of release 1.6 have the chains below, from the final
+layout (build/grade/spare/scan_chains.txt).
 
 ===== ================ ================== ===== ============ ================= ============
 Chain scan_in          scan_out           Flops Lockup latch Head              Shift length
@@ -542,24 +545,26 @@ Chain scan_in          scan_out           Flops Lockup latch Head              S
 1     adc_data_in[1]   adc_data_io[1]     734   --           adc_dco, falling  734
 2     adc_data_in[2]   adc_data_io[2]     734   --           adc_dco, falling  734
 3     adc_data_in[3]   adc_data_io[3]     734   --           adc_dco, falling  734
-4     adc_data_in[4]   adc_data_io[4]     1,244 --           core_clk, rising  1,244
-5     adc_data_in[5]   adc_data_io[5]     1,244 --           core_clk, rising  1,244
-6     adc_data_in[6]   adc_data_io[6]     1,244 1            spi_sck, rising   1,244
-7     adc_data_in[7]   adc_data_io[7]     1,245 1            spi_sck, rising   1,245
+4     adc_data_in[4]   adc_data_io[4]     1,249 --           core_clk, rising  1,249
+5     adc_data_in[5]   adc_data_io[5]     1,249 1            spi_sck, rising   1,249
+6     adc_data_in[6]   adc_data_io[6]     1,249 1            spi_sck, rising   1,249
+7     adc_data_in[7]   adc_data_io[7]     1,250 1            spi_sck, rising   1,250
 ===== ================ ================== ===== ============ ================= ============
 
-The chains hold 7,913 flip-flops, the eight late flip-flops of release 1.4 among them (specification, section 13.5),
-and a full load takes 1,245 shift cycles (49.80 us). The 148 spi_sck flip-flops lead chains 6 (32) and 7 (116). Scan
-shift, the tester timing of section 6.3, memory BIST and every other pin budget are those of release 1.4. At 125 MHz
-engine 4 of the memory BIST takes 41.0 us, within the 60 us wait of section 6.2.
+The chains hold 7,933 flip-flops, the eight late flip-flops of release 1.4 among them (specification, section 13.5),
+and a full load takes 1,250 shift cycles (50.00 us). The 146 spi_sck flip-flops lead chains 5 (1), 6 (30) and 7
+(115). Scan shift, the tester timing of section 6.3, memory BIST and every other pin budget are those of release 1.4.
+At 125 MHz engine 4 of the memory BIST takes 41.0 us, within the 60 us wait of section 6.2.
 
 7 Hand-off views
 ================
 
-The views of the final chip are written by make handoff into build/handoff. They are made from the final database
-(build/flow/6_final.odb) and the GDS of the flow, so the flow must have reached GDS first. Each view comes from its
-own run of the layout tool. In Run signoff-ports make handoff took 49 s from an empty folder. The views are listed
-below with their sizes in that run.
+The views of the die of release 1.6 are written by make handoff, with the 125 MHz grade's constraints into
+build/grade/handoff and with those of the 115 MHz grade into build/grade/handoff-115. They are made from the final
+database after the spare stage (build/grade/spare/6_final.odb) and its GDS, so the die must have reached GDS first.
+Each view comes from its own run of the layout tool. The views are listed below with their sizes for release 1.1 in
+Run signoff-ports, where the same rules took 49 s from an empty folder. The figures of sections 7.3 to 7.5 are
+those of releases 1.1 and 1.2, and Run record-1.6 gives the die's.
 
 ================ ============================ ========== =================== =========================================
 View             File                         Size (MB)  Written by          Contents
@@ -635,18 +640,14 @@ own library.
 7.3 Checks of the views
 -----------------------
 
-make handoff builds the views of every layout, release 1.1 in build/handoff, the time base ECO (release 1.2) in
-build/eco/handoff, the spare layout (release 1.3) in build/spare/handoff and the metal revision (release 1.4) in
-build/metal/handoff, and checks each set against its layout
-and sign-off's output of the same DEF
-(scripts/compare_views.py, make check-views). Outline, pins, instances and nets must match exactly, and the SPEF's
-total and median capacitance per net must lie within 5% of sign-off's. The check fails on a missing view, an
-unreadable line or a sign-off folder of another layout, and it was seen to fail on nine bad views
+make handoff builds the views of the die at each grade and checks each set against its layout and sign-off's output of
+the same DEF (scripts/compare_views.py, make check-views). Outline, pins, instances and nets must match exactly, and
+the SPEF's total and median capacitance per net must lie within 5% of sign-off's. The check fails on a missing view,
+an unreadable line or a sign-off folder of another layout, and it was seen to fail on nine bad views
 (tests/cases/views_*.sed). The results are given below for releases 1.1 and 1.2, from make signoff of Run record-1.2,
-which builds the views of each layout after its sign-off run and compares them with that run's parasitics and
-netlist; the ECO's sign-off run read the GDS with the second Metal2 fill. The figures equal those of the earlier
-comparison of Run time-base, made on the same DEF (sha256 bf0ccfb8) with the parasitics of a sign-off run before the
-fill.
+which builds the views of each layout after its sign-off run and compares them with that run's parasitics and netlist;
+the ECO's sign-off run read the GDS with the second Metal2 fill. The figures equal those of the earlier comparison of
+Run time-base, made on the same DEF (sha256 bf0ccfb8) with the parasitics of a sign-off run before the fill.
 
 ================ ========================================= =========================== ===========================
 View             Checked against                           Release 1.1                 Release 1.2 (ECO)

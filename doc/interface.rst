@@ -350,7 +350,7 @@ the table does not name read 0.
 ======== ================= ====== ==============================================================================
 Address  Name              Access Fields
 ======== ================= ====== ==============================================================================
-0x00     ID                RO     0x43484B02 (release 1.4 and its 125 MHz grade), 0x43484B01 (release 1.3 and earlier)
+0x00     ID                RO     0x43484B02 (releases 1.4 to 1.6, both grades), 0x43484B01 (release 1.3 and earlier)
 0x01     CTRL              RW     [3:0] enable, [7:4] soft_reset (per channel), [11:8] hist_enable
 0x02     CMD               WO     [0] clear_spectrum, [1] clear_counters (write 1, read as 0)
 0x03     STATUS            RO/W1C [0] acquiring, [1] back_end_empty, [2] clear_busy, [3] clear_refused (W1C),
@@ -402,7 +402,7 @@ write to MBIST_CTRL reaches the BIST run level, at the rising edge that leaves U
 =========== ====== ========== ============================================================================
 Instruction Code   DR length  Function
 =========== ====== ========== ============================================================================
-IDCODE      0001   32         0x2C4D0001 (release 1.4 and its 125 MHz grade), 0x1C4D0001 (release 1.3 and earlier)
+IDCODE      0001   32         0x2C4D0001 (releases 1.4 to 1.6, both grades), 0x1C4D0001 (release 1.3 and earlier)
 MBIST_CTRL  1000   1          1 starts memory BIST on all 14 macros, 0 ends it
 MBIST_STAT  1001   10         [4:0] done, [9:5] fail, one bit per engine
 BYPASS      1111   1          bypass, also selected by every unlisted code

@@ -660,6 +660,14 @@ Every single-bit crossing uses a two-stage synchronizer behind the synchronizer 
 as Gray code or as held data with a toggle. The release of each reset synchronizer is timed as recovery and removal
 in its own domain. No scan chain ends on the first stage of a synchronizer.
 
+A channel's SHAPE and its THRESHOLD with bl_shift cross into the channel's adc_dco domain as words announced by a
+toggle each. The level that the adc_dco side loaded last returns to the core side through a synchronizer, and a
+toggle flips again only after that level has come back. A SHAPE write made before then is announced by a further
+flip once it has, and THRESHOLD and bl_shift are held from a flip until then and taken again afterwards. No write
+is therefore lost while adc_dco is stopped, and the last one takes effect when it runs again (interface datasheet,
+section 6.1). With adc_dco running, a flip comes back within about five adc_dco periods and three core cycles, far
+less than the 1.28 us of one SPI word, so the latency of section 8.5 is unchanged.
+
 8.5 Latency
 -----------
 
@@ -804,12 +812,13 @@ on the final netlist.
 9.1 Project checks of a layout
 ------------------------------
 
-make signoff runs the checks below on each layout after the sign-off command, with that run's parasitics, the spare
-distance on the spare and grade layouts, the gate check on the grade's RTL, and metal-fill and metal-repeat on the
-metal layout alone. CI runs the gate check on the metal and grade RTL, and again on the threshold_seen mutant, where it
-must fail. Each one fails when it cannot run or cannot read its input, and each was seen to fail
-on the bad input named in the last column. Two only report: make clock-trees measures every tree against no limit of
-its own, since the sign-off command's clocks and slack checks judge the trees, and make ir-maps draws sign-off's drop.
+make signoff runs the checks below on the die at each grade after that grade's sign-off run, with its parasitics, and
+the spare distance, the gate check and the repair runs once. CI runs the gate check on the die's RTL and again on the
+threshold_seen mutant, and the repair runs on the die's RTL and again without the repair, where both must fail.
+metal-fill and metal-repeat judged the metal layout of release 1.4 and run at commit 66b87be. Each one fails when it
+cannot run or cannot read its input, and each was seen to fail on the bad input named in the last column. Two only
+report: make clock-trees measures every tree against no limit of its own, since the sign-off command's clocks and
+slack checks judge the trees, and make ir-maps draws sign-off's drop.
 
 ============= ============================================ ================================ ==========================
 Check         Judges                                       Limit                            Seen to fail on
@@ -839,6 +848,9 @@ distance      nearest spare group                                               
 check-gate    every channel's ADC root gate closed in the  open for at most 64 adc_dco      the threshold_seen mutant
               bench's idle run, by a checker bound into    periods in a row, once idle for  (channel 1's gate open 65
               each channel (RTL)                           1,024                            periods at 23.357 us)
+check-repair  settings written while adc_dco is stopped    exact counts, live time,         the RTL without the repair
+              take effect; no assertion fails after rst_n  baseline and bins; no failed     (67 errors; pop_to_queue
+              pulses of 10 to 20 ns under overload (RTL)   assertion                        after 8 of 16 pulses)
 metal-fill    base layers and metal fill of the metal      base layers the same, fill       the release 1.2 GDS as
               layout against release 1.3, tile by tile     changed only beside changed      the start
                                                            wires (section 12.7)
@@ -1357,7 +1369,7 @@ the grades apart. The grade is synthesized again from release 1.4's RTL (rtl/ wi
 and laid out from synthesis in a build folder of its own (build/grade), with the release's flow scripts and the
 grade's settings by stage in grade/flow/settings. The same 0.26 ns setup and 50 ps hold uncertainty, 5% OCV, scan
 flip-flops and clock gates apply. adc_dco, spi_sck, jtag_tck, scan shift at 25 MHz, BIST through the TAP, every port
-budget and the ADC capture band are unchanged. Release 1.4 stays as it is and rebuilds to its sums.
+budget and the ADC capture band are unchanged. The die of release 1.6 (section 14) is laid out in the same way.
 
 The grade's constraints are those of release 1.1 with the core_clk period set to 8.0 ns before they are read
 (constraints/grade). The max delays of the clock crossings and of the asynchronous inputs (sections 8.4 and 4) are one
@@ -1368,8 +1380,9 @@ core period and follow it, so they become 8.0 ns as well. Nothing else in the co
 
 The classes of core_clk paths that bind at 8.0 ns are given below, as the worst setup slack of each class at the slow
 corner with 5% OCV. The first column times release 1.4's routed layout against 8.0 ns with the flow's extraction and
-propagated clocks. The second times the grade's placement before the clock trees, with ideal clocks (make
-grade-classes, Run grade-first). A path is put in the first class that matches its start and end, in the order of
+propagated clocks. The second times the grade's placement before the clock trees, with ideal clocks (Run
+grade-first). make grade-classes gives the second column, and gave the first at commit 66b87be, which still built
+release 1.4's layout. A path is put in the first class that matches its start and end, in the order of
 the table, and the last column counts each class's endpoints below 1.0 ns on the grade's placement.
 
 ========================================= ============= ============= ==========
@@ -1421,11 +1434,10 @@ at 8.0 ns.
 -------------------
 
 Each class is fixed at its cause in this order: RTL, placement, macro places and pin-facing registers, clock skew,
-then synthesis settings. An RTL change needs a report line that asks for it and would be a fourth patch
-(grade/rtl.patch), applied after the other two to the grade's own copy. A pipeline stage on the register file read is
-available, because the SPI fetch of section 8.3 uses about half of its 320 ns. The acceptance for RTL is the grade's
-placement: worst setup within about 5% of the period (0.40 ns) at the slow corner, with scan flip-flops, clock gates,
-OCV and uncertainty in, before the clock trees.
+then synthesis settings. An RTL change needs a report line that asks for it. A pipeline stage on the register file
+read is available, because the SPI fetch of section 8.3 uses about half of its 320 ns. The acceptance for RTL is the
+grade's placement: worst setup within about 5% of the period (0.40 ns) at the slow corner, with scan flip-flops, clock
+gates, OCV and uncertainty in, before the clock trees.
 
 The grade's placement meets that. Its worst core_clk path has -0.077 ns (spi_acknowledge_data bit 8), and its worst
 path of all has -0.121 ns, a recovery check from spi_cs_n into the SPI slave's bit counter against spi_sck with ideal
@@ -1488,6 +1500,96 @@ grade's layout (section 9.1).
 ------------------------
 
 The grade is signed off by the configuration chukar-125 against its own limits (core_clk at 8.0 ns in the functional
-and BIST modes), with every mode and corner of the other configurations and release 1.4's outline, ports, pins and pin
-order as its start. The locked testbench runs on the grade's RTL with core_clk at 8.0 ns. The project checks of
-section 9.1 run on the grade's layout.
+and BIST modes), with every mode and corner of the other configurations and the outline, ports, pins and pin order of
+the release 1.1 layout as its start (section 14.3). The locked testbench runs on the grade's RTL with core_clk at 8.0
+ns. The project checks of section 9.1 run on the grade's layout.
+
+14 Release 1.6
+==============
+
+Release 1.6 repairs two faults of the RTL of every earlier release (design review, rows R60 and R61). It is one die,
+laid out once from synthesis, that is sold in two grades: core_clk at 115 MHz, as in releases 1.1 to 1.4, and at
+125 MHz, as in release 1.5. Function, registers, ID, IDCODE, pinout, package, bond pads and outline are those of
+release 1.4, and only the package marking tells the grades apart (integration notes, section 6.4). The repair is a
+fourth RTL patch (eco/repair/rtl.patch), applied after the time base and revision patches to the copy in
+build/grade/src. The die is built with the rules, settings and spare places of section 13 (grade/), and the same GDS
+is signed off at both periods.
+
+14.1 Settings crossing
+----------------------
+
+The core side announced each SHAPE write and each change of THRESHOLD or bl_shift by flipping a toggle, and the
+adc_dco side loaded its copy when the synchronized toggle differed from the level that it had loaded last. No flip
+was acknowledged. While adc_dco is stopped nothing samples the toggle, so two writes made then brought it back to the
+level last loaded, and the channel kept its old values while the registers read back the new ones. THRESHOLD and
+bl_shift share one toggle, so THRESHOLD followed by BASELINE lost both.
+
+The level loaded last now returns to core_clk, and a toggle flips again only once that level has come back (section
+8.4). Each channel gains two synchronizers of two stages and one flip-flop that holds a SHAPE write pending, 20
+flip-flops in all, and a few gates. Synthesized at 8.0 ns, the core has 39,223 cells and 8,034 registers, against
+39,130 and 8,014 without the repair.
+
+The other crossings into a clock that stops lose no change. Into adc_dco they are levels (enable, acq_gate and
+bist_run) and resets. Into spi_sck the acknowledge toggle flips once for each request, and the SPI slave makes a
+request only on an SCK edge, 32 edges after the one before. Into jtag_tck the BIST status crosses as levels.
+
+14.2 Assertions across a reset
+------------------------------
+
+Five assertions of the RTL read two to six cycles back with $past, under disable iff on the synchronized core reset:
+pop_to_queue in the remap lanes, the forwarding rules of the bank pipeline and of the calibration histograms, and the
+two latency checks of the sum spectrum. rst_n is asserted asynchronously (interface datasheet, section 1.1), and a
+pulse of 10 to 20 ns holds the synchronized reset low at only one or two edges, so the history that such an assertion
+read could reach a pop from before the reset, whose pipeline the reset had cleared. Each antecedent now asks that the
+reset was high at every cycle that the assertion reads back. The logic is unchanged.
+
+14.3 Layout
+-----------
+
+The die is laid out from synthesis by the stage scripts of release 1.1 with the settings of section 13, and the spare
+stage adds the 18 groups of section 11 at the places of section 13.6. Sign-off compares its outline, ports, pins and
+pin order with the release 1.1 layout, which make signoff rebuilds and holds to the sums of its record
+(runs/release-1.1.sha256). The floorplan DEF cannot serve as that start, because its pins are the strips at the pad
+edge that the finishing stage replaces with the bond pads.
+
+The die synthesizes to 39,255 cells with its pad ring, against 39,162 for release 1.5. It starts at 53.33% on the
+fixed outline, inside the band of section 7.4, and reads 54.72% after placement, so the check of the placed design
+misses by 1.22 points and stays listed as in section 13.4. After the clock trees, routing, hold repair and the spare
+stage it has 50,881 cells (57.23%). Every flip-flop lies within 448 um of a spare group, inside the 450 um of section
+11.2, and the chains hold 7,933 flip-flops (integration notes, section 6.4). The first fill leaves one window of
+Metal2 at (2000, 800) um under the kit's minimum of 25% (24.96%). The second, denser Metal2 pass that release 1.2
+needed at its register file (flow/fill.py) therefore runs after it and raises that window to 25.71%.
+
+Sign-off's figures for the two grades are given below (Run record-1.6).
+
+================================ ========================= =========================
+Item                             115 MHz (chukar-115)      125 MHz (chukar-125)
+================================ ========================= =========================
+Setup, func and bist, slow       +1.002 ns                 +0.307 ns
+Hold, fast                       +0.037 ns                 +0.037 ns
+Shift, setup and hold            +3.396 ns, +0.037 ns      +3.396 ns, +0.037 ns
+Throughput                       3,996 kcps                3,993 kcps
+Static IR drop, VDD, full load   0.50%                     0.53%
+================================ ========================= =========================
+
+14.4 Checks of the release
+--------------------------
+
+The configuration chukar-115 signs the die off against the locked limits of releases 1.1 to 1.4 (core_clk at
+8.695 ns), with the release's constraints and the die's RTL and bench at that period (grade/design-115.json), and
+chukar-125 signs it off against the grade's limits as section 13.8 gives. The project checks of section 9.1 run at
+each grade against its own constraints, sign-off parasitics and core_clk period, which every bench run of the checks
+takes from the design description. The idle gate check, the spare distance
+and the repair runs (make check-repair) run once. The repair runs are the bench's settings_stopped, which writes
+THRESHOLD twice, SHAPE twice, THRESHOLD then BASELINE and the setup burst of integration notes section 3.1 while
+adc_dco is stopped and checks each following run against the new values, and reset_pulses, which pulses rst_n 16
+times for 10 to 20 ns while four channels overload one bank, with the assertions on. CI runs both on the RTL without
+the repair as well, where both must fail.
+
+14.5 Layouts of earlier releases
+--------------------------------
+
+The layouts of releases 1.2 to 1.5 are not built any more. Sections 10 to 12 describe the ECO, spare and metal stages
+that made releases 1.2 to 1.4 on the routed release 1.1 database. Their scripts, settings, make rules and sign-off
+configurations stay in the tree, and at commit 66b87be make signoff rebuilds releases 1.1 to 1.4 to the sums of their
+records and signs off all five layouts of release 1.5.

@@ -31,6 +31,8 @@ metal-first                 GDS (metal)  +0.330   0         +0.033    --        
 record-1.4                  GDS (metal)  +0.553   0         +0.044    --         0         57.1% 934,641
 grade-first                 GDS (grade)  +0.420   0         +0.035    0 tracks   0         56.7% 920,808
 record-1.5                  GDS (grade)  +0.420   0         +0.035    --         0         56.7% 920,808
+repair-first                GDS (die)    +0.307   0         +0.037    0 tracks   1         57.2% 937,716
+record-1.6                  GDS (die)    +0.307   0         +0.037    --         0         57.2% 937,716
 =========================== ============ ======== ========= ========= ========== ========= ===== ===========
 
 Records:
@@ -72,3 +74,10 @@ Records:
 - metal-first: the first builds of the metal revision on the record-1.3 build, which moved the ID select onto a NAND
   input with slack, and the sign-off of chukar-metal alone; its slack is the flow's, its DRC count the router's and
   the kit deck's in sign-off.
+- repair-first: the first layout of the repaired die of release 1.6 and its development sign-off at both grades,
+  which failed the frozen table against the release 1.1 floorplan and one Metal2 coverage window; both were fixed
+  before Run record-1.6, whose section 1 gives them. Its slack (125 MHz) is sign-off's.
+- record-1.6: make signoff RECORD=1 of the die from a clean checkout, with the release 1.1 layout as its frozen start,
+  and the release bars beside it, chukar-115 and chukar-125 SIGNOFF PASS; release 1.6 is signed off. Its slack is
+  sign-off's at 125 MHz, its DRC count the kit's deck with the second Metal2 fill. The layout picture
+  runs/layout_grade.png is make grade-picture's drawing of its DEF.

@@ -15,22 +15,38 @@ chukar,setup_slack_ns,1.08383
 chukar,synth_cells,37028
 chukar,timed_endpoints,69246
 chukar,wire_length_um,3.15019e+06
+chukar-115,bench_window_end_ns,559014
+chukar-115,bench_window_start_ns,211214
+chukar-115,bench_workload_kcps,3996
+chukar-115,cell_area_um2,937716
+chukar-115,core_area_um2,3.28367e+06
+chukar-115,die_area_um2,6.79547e+06
+chukar-115,excepted_endpoints,3336
+chukar-115,exceptions,26
+chukar-115,hold_slack_ns,0.036701
+chukar-115,max_delays_ns,28.695
+chukar-115,period_ns,8.695
+chukar-115,power_mw,48.5562
+chukar-115,setup_slack_ns,1.00175
+chukar-115,synth_cells,39255
+chukar-115,timed_endpoints,73245
+chukar-115,wire_length_um,3.4303e+06
 chukar-125,bench_window_end_ns,531172
 chukar-125,bench_window_start_ns,211172
 chukar-125,bench_workload_kcps,3993
-chukar-125,cell_area_um2,920808
+chukar-125,cell_area_um2,937716
 chukar-125,core_area_um2,3.28367e+06
 chukar-125,die_area_um2,6.79547e+06
-chukar-125,excepted_endpoints,3304
+chukar-125,excepted_endpoints,3336
 chukar-125,exceptions,26
-chukar-125,hold_slack_ns,0.035089
+chukar-125,hold_slack_ns,0.036701
 chukar-125,max_delays_ns,28
 chukar-125,period_ns,8
-chukar-125,power_mw,47.9526
-chukar-125,setup_slack_ns,0.420441
-chukar-125,synth_cells,39162
-chukar-125,timed_endpoints,73062
-chukar-125,wire_length_um,3.34793e+06
+chukar-125,power_mw,50.2096
+chukar-125,setup_slack_ns,0.306749
+chukar-125,synth_cells,39255
+chukar-125,timed_endpoints,73245
+chukar-125,wire_length_um,3.4303e+06
 chukar-eco,bench_window_end_ns,559014
 chukar-eco,bench_window_start_ns,211214
 chukar-eco,bench_workload_kcps,3996
