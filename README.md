@@ -89,7 +89,8 @@ the flow through placement with its checks, the floorplan check and the equivale
 synthesized chip; and the early sign-off of both grades. A project check that misses and is listed in
 signoff/pending counts as a listed miss only when each of its findings stands in the row with a figure no worse than
 the listed one; a check on a bad input passes only when it fails with its message. One run from a clean clone of
-commit a22cec4 took 21 minutes 29 seconds on one core per group beside two sign-off runs.
+commit 8b3a41a on an idle machine took 6 minutes 48 seconds (407 s for the checks), and one of commit a22cec4 took
+21 minutes 29 seconds on one core per group beside two sign-off runs.
 Not checked, as in release 1.1: insertion delays in shift mode, dynamic IR drop, electromigration, power at the slow
 and fast corners, ATPG patterns, and equivalence in test mode and of the three-state pads (integration notes, section
 8).
